@@ -1,0 +1,425 @@
+=====================================
+DPC Unit Interface Specification
+=====================================
+
+1 Overview
+==========
+
+The DPC unit (``dpc_unit``) serves four x4 downstream ports of a PCIe switch.
+Each port has its own slice with an egress path (fabric to port), an ingress
+path (port to fabric), a non-posted request tracker and a flush engine. The
+slices share a configuration completer, the aux-clock trigger logic and the
+clock and reset roots. This document gives everything that is visible at the
+block's pins: signals, transfer rules, descriptor and header formats,
+registers, reset behaviour and the outcome wherever two requests meet on one
+resource.
+
+In the tables below ``P`` is the port number, 0 to 3.
+
+2 Signals
+=========
+
+2.1 Port list
+-------------
+
+The block has the following pins. Directions are seen from the block.
+
+==========================  =====  ======  ======  =============================================
+Signal                      Dir    Width   Clock   Description
+==========================  =====  ======  ======  =============================================
+``core_clk``                in     1       --      core clock, 952 ps
+``core_rst_n``              in     1       async   core reset, active low
+``aux_clk``                 in     1       --      aux clock, 10 ns, asynchronous to ``core_clk``
+``aux_rst_n``               in     1       async   aux reset, active low
+``fabricP_eg_valid``        in     1       core    egress descriptor from the fabric
+``fabricP_eg_ready``        out    1       core    block accepts a descriptor of any class
+``fabricP_eg_np_ready``     out    1       core    block accepts a non-posted descriptor
+``fabricP_eg_desc``         in     56      core    descriptor (section 3)
+``portP_eg_valid``          out    1       core    egress descriptor to port P
+``portP_eg_ready``          in     1       core    port accepts a descriptor
+``portP_eg_np_ready``       in     1       core    port has non-posted credit
+``portP_eg_desc``           out    56      core    descriptor
+``portP_in_valid``          in     1       core    ingress descriptor from port P
+``portP_in_ready``          out    1       core    block accepts a descriptor
+``portP_in_desc``           in     56      core    descriptor
+``fabricP_in_valid``        out    1       core    ingress descriptor to the fabric
+``fabricP_in_ready``        in     1       core    fabric accepts a descriptor
+``fabricP_in_desc``         out    56      core    descriptor
+``fabricP_cpl_valid``       out    1       core    synthesized completion header
+``fabricP_cpl_ready``       in     1       core    fabric accepts a header
+``fabricP_cpl_hdr``         out    128     core    completion header (section 4)
+``cfg_req_valid``           in     1       core    configuration request
+``cfg_req_ready``           out    1       core    block accepts a request
+``cfg_req_data``            in     64      core    request (section 5.1)
+``cfg_cpl_valid``           out    1       core    configuration completion
+``cfg_cpl_ready``           in     1       core    fabric accepts a completion
+``cfg_cpl_data``            out    64      core    completion (section 5.1)
+``aux_link_up``             in     4       aux     data link layer up, one bit a port
+``aux_err_trigger``         in     4       aux     uncorrectable error seen by the port
+``aux_contained``           out    4       aux     DPC Trigger Status of each port
+``scan_en``                 in     1       --      scan shift enable
+``scan_in``                 in     16      --      scan chain inputs
+``scan_out``                out    16      --      scan chain outputs
+``test_mode``               in     1       --      test mode, bypasses reset synchronizers
+==========================  =====  ======  ======  =============================================
+
+2.2 Transfer rules
+------------------
+
+Every stream is a valid/ready handshake. A transfer takes place on a rising
+edge of ``core_clk`` where both ``valid`` and ``ready`` are high. A sender that
+raises ``valid`` holds it and its data stable until the transfer. A receiver
+may raise and lower ``ready`` at any time. Every input and output of a stream
+is registered inside the block, so no combinational path runs between pins.
+
+The non-posted ready signals are advisory credits and do not take part in a
+transfer:
+
+* ``fabricP_eg_np_ready`` is high while the egress queue can take at least
+  four more non-posted descriptors. While it is low, the fabric must not start
+  a new non-posted descriptor, but one already offered on ``fabricP_eg_`` is
+  still accepted. The block lowers it early enough that a non-posted
+  descriptor never waits in the link stage for queue space, so posted requests
+  and completions behind it always enter.
+* ``portP_eg_np_ready`` is sampled by the block before it selects a
+  non-posted head. While it is low, no new non-posted descriptor is selected
+  for the port, and posted requests and completions pass the waiting
+  non-posted list. Up to two non-posted descriptors that were selected before
+  the fall can still be offered, so the port must lower it while it has room
+  for two more.
+
+2.3 Port-side behaviour of a slice
+----------------------------------
+
+The table below gives what each path does in each slice state (section 6).
+"Answered" means that a non-posted request receives one synthesized
+completion on ``fabricP_cpl_`` and is not sent to the port.
+
+==============  ===================  ==========================  =====================
+State           fabricP_eg\_ (in)    portP_eg\_ (out)            portP_in\_ (in)
+==============  ===================  ==========================  =====================
+RUN             accepted, queued     queued descriptors leave    accepted, forwarded
+FLUSH           ready held low       valid low                   ready held low
+CONTAINED       NP answered, P/Cpl   valid low                   accepted, discarded
+                discarded
+LINKDOWN        NP answered, P/Cpl   valid low                   accepted, discarded
+                discarded
+reset           ready low            valid low                   ready low
+==============  ===================  ==========================  =====================
+
+3 Descriptor format
+===================
+
+A descriptor is 56 bits. The class field decides how the rest is read.
+
+=========  ======  ============================================
+Bits       Field   Value
+=========  ======  ============================================
+[55:54]    class   00 posted, 01 non-posted, 10 completion,
+                   11 reserved (handled as posted)
+=========  ======  ============================================
+
+A posted descriptor carries 54 opaque bits, which are forwarded unchanged.
+
+A non-posted request descriptor has the fields below. Only egress non-posted
+requests are tracked. Ingress non-posted requests from the port are forwarded
+to the fabric like posted ones and are never tracked.
+
+=========  ================  ================================================
+Bits       Field             Meaning
+=========  ================  ================================================
+[53:52]    kind              00 memory read, 01 I/O or configuration read,
+                             10 I/O or configuration write, 11 atomic
+[51:36]    requester ID      bus, device and function of the requester
+[35:26]    tag               10-bit tag
+[25:23]    attributes        ID-based ordering, relaxed ordering, no snoop
+[22:20]    traffic class
+[19:13]    lower address     address bits 6 to 0 of the first byte
+[12:1]     byte count        bytes requested, 0 means 4096
+[0]        reserved          forwarded unchanged
+=========  ================  ================================================
+
+A completion descriptor has the fields below.
+
+=========  ================  ================================================
+Bits       Field             Meaning
+=========  ================  ================================================
+[53:52]    status            00 successful, 01 unsupported request,
+                             10 completer abort, 11 reserved (handled as
+                             completer abort)
+[51:36]    requester ID
+[35:26]    tag
+[25:19]    lower address     address bits 6 to 0 of this completion's first
+                             byte
+[18:7]     byte count        bytes remaining, this completion included;
+                             0 means 4096
+[6:0]      length            payload in dwords, 0 means 128
+=========  ================  ================================================
+
+An egress completion (fabric to port) answers a request of the device and is
+forwarded unchanged. An ingress completion (port to fabric) is looked up in
+the tracker. Its delivered byte count is ``4 * length - lower_address[1:0]``.
+It is the last completion of its request when its status is not successful or
+when the delivered count is at least its byte count. Otherwise the entry keeps
+``byte count - delivered`` as its remaining byte count and
+``(lower address + delivered) mod 128`` as its lower address.
+
+4 Completion header format
+==========================
+
+A synthesized completion is a PCIe completion header without data, placed in
+the upper three dwords of ``fabricP_cpl_hdr``. Dword 0 is bits [127:96].
+
+==========  ==================  ===============================================
+Bits        Field               Value
+==========  ==================  ===============================================
+[127:125]   Fmt                 000 (no data)
+[124:120]   Type                01010 (completion)
+[119]       T9                  tag bit 9
+[118:116]   TC                  traffic class of the request
+[115]       T8                  tag bit 8
+[114]       Attr[2]             attribute bit 2 (ID-based ordering)
+[113:110]   LN, TH, TD, EP      0
+[109:108]   Attr[1:0]           attribute bits 1 and 0
+[107:106]   AT                  0
+[105:96]    Length              0
+[95:80]     Completer ID        Port ID register of the port
+[79:77]     Status              001 unsupported request, 100 completer abort
+[76]        BCM                 0
+[75:64]     Byte Count          remaining byte count, 0 means 4096
+[63:48]     Requester ID
+[47:40]     Tag[7:0]
+[39]        reserved            0
+[38:32]     Lower Address       lower address of the remaining bytes
+[31:4]      reserved            0
+[3:2]       kind                request kind (section 3)
+[1:0]       port                port number
+==========  ==================  ===============================================
+
+The status is unsupported request when the port's DPC Completion Control bit
+is 1, and completer abort when it is 0, as sampled when the header is built.
+A request answered from its own descriptor (never sent to the port) carries
+the byte count and lower address of that descriptor.
+
+5 Configuration
+===============
+
+5.1 Request and completion format
+---------------------------------
+
+Each configuration request is a Type 0 configuration read or write to one
+port's configuration space, in one 64-bit beat. Every request receives exactly
+one completion on ``cfg_cpl_``, in request order.
+
+=========  ==============  ================================================
+Bits       Field           Meaning
+=========  ==============  ================================================
+[63]       write           1 write, 0 read
+[62:61]    port            port number
+[60:53]    tag             returned in the completion
+[52:49]    byte enables    one bit per byte of the data dword
+[48:39]    register        dword number in the 4 KB configuration space
+[38:32]    reserved        0
+[31:0]     data            write data, ignored for reads
+=========  ==============  ================================================
+
+=========  ==============  ================================================
+Bits       Field           Meaning
+=========  ==============  ================================================
+[63:56]    tag             tag of the request
+[55:53]    status          000 successful
+[52:32]    reserved        0
+[31:0]     data            read data, 0 for writes
+=========  ==============  ================================================
+
+A read of an unimplemented register returns 0, and a write to one has no
+effect. Both complete successfully.
+
+5.2 Register map
+----------------
+
+Each port has the registers below, at the byte offsets given. Bits not listed
+read 0 and ignore writes. RW1C bits are cleared by writing 1.
+
+=======  ==============================  =======  ========  ===============================
+Offset   Register and bits               Access   Reset     Function
+=======  ==============================  =======  ========  ===============================
+0x100    DPC Extended Capability Header  RO       0x1401001D  ID 0x001D, version 1, next 0x140
+0x104    [15:0] DPC Capability           RO       0x0080    software triggering supported
+0x104    [17:16] DPC Trigger Enable      RW       01        00 masks ``aux_err_trigger``
+0x104    [18] DPC Completion Control     RW       0         1 unsupported request, 0 completer abort
+0x104    [22] DPC Software Trigger       W        0         writing 1 triggers, reads 0
+0x108    [0] DPC Trigger Status          RW1C     0         the port is contained
+0x108    [2:1] DPC Trigger Reason        RO       0         see below
+0x108    [6:5] Trigger Reason Extension  RO       0         see below
+0x140    Vendor Capability Header        RO       0x0010000B  ID 0x000B, version 1, next 0
+0x144    Vendor Header                   RO       0x01000001  ID 1, revision 0, length 0x10
+0x148    [15:0] Port ID                  RW       0         completer ID of synthesized completions
+0x148    [16] Flush Busy                 RO       0         the flush engine is running
+0x148    [17] Link Up                    RO       --        ``aux_link_up`` as seen by the core
+0x148    [18] Link Down Hold             RO       0         the slice is in LINKDOWN
+0x14C    [15:0] Unexpected Completions   RO       0         saturating count of dropped completions
+0x14C    [31:16] Corrected ECC Errors    RO       0         saturating count
+=======  ==============================  =======  ========  ===============================
+
+The trigger reason of the first trigger of a containment is held until the
+status is cleared:
+
+============================  ==========  ===========
+Trigger                       Reason      Extension
+============================  ==========  ===========
+link down (fall of link up)   00          00
+uncorrectable ECC error       00          00
+``aux_err_trigger``           10          00
+DPC Software Trigger          11          01
+============================  ==========  ===========
+
+6 Containment
+=============
+
+6.1 Slice states
+----------------
+
+A slice is in one of four states. It starts in LINKDOWN after reset and goes
+to RUN when ``aux_link_up`` of its port is seen high.
+
+==========  ===================================================================
+State       Entered on
+==========  ===================================================================
+RUN         link up seen in LINKDOWN, or a release while the link is up
+FLUSH       any trigger in RUN, CONTAINED's walk excepted (section 6.2)
+CONTAINED   end of the flush; DPC Trigger Status is 1
+LINKDOWN    reset, or a release while the link is down
+==========  ===================================================================
+
+A trigger is a fall of link up, a rise of ``aux_err_trigger`` while DPC
+Trigger Enable is not 00, a write of 1 to DPC Software Trigger, or an
+uncorrectable ECC error in a word that the slice uses. A trigger sets DPC
+Trigger Status at once and starts a flush in RUN. In LINKDOWN a software,
+error or ECC trigger also sets the status and starts a flush, which finds
+nothing outstanding. In FLUSH and CONTAINED further triggers change nothing.
+
+6.2 Flush
+---------
+
+On a trigger the slice freezes its port link. Egress descriptors already
+selected for the port are cancelled, and ``portP_eg_valid`` falls.
+``fabricP_eg_ready`` and ``portP_in_ready`` are held low. The egress queue is
+then drained in ordering-rule order. Posted requests and completions are
+discarded. A queued non-posted request was never sent and is answered from its
+own descriptor. A non-posted request that was selected and cancelled has a
+tracker entry and is answered by the walk.
+
+The ingress queue keeps draining to ``fabricP_in_`` in ordering-rule order,
+and its completions keep updating and retiring tracker entries. When the
+egress queue is empty, the flush engine walks the tracker, set by set and then
+the overflow CAM, and emits one synthesized completion for each valid entry,
+with the entry's remaining byte count and lower address, and clears the entry.
+A completion that reaches the tracker after the walk has retired its entry
+misses and is dropped as unexpected. Each outstanding request therefore
+receives exactly one terminating completion, real or synthesized.
+
+A full tracker drains within 800 core cycles of the trigger being seen in the
+core domain, with ``fabricP_cpl_ready`` held high.
+
+6.3 Contained and released
+--------------------------
+
+In CONTAINED and LINKDOWN, new egress non-posted requests are answered and
+posted requests and completions are discarded. ``portP_in_`` is accepted and
+discarded, so nothing received after the trigger reaches the fabric.
+
+Software releases a contained slice by writing 1 to DPC Trigger Status. The
+write is ignored while the flush runs, and while the port's ingress link
+stage, ingress queue or tracker pipeline still holds a descriptor from before
+the trigger. An ignored clear leaves the status at 1, and software repeats it.
+After a release the slice goes to RUN if link up is seen high, and otherwise
+to LINKDOWN without setting the status again. Only a new fall of link up
+triggers again.
+
+7 Ordering and shared resources
+===============================
+
+The rules below give the outcome wherever two requests meet on one resource.
+Where a rule says that the order is free, any order is correct and the
+testbench accepts each.
+
+======================================================  ========================================================
+Case                                                    Outcome
+======================================================  ========================================================
+egress posted or completion behind a waiting NP         passes the NP (PCIe ordering); P and Cpl keep their order
+egress NP behind posted                                 never passes posted requests
+egress completion and posted request                    completion never passes posted; posted may pass Cpl
+ingress descriptors of one port                         forwarded to ``fabricP_in_`` in arrival order
+two completions of one request                          applied to the entry in arrival order
+completion and walk on one entry                        whichever reaches the tracker first wins; the other
+                                                        sees the result (updated entry, or a miss)
+synthesized completion and real completion of           the synthesized header is offered only after every real
+one request                                             completion of that request that passed the tracker has
+                                                        been accepted on ``fabricP_in_``
+transfers on ``fabricP_in_`` and ``fabricP_cpl_``       the fabric must keep their acceptance order for
+                                                        completions of one request
+headers of one port on ``fabricP_cpl_``                 answers to queued NPs first, then the walk in set order
+                                                        and CAM order; the order among different requests is
+                                                        otherwise free
+new NP with the key of a valid entry                    the older entry is cleared without a completion before
+                                                        the new request leaves for the port or is answered
+                                                        from its own descriptor
+two NPs to one set                                      each gets its own way or CAM entry; a third waits for a
+                                                        free entry and blocks only the NP list
+configuration requests                                  completed one at a time in order
+configuration access and trigger in one cycle           the trigger acts first; a read returns the new status
+clear of Trigger Status during the flush                ignored
+ports                                                   fully independent; their relative order is free
+======================================================  ========================================================
+
+The tracker holds 256 way entries (128 sets of 2 ways) and 32 overflow CAM
+entries per port. The set of a request is a fold of its 26-bit key
+``K = {requester ID, tag}``::
+
+    set = K[6:0] ^ K[13:7] ^ K[20:14] ^ {2'b00, K[25:21]}
+
+A non-posted request takes a free way of its set, or else a free CAM entry.
+When neither is free it waits at the head of the NP list.
+
+A requester that ends a request by its own completion timeout and reuses the
+tag must not do so while a completion for the old request is already offered
+on ``fabricP_in_`` or ``fabricP_cpl_``. The block cannot tell such a completion
+from one for the new request.
+
+8 Clocks and resets
+===================
+
+``core_clk`` runs at 952 ps and ``aux_clk`` at 10 ns, asynchronous to each
+other. The aux pins are sampled and driven on ``aux_clk``, and every crossing
+between the clocks goes through a two-flip-flop synchronizer.
+
+Both resets assert asynchronously and release synchronously to their own
+clock. Their effects and minimum lengths are below.
+
+==============  ============  ======================================================================
+Reset           Minimum low   Effect
+==============  ============  ======================================================================
+``core_rst_n``  16 core       every core register, queue, tracker valid bit, configuration register
+                cycles        and counter is cleared; every slice enters LINKDOWN; all ``ready``
+                              and ``valid`` outputs are low until one cycle after release
+``aux_rst_n``   4 aux         aux capture and ``aux_contained`` are cleared; the core ignores link
+                cycles        and error edges until the aux side is out of reset, then takes the
+                              link level as found, with no trigger
+==============  ============  ======================================================================
+
+The core minimum covers two synchronizer stages, the per-slice reset stage,
+the clock-gate enable latency and the reset edge itself, with margin. Memory
+contents are not cleared by reset. A word that was never written after reset
+is never read as valid, so its random contents raise no ECC error.
+
+Outstanding requests lost by a core reset receive no completion. Completions
+for them that arrive later are dropped as unexpected.
+
+9 Error correction
+==================
+
+Queue words, way entries and CAM entries are each one (64,57) SEC-DED
+codeword. A single-bit error is corrected and counted in Corrected ECC
+Errors. A double-bit error in a word that the slice uses is an uncorrectable
+error and triggers containment of that slice.
