@@ -68,7 +68,9 @@ Signal                      Dir    Width   Clock   Description
 
 Every stream is a valid/ready handshake. A transfer takes place on a rising
 edge of ``core_clk`` where both ``valid`` and ``ready`` are high. A sender that
-raises ``valid`` holds it and its data stable until the transfer. A receiver
+raises ``valid`` holds it and its data stable until the transfer. The one
+exception is ``portP_eg_``, whose offered descriptor is withdrawn at a trigger
+(section 6.2). The port then discards it as if it had never been offered. A receiver
 may raise and lower ``ready`` at any time. Every input and output of a stream
 is registered inside the block, so no combinational path runs between pins.
 
@@ -241,26 +243,26 @@ effect. Both complete successfully.
 Each port has the registers below, at the byte offsets given. Bits not listed
 read 0 and ignore writes. RW1C bits are cleared by writing 1.
 
-=======  ==============================  =======  ========  ===============================
-Offset   Register and bits               Access   Reset     Function
-=======  ==============================  =======  ========  ===============================
+=======  ==============================  =======  ==========  ======================================
+Offset   Register and bits               Access   Reset       Function
+=======  ==============================  =======  ==========  ======================================
 0x100    DPC Extended Capability Header  RO       0x1401001D  ID 0x001D, version 1, next 0x140
-0x104    [15:0] DPC Capability           RO       0x0080    software triggering supported
-0x104    [17:16] DPC Trigger Enable      RW       01        00 masks ``aux_err_trigger``
-0x104    [18] DPC Completion Control     RW       0         1 unsupported request, 0 completer abort
-0x104    [22] DPC Software Trigger       W        0         writing 1 triggers, reads 0
-0x108    [0] DPC Trigger Status          RW1C     0         the port is contained
-0x108    [2:1] DPC Trigger Reason        RO       0         see below
-0x108    [6:5] Trigger Reason Extension  RO       0         see below
+0x104    [15:0] DPC Capability           RO       0x0080      software triggering supported
+0x104    [17:16] DPC Trigger Enable      RW       01          00 masks ``aux_err_trigger``
+0x104    [18] DPC Completion Control     RW       0           1 unsupported request, 0 completer abort
+0x104    [22] DPC Software Trigger       W        0           writing 1 triggers, reads 0
+0x108    [0] DPC Trigger Status          RW1C     0           the port is contained
+0x108    [2:1] DPC Trigger Reason        RO       0           see below
+0x108    [6:5] Trigger Reason Extension  RO       0           see below
 0x140    Vendor Capability Header        RO       0x0010000B  ID 0x000B, version 1, next 0
 0x144    Vendor Header                   RO       0x01000001  ID 1, revision 0, length 0x10
-0x148    [15:0] Port ID                  RW       0         completer ID of synthesized completions
-0x148    [16] Flush Busy                 RO       0         the flush engine is running
-0x148    [17] Link Up                    RO       --        ``aux_link_up`` as seen by the core
-0x148    [18] Link Down Hold             RO       0         the slice is in LINKDOWN
-0x14C    [15:0] Unexpected Completions   RO       0         saturating count of dropped completions
-0x14C    [31:16] Corrected ECC Errors    RO       0         saturating count
-=======  ==============================  =======  ========  ===============================
+0x148    [15:0] Port ID                  RW       0           completer ID of synthesized completions
+0x148    [16] Flush Busy                 RO       0           the flush engine is running
+0x148    [17] Link Up                    RO       --          ``aux_link_up`` as seen by the core
+0x148    [18] Link Down Hold             RO       0           the slice is in LINKDOWN
+0x14C    [15:0] Unexpected Completions   RO       0           saturating count of dropped completions
+0x14C    [31:16] Corrected ECC Errors    RO       0           saturating count
+=======  ==============================  =======  ==========  ======================================
 
 The trigger reason of the first trigger of a containment is held until the
 status is cleared:
@@ -320,7 +322,7 @@ misses and is dropped as unexpected. Each outstanding request therefore
 receives exactly one terminating completion, real or synthesized.
 
 A full tracker drains within 800 core cycles of the trigger being seen in the
-core domain, with ``fabricP_cpl_ready`` held high.
+core domain, with ``fabricP_cpl_ready`` and ``fabricP_in_ready`` held high.
 
 6.3 Contained and released
 --------------------------
@@ -402,10 +404,12 @@ Reset           Minimum low   Effect
 ==============  ============  ======================================================================
 ``core_rst_n``  16 core       every core register, queue, tracker valid bit, configuration register
                 cycles        and counter is cleared; every slice enters LINKDOWN; all ``ready``
-                              and ``valid`` outputs are low until one cycle after release
-``aux_rst_n``   4 aux         aux capture and ``aux_contained`` are cleared; the core ignores link
-                cycles        and error edges until the aux side is out of reset, then takes the
-                              link level as found, with no trigger
+                              and ``valid`` outputs fall as soon as the reset is asserted and stay
+                              low until one cycle after release
+``aux_rst_n``   4 aux         aux capture and ``aux_contained`` are cleared; while the aux side is
+                cycles        in reset the core holds the link level and error level it last saw;
+                              when the aux side is out of reset, a link found down that was last
+                              seen up counts as a fall, and no other edge is taken
 ==============  ============  ======================================================================
 
 The core minimum covers two synchronizer stages, the per-slice reset stage,

@@ -7,7 +7,7 @@ Murphi before the tracker and flush RTL is written. Two models cover them. The
 message model holds one slice as a set of message exchanges, and every message
 that arrives in a state which does not expect it is an error. The pipeline
 model holds the tracker pipeline cycle by cycle, with its RAMs, valid bits,
-buffers and forwarding as the DPC Unit Implementation Plan (section 4) gives
+buffers and forwarding as the DPC Unit Specification (section 4) gives
 them. Both are run by ``model/run_models.sh``, which ``make model`` calls
 outside CI.
 

@@ -1,0 +1,226 @@
+=========================
+DPC Unit Design Review
+=========================
+
+1 Review
+========
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it step by step, recomputed its budgets, and reported only faults that
+they could show with a failing case. The plan was then fixed. Findings R1 to
+R15 come from that review. Findings R16 to R21 come from a second reading of
+the plan, which worked six further cases through it.
+
+A finding is serious when its case loses or duplicates a terminating
+completion, corrupts data, deadlocks a port, contains a healthy port or misses
+a target. It is minor when a check is looser than the target or a margin is
+unproven. The fixes are stated in the DPC Unit Specification and the DPC Unit
+Interface Specification, and the sections named below hold them.
+
+2 Findings
+==========
+
+The findings, their fixes and the tests or runs that cover them are listed
+below. Tests named ``test=`` are runs of the top-level testbench (DPC Unit
+Specification, section 10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A partial completion updates an entry four cycles after a walk step on
+       the same set has read it. The walk answers with the old byte count, or
+       answers a request that has just retired, so the request gets two
+       terminating completions.
+     - serious
+     - Compare and merge forwards from the write-back stage and a three-entry
+       landed-update buffer, the CAM included. The RAM model returns the old
+       word on a same-edge read and write. (Specification, section 4.4)
+     - DPC Unit Protocol Models, tracker pipeline model (distances 1 to 5) and
+       ``test=contain_race``
+   * - R2
+     - Two NP requests to one set, two cycles apart, both choose way 0 because
+       its valid bit is set only at write-back. The first request is
+       overwritten and never answered.
+     - serious
+     - The valid bit of the chosen way or CAM entry is set in the cycle it is
+       chosen. (Specification, section 4.5)
+     - DPC Unit Protocol Models, tracker pipeline model and ``test=cam_fill``
+   * - R3
+     - Allocations and lookups share one issue slot that is already full at
+       the target rate, so each collision slips a descriptor and a 1000-cycle
+       window counts 499.
+     - serious
+     - Allocation takes no issue slot and writes through a two-entry buffer
+       that lookups search. Every shared resource has at least the capacity
+       asked of it. (Specification, section 4.7)
+     - ``test=workload``, ``test=workload_offset``
+   * - R4
+     - With the CAM full, an NP to a full set stalls the fabric link stage. A
+       posted doorbell behind it cannot enter, and a device that answers only
+       after the doorbell deadlocks the port.
+     - serious
+     - Every descriptor is queued. A head that cannot allocate blocks only the
+       NP list, which holds at most 48 words. At a flush, queued NPs are
+       answered from their descriptors. (Specification, section 4.1)
+     - ``test=cam_fill`` and DPC Unit Protocol Models, message model (posted
+       passing a blocked NP)
+   * - R5
+     - A partial completion waits in the ``fabricP_in_`` stage under
+       backpressure while the walk answers its request on ``fabricP_cpl_``.
+       The requester sees the termination before the data.
+     - serious
+     - A header is offered only while no completion of the same request waits
+       in the ``fabricP_in_`` stage, and the fabric keeps the order between the
+       two streams. (Interface, section 7)
+     - ``test=contain_race`` and DPC Unit Protocol Models, message model
+   * - R6
+     - A core reset of an idle slice does not reach its flip-flops because its
+       clock gate stays closed, so old valid bits survive. A link-down on an
+       idle slice never starts the walk.
+     - serious
+     - The per-slice reset and a pending trigger hold the gate open. The
+       trigger logic, reset stage and enable sit on the ungated branch. The
+       minimum core reset covers this path. (Specification, section 6.2)
+     - ``test=reset_core``, ``test=drain``, ``test=reset_min``
+   * - R7
+     - The RAM has only a typical view, so sign-off needs 10% derates on it.
+       The planned 5% fails the constraint check, and with aging the late read
+       is 257 ps, not 245 ps.
+     - serious
+     - The grade script sets 1.177 late and 0.90 early on the RAM instances,
+       and RAM timing is marked as an estimate. (Specification, section 8)
+     - sign-off timing run
+   * - R8
+     - A link-down during the walk is lost when software clears the status, and
+       new NPs are sent to a dead link and never answered.
+     - serious
+     - First fixed by treating link-down as a level. Replaced by R18. A release
+       while the link is down enters LINKDOWN, where NPs are answered and
+       nothing is sent. (Interface, section 6.3)
+     - ``test=release``
+   * - R9
+     - After power-up a never-written way word is random, and about half of
+       such words decode as uncorrectable. The first lookup contains a healthy
+       port.
+     - minor
+     - Error flags count only for words that are used. (Specification, section
+       3.3)
+     - ``test=ecc``, ``test=reset_min``
+   * - R10
+     - One upset in a CAM key bit makes the one-cycle match miss, and the
+       completion is dropped although the error was correctable.
+     - minor
+     - A miss is checked again against the corrected CAM entries, one per
+       cycle. (Specification, section 4.6)
+     - tracker unit test
+   * - R11
+     - The locked ceiling of 170,000 cells would pass a netlist above the
+       machine's one-level capacity of about 110,000.
+     - minor
+     - No change. The ceiling is twice the plan because synthesis settings
+       alone move the count by half. ``CAM_ENTRIES`` is chosen at the first
+       synthesis and the placed count is reported against 85,000.
+     - first synthesis record
+   * - R12
+     - The locked clock slew limit is read at TT only. A clock buffer at 44 ps
+       there reaches about 67 ps at SS.
+     - minor
+     - A script reads every clock-tree pin at every corner and mode and is the
+       binding check.
+     - clock-slew script
+   * - R13
+     - Skew is not in the locked limits, and sign-off's skew figure omits the
+       RAM clock pins, so 84 ps of skew would pass.
+     - minor
+     - No change to the limits. A script over every ``core_clk`` sink at each
+       corner is the binding check.
+     - skew script
+   * - R14
+     - Sign-off assigns macro power per master, so the queue RAMs count 4 mW
+       instead of 2 mW.
+     - minor
+     - No change. The figure is stricter than the requirement, and the IR
+       report is read with it stated. (Specification, section 7.3)
+     - sign-off IR run
+   * - R15
+     - The CAM needs about 1,600 um2 at 62%, but the gap between the way RAMs
+       holds about 1,200 um2, so the match would spread and its key nets grow
+       to about 300 um.
+     - minor
+     - The CAM has its own region between the way RAMs and the fabric-side
+       stages, and the read stage's wire budget comes from that region.
+       (Specification, section 7.2)
+     - placement record and CI floorplan check
+   * - R16
+     - Two ports exchange traffic. Each egress NP list waits for tracker
+       entries and one more NP waits in each fabric link stage, so posted
+       writes behind it cannot enter although words are free. The completions
+       that would free entries are queued behind those writes, and both ports
+       stop.
+     - serious
+     - ``fabricP_eg_np_ready`` falls while fewer than four NPs fit, so an NP
+       never waits in the link stage, and ``portP_eg_np_ready`` stops NP
+       selection at the port. (Interface, section 2.2)
+     - ``test=cam_fill`` and DPC Unit Protocol Models, message model
+   * - R17
+     - At a trigger a picked read waits at the port stage and a completion
+       waits in the ingress queue behind a stalled write. The walk answers both,
+       software releases, the tag is reused, and the old completion then hits
+       the new entry.
+     - serious
+     - Picked egress descriptors are cancelled at the freeze. While contained,
+       port input is accepted and discarded. A release is taken only when the
+       ingress stage, queue and pipeline hold nothing from before the trigger.
+       (Interface, sections 6.2 and 6.3)
+     - ``test=release``, ``test=contain_race`` and DPC Unit Protocol Models,
+       message model
+   * - R18
+     - DPC holds the link down until software clears the status. A level
+       link-down contains the slice again at once, the status is set again,
+       and the link can never retrain.
+     - serious
+     - A release while the link is down enters LINKDOWN without setting the
+       status. Only a new fall of link up triggers again. (Interface, sections
+       6.1 and 6.3)
+     - ``test=release`` and DPC Unit Protocol Models, message model
+   * - R19
+     - An upset makes CAM entry 3, which tracks tag 4, read as tag 5, while tag
+       5 sits in way 0. The CAM hit is merged unchecked and tag 5's completion
+       retires entry 3. Tag 4's completion then misses, and its request is
+       never answered.
+     - serious
+     - The corrected CAM key is compared with the lookup key at compare and
+       merge. A mismatch is a CAM miss, and a way hit or the recheck follows.
+       (Specification, section 4.6)
+     - tracker unit test
+   * - R20
+     - A device loses a read, the requester times out and reuses the tag, and
+       a second entry with the same key is allocated. A walk then sends two
+       terminating completions, and each lost request leaks an entry.
+     - serious
+     - Each allocation, and each NP answered from its descriptor during a
+       drain, issues one purge lookup that clears an older entry with the same
+       key before any completion of the new request can reach the tracker.
+       (Specification, section 4.5)
+     - ``test=contain_race`` and DPC Unit Protocol Models, tracker pipeline
+       model
+   * - R21
+     - A way is reserved for request A, and in the same cycle A's word lands
+       while a completion for B in that set reads the old random word. The
+       reserved way counts as valid, the word flags uncorrectable, and a
+       healthy port is contained.
+     - serious
+     - The landed-update buffer keeps allocations too, a reserved entry matches
+       nothing until its word arrives, and error flags are taken only after
+       forwarding for words that are used. (Specification, sections 3.3 and
+       4.4)
+     - ``test=ecc`` and DPC Unit Protocol Models, tracker pipeline model
+
