@@ -14,6 +14,10 @@ module fakeregfile_128x64 (
   input  logic [63:0] wmask_in
 );
 
+  // Both port processes update the array and a pending upset is consumed with
+  // a blocking write to the package, as the port semantics above require.
+  /* verilator lint_off MULTIDRIVEN */
+  /* verilator lint_off BLKSEQ */
   logic [63:0] memory [128];
   logic [63:0] write_word;
   string       instance_path;
@@ -62,5 +66,8 @@ module fakeregfile_128x64 (
       memory[dpc_fault_pkg::address] <= memory[dpc_fault_pkg::address] ^ dpc_fault_pkg::flip_mask;
     end
   end
+
+  /* verilator lint_on BLKSEQ */
+  /* verilator lint_on MULTIDRIVEN */
 
 endmodule

@@ -1,0 +1,2097 @@
+// ============================================================================
+// dpc_tb.sv  Self-checking top-level testbench of dpc_unit
+// ============================================================================
+
+module dpc_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import dpc_ref_pkg::*;
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  localparam int FREEZE_BOUND   = 64;     // core cycles from a trigger action until no descriptor may leave
+  localparam int SETTLE_CYCLES  = 64;     // core cycles from a release until the new state holds
+  localparam int CORE_RESET_MIN = 16;
+  localparam int POKE_SET       = 123;
+  localparam int AUX_RESET_MIN  = 4;
+
+  localparam logic [53:0] DOORBELL = 54'h2D_00BE_11DB_E11D;
+
+  localparam int DW_CAP_HEADER  = 'h40;
+  localparam int DW_CONTROL     = 'h41;
+  localparam int DW_STATUS      = 'h42;
+  localparam int DW_VENDOR_CAP  = 'h50;
+  localparam int DW_VENDOR_HDR  = 'h51;
+  localparam int DW_PORT        = 'h52;
+  localparam int DW_COUNTERS    = 'h53;
+
+  string test_name;
+  int    trace_ports;
+  int    seed;
+  int    offset;
+  real   period_ns;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  logic core_clk  = 1'b0;
+  logic aux_clk   = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic aux_rst_n  = 1'b0;
+  real  aux_phase;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.952;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    int phase_seed;
+    if (!$value$plusargs("seed=%d", phase_seed))
+      phase_seed = 1;
+    aux_phase = ((phase_seed * 37) % 1000) / 100.0;
+    #(aux_phase + 0.1);
+    forever #5.0 aux_clk = ~aux_clk;
+  end
+
+  // ==========================================================================
+  // Design pins
+  // ==========================================================================
+
+  logic [3:0]   fabric_eg_valid;
+  logic [3:0]   fabric_eg_ready;
+  logic [3:0]   fabric_eg_np_ready;
+  logic [55:0]  fabric_eg_desc [4];
+  logic [3:0]   port_eg_valid;
+  logic [3:0]   port_eg_ready;
+  logic [3:0]   port_eg_np_ready;
+  logic [55:0]  port_eg_desc [4];
+  logic [3:0]   port_in_valid;
+  logic [3:0]   port_in_ready;
+  logic [55:0]  port_in_desc [4];
+  logic [3:0]   fabric_in_valid;
+  logic [3:0]   fabric_in_ready;
+  logic [55:0]  fabric_in_desc [4];
+  logic [3:0]   fabric_cpl_valid;
+  logic [3:0]   fabric_cpl_ready;
+  logic [127:0] fabric_cpl_hdr [4];
+  logic         cfg_req_valid;
+  logic         cfg_req_ready;
+  logic [63:0]  cfg_req_data;
+  logic         cfg_cpl_valid;
+  logic         cfg_cpl_ready;
+  logic [63:0]  cfg_cpl_data;
+  logic [3:0]   aux_link_up;
+  logic [3:0]   aux_err_trigger;
+  logic [3:0]   aux_contained;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+  logic         test_mode;
+
+  `define DPC_PORT_PINS(P) \
+    .fabric``P``_eg_valid    (fabric_eg_valid[P]),    \
+    .fabric``P``_eg_ready    (fabric_eg_ready[P]),    \
+    .fabric``P``_eg_np_ready (fabric_eg_np_ready[P]), \
+    .fabric``P``_eg_desc     (fabric_eg_desc[P]),     \
+    .port``P``_eg_valid      (port_eg_valid[P]),      \
+    .port``P``_eg_ready      (port_eg_ready[P]),      \
+    .port``P``_eg_np_ready   (port_eg_np_ready[P]),   \
+    .port``P``_eg_desc       (port_eg_desc[P]),       \
+    .port``P``_in_valid      (port_in_valid[P]),      \
+    .port``P``_in_ready      (port_in_ready[P]),      \
+    .port``P``_in_desc       (port_in_desc[P]),       \
+    .fabric``P``_in_valid    (fabric_in_valid[P]),    \
+    .fabric``P``_in_ready    (fabric_in_ready[P]),    \
+    .fabric``P``_in_desc     (fabric_in_desc[P]),     \
+    .fabric``P``_cpl_valid   (fabric_cpl_valid[P]),   \
+    .fabric``P``_cpl_ready   (fabric_cpl_ready[P]),   \
+    .fabric``P``_cpl_hdr     (fabric_cpl_hdr[P]),
+
+  dpc_unit dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .aux_clk         (aux_clk),
+    .aux_rst_n       (aux_rst_n),
+    `DPC_PORT_PINS(0)
+    `DPC_PORT_PINS(1)
+    `DPC_PORT_PINS(2)
+    `DPC_PORT_PINS(3)
+    .cfg_req_valid   (cfg_req_valid),
+    .cfg_req_ready   (cfg_req_ready),
+    .cfg_req_data    (cfg_req_data),
+    .cfg_cpl_valid   (cfg_cpl_valid),
+    .cfg_cpl_ready   (cfg_cpl_ready),
+    .cfg_cpl_data    (cfg_cpl_data),
+    .aux_link_up     (aux_link_up),
+    .aux_err_trigger (aux_err_trigger),
+    .aux_contained   (aux_contained),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .test_mode       (test_mode)
+  );
+
+  `undef DPC_PORT_PINS
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  typedef struct {
+    logic [55:0] desc;
+    int          not_before;
+  } tx_t;
+
+  dpc_ref_model model;
+  int           cycle;
+
+  // Senders
+  tx_t          eg_txq   [4][$];
+  tx_t          in_txq   [4][$];
+  bit           fab_fill [4];
+  bit           dev_fill [4];
+  int           fill_np_pct;
+  int           fill_cpl_pct;
+  logic         fe_valid [4];
+  logic [55:0]  fe_desc  [4];
+  logic         pi_valid [4];
+  logic [55:0]  pi_desc  [4];
+  int           serial;
+  int           tag_count [4];
+
+  // Sinks: 0 always ready, 1 held low, 2 random half, 3 random nine tenths
+  int           port_eg_ready_mode    [4];
+  int           fabric_in_ready_mode  [4];
+  int           fabric_cpl_ready_mode [4];
+  bit           port_np_low           [4];
+
+  // Device model on the port side: 0 answers, 1 holds, 2 holds until the doorbell
+  int           dev_mode  [4];
+  dpc_request   held      [4][$];
+  int           dev_delay_min;
+  int           dev_delay_max;
+  int           dev_split_pct;
+  int           dev_ur_pct;
+
+  // Configuration agent
+  logic [63:0]  cfg_txq [$];
+  logic [63:0]  cfg_sent [$];
+  logic [63:0]  cfg_rsp [int];
+  int           cfg_requested;
+  int           cfg_completed;
+  bit [7:0]     cfg_tag;
+  logic         cq_valid;
+  logic [63:0]  cq_data;
+
+  // Monitors
+  int           rst_low_edges;
+  int           rst_high_edges;
+  int           np_after_fall [4];
+  int           last_header_cycle [4];
+  bit           measure_latency;
+  int           worst_latency;
+  bit           record_rate;
+  int           rate_start;
+  int           rate_stamps [8][$];
+  bit           idle_watch;
+  bit           check_np_ready;
+  int           np_wait [4];
+  int           portside_eg_count [4];
+  int           headers_seen [4];
+  int           drain_order [4][$];
+  bit           hold_port_eg    [4];
+  bit           hold_fabric_in  [4];
+  bit           hold_fabric_cpl [4];
+  bit           hold_cfg_cpl;
+  logic [55:0]  held_port_eg    [4];
+  logic [55:0]  held_fabric_in  [4];
+  logic [127:0] held_fabric_cpl [4];
+  logic [63:0]  held_cfg_cpl;
+  int           cfg_cpl_ready_mode;
+  bit           check_aux_contained;
+
+  // ==========================================================================
+  // Descriptor sources
+  // ==========================================================================
+
+  function automatic int rand_range(int low, int high);
+    return low + int'($urandom_range(high - low));
+  endfunction
+
+  function automatic logic [55:0] make_posted(int p);
+    logic [55:0] d;
+    serial++;
+    d        = {$urandom, $urandom};
+    d[55:54] = ($urandom_range(15) == 0) ? 2'b11 : 2'b00;
+    d[23:0]  = serial[23:0];
+    d[25:24] = p[1:0];
+    return d;
+  endfunction
+
+  function automatic logic [55:0] make_fabric_cpl(int p);
+    logic [55:0] d;
+    serial++;
+    d        = {$urandom, $urandom};
+    d[55:54] = 2'b10;
+    d[23:0]  = serial[23:0];
+    d[25:24] = p[1:0];
+    return d;
+  endfunction
+
+  function automatic int next_key(int p);
+    int n = tag_count[p];
+    tag_count[p]++;
+    return ((p * 16'h1111 + 16'h0100 + (n >> 10)) << 10) | (n & 1023);
+  endfunction
+
+  function automatic logic [55:0] make_read(int p, int key, int bytes);
+    return make_np(0, key, $urandom_range(7), $urandom_range(7), $urandom_range(127), bytes);
+  endfunction
+
+  function automatic logic [55:0] random_read(int p);
+    int kind = ($urandom_range(9) == 0) ? $urandom_range(3) : 0;
+    int bytes = (kind == 0) ? rand_range(1, 600) : 4;
+    return make_np(kind, next_key(p), $urandom_range(7), $urandom_range(7), $urandom_range(127), bytes);
+  endfunction
+
+  function automatic logic [55:0] device_request(int p);
+    logic [55:0] d;
+    serial++;
+    d        = {$urandom, $urandom};
+    d[55:54] = 2'b01;
+    d[23:0]  = serial[23:0];
+    return d;
+  endfunction
+
+  // Completions that answer a request in order, split at random
+  function automatic void build_completions(dpc_request r, int split_pct, int ur_pct, ref logic [55:0] list [$]);
+    int remaining = np_bytes(r.desc);
+    int lower     = int'(r.desc[19:13]);
+    list.delete();
+    if ($urandom_range(99) < ur_pct) begin
+      list.push_back(make_cpl(rand_range(1, 3), r.key, lower, remaining, 0));
+      return;
+    end
+    while (remaining > 0) begin
+      int total = ((lower & 3) + remaining + 3) / 4;
+      int dwords = total;
+      int delivered;
+      if (dwords > 128)
+        dwords = 128;
+      if (total > 1 && $urandom_range(99) < split_pct)
+        dwords = rand_range(1, (total - 1 > 128) ? 128 : total - 1);
+      list.push_back(make_cpl(0, r.key, lower, remaining, dwords));
+      delivered = 4 * dwords - (lower & 3);
+      remaining = remaining - delivered;
+      lower     = (lower + delivered) % 128;
+    end
+  endfunction
+
+  function automatic void device_answer(int p, dpc_request r, int delay);
+    logic [55:0] list [$];
+    build_completions(r, dev_split_pct, dev_ur_pct, list);
+    foreach (list[i])
+      in_txq[p].push_back('{list[i], cycle + delay});
+  endfunction
+
+  function automatic void release_held(int p, int count);
+    for (int i = 0; i < count && held[p].size() > 0; i++)
+      device_answer(p, held[p].pop_front(), 0);
+  endfunction
+
+  // Completions of three requests interleaved one by one
+  function automatic void device_answer_interleaved(int p, dpc_request a, dpc_request b, dpc_request c, int not_before);
+    logic [55:0] la [$];
+    logic [55:0] lb [$];
+    logic [55:0] lc [$];
+    build_completions(a, 100, 0, la);
+    build_completions(b, 100, 0, lb);
+    build_completions(c, 100, 0, lc);
+    while (la.size() + lb.size() + lc.size() > 0) begin
+      if (la.size() > 0) in_txq[p].push_back('{la.pop_front(), not_before});
+      if (lb.size() > 0) in_txq[p].push_back('{lb.pop_front(), not_before});
+      if (lc.size() > 0) in_txq[p].push_back('{lc.pop_front(), not_before});
+    end
+  endfunction
+
+  function automatic bit sink_ready(int mode);
+    case (mode)
+      0:       return 1'b1;
+      1:       return 1'b0;
+      2:       return $urandom_range(1) == 1;
+      default: return $urandom_range(9) != 0;
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Monitor, scoreboard hooks and drivers, one block for a fixed order
+  // ==========================================================================
+
+  always @(posedge core_clk) begin
+    bit in_reset;
+    cycle++;
+    model.cycle = cycle;
+
+    // reset view
+    if (core_rst_n) begin
+      rst_high_edges++;
+      rst_low_edges = 0;
+    end else begin
+      rst_low_edges++;
+      rst_high_edges = 0;
+    end
+    in_reset = (rst_low_edges > 0) || (rst_high_edges == 1);
+
+    // outputs quiet in reset: the design registers reset synchronously, so two edges are allowed
+    if ((rst_low_edges > 2) || (rst_high_edges == 1 && rst_low_edges == 0 && cycle > 3)) begin
+      if (fabric_eg_ready != 0 || fabric_eg_np_ready != 0 || port_eg_valid != 0 || port_in_ready != 0 ||
+          fabric_in_valid != 0 || fabric_cpl_valid != 0 || cfg_req_ready !== 1'b0 || cfg_cpl_valid !== 1'b0)
+        model.error($sformatf("ready or valid high in reset: fabric_eg_ready %b np_ready %b port_eg_valid %b port_in_ready %b fabric_in_valid %b fabric_cpl_valid %b cfg %b%b",
+                              fabric_eg_ready, fabric_eg_np_ready, port_eg_valid, port_in_ready, fabric_in_valid,
+                              fabric_cpl_valid, cfg_req_ready, cfg_cpl_valid));
+    end
+    if (!core_rst_n)
+      model.core_reset();
+
+    if (trace_ports != 0)
+      for (int p = 0; p < 4; p++)
+        if (trace_ports[p]) begin
+          if (!fabric_eg_np_ready[p])
+            $display("trace %0d port %0d mode %0d np_ready low, ready %b, %0d held", cycle, p, model.mode[p],
+                     fabric_eg_ready[p], model.egress_held(p));
+          if (fabric_eg_valid[p] && fabric_eg_ready[p])
+            $display("trace %0d port %0d mode %0d fabric_eg  %014h", cycle, p, model.mode[p], fabric_eg_desc[p]);
+          if (port_eg_valid[p] && port_eg_ready[p])
+            $display("trace %0d port %0d mode %0d port_eg    %014h", cycle, p, model.mode[p], port_eg_desc[p]);
+          if (port_in_valid[p] && port_in_ready[p])
+            $display("trace %0d port %0d mode %0d port_in    %014h", cycle, p, model.mode[p], port_in_desc[p]);
+          if (fabric_in_valid[p] && fabric_in_ready[p])
+            $display("trace %0d port %0d mode %0d fabric_in  %014h", cycle, p, model.mode[p], fabric_in_desc[p]);
+          if (fabric_cpl_valid[p] && fabric_cpl_ready[p])
+            $display("trace %0d port %0d mode %0d fabric_cpl %032h", cycle, p, model.mode[p], fabric_cpl_hdr[p]);
+          if (cfg_req_valid && cfg_req_ready && cfg_req_data[62:61] == p[1:0])
+            $display("trace %0d port %0d mode %0d cfg_req    %016h", cycle, p, model.mode[p], cfg_req_data);
+        end
+
+    // a sender holds valid and data until the transfer; a cancelled egress descriptor may fall at a freeze
+    if (!in_reset && rst_high_edges > 2) begin
+      for (int p = 0; p < 4; p++) begin
+        if (hold_port_eg[p] && (!port_eg_valid[p] || port_eg_desc[p] != held_port_eg[p]) && model.mode[p] == MODE_RUN)
+          model.error($sformatf("port %0d: port%0d_eg_ changed before its transfer", p, p));
+        if (hold_fabric_in[p] && (!fabric_in_valid[p] || fabric_in_desc[p] != held_fabric_in[p]))
+          model.error($sformatf("port %0d: fabric%0d_in_ changed before its transfer", p, p));
+        if (hold_fabric_cpl[p] && (!fabric_cpl_valid[p] || fabric_cpl_hdr[p] != held_fabric_cpl[p]))
+          model.error($sformatf("port %0d: fabric%0d_cpl_ changed before its transfer", p, p));
+      end
+      if (hold_cfg_cpl && (!cfg_cpl_valid || cfg_cpl_data != held_cfg_cpl))
+        model.error("cfg_cpl_ changed before its transfer");
+    end
+    for (int p = 0; p < 4; p++) begin
+      hold_port_eg[p]    = port_eg_valid[p] && !port_eg_ready[p];
+      held_port_eg[p]    = port_eg_desc[p];
+      hold_fabric_in[p]  = fabric_in_valid[p] && !fabric_in_ready[p];
+      held_fabric_in[p]  = fabric_in_desc[p];
+      hold_fabric_cpl[p] = fabric_cpl_valid[p] && !fabric_cpl_ready[p];
+      held_fabric_cpl[p] = fabric_cpl_hdr[p];
+    end
+    hold_cfg_cpl = cfg_cpl_valid && !cfg_cpl_ready;
+    held_cfg_cpl = cfg_cpl_data;
+
+    if (!in_reset) begin
+      for (int p = 0; p < 4; p++) begin
+
+        // port ingress accepted
+        if (port_in_valid[p] && port_in_ready[p])
+          model.port_in_accept(p, port_in_desc[p]);
+
+        // synthesized headers before real completions of the same edge
+        if (fabric_cpl_valid[p] && fabric_cpl_ready[p]) begin
+          model.fabric_cpl_header(p, fabric_cpl_hdr[p]);
+          last_header_cycle[p] = cycle;
+          headers_seen[p]++;
+        end
+
+        // ingress delivered to the fabric; latency counts edges from the portP_in_ transfer to the
+        // first edge that samples the descriptor valid on fabricP_in_, whose ready is held high
+        if (fabric_in_valid[p] && fabric_in_ready[p]) begin
+          if (measure_latency && is_cpl(fabric_in_desc[p]))
+            for (int i = 0; i < model.in_fifo[p].size(); i++)
+              if (model.in_fifo[p][i].desc == fabric_in_desc[p]) begin
+                if (cycle - model.in_fifo[p][i].cycle > worst_latency)
+                  worst_latency = cycle - model.in_fifo[p][i].cycle;
+                if (trace_ports[p])
+                  $display("latency port %0d: %0d cycles", p, cycle - model.in_fifo[p][i].cycle);
+                break;
+              end
+          model.fabric_in_deliver(p, fabric_in_desc[p]);
+          if (record_rate)
+            rate_stamps[2 * p + 1].push_back(cycle);
+        end
+
+        // egress accepted from the fabric
+        if (fabric_eg_valid[p] && fabric_eg_ready[p]) begin
+          model.fabric_eg_accept(p, fabric_eg_desc[p]);
+        end
+
+        // egress delivered to the port
+        if (port_eg_valid[p] && port_eg_ready[p]) begin
+          dpc_request r;
+          logic [55:0] d;
+          d = port_eg_desc[p];
+          portside_eg_count[p]++;
+          if (record_rate)
+            rate_stamps[2 * p].push_back(cycle);
+          if (is_np(d)) begin
+            if (!port_eg_np_ready[p]) begin
+              np_after_fall[p]++;
+              if (np_after_fall[p] > 2)
+                model.error($sformatf("port %0d: NP number %0d sent while port%0d_eg_np_ready is low", p, np_after_fall[p], p));
+            end
+          end
+          r = model.port_eg_deliver(p, d);
+          if (r != null) begin
+            case (dev_mode[p])
+              0:       device_answer(p, r, rand_range(dev_delay_min, dev_delay_max));
+              default: held[p].push_back(r);
+            endcase
+          end
+          if (is_posted(d) && d[53:0] == DOORBELL && dev_mode[p] == 2)
+            release_held(p, held[p].size());
+        end
+        if (port_eg_np_ready[p])
+          np_after_fall[p] = 0;
+
+        // advisory NP credit toward the fabric
+        if (check_np_ready && model.mode[p] == MODE_RUN) begin
+          int queued;
+          queued = model.queued_requests(p);
+          if (!fabric_eg_np_ready[p] && queued < 40 && model.egress_held(p) < 56)
+            model.error($sformatf("port %0d: fabric%0d_eg_np_ready low with %0d NPs and %0d descriptors queued",
+                                  p, p, queued, model.egress_held(p)));
+          if (fabric_eg_valid[p] && is_np(fabric_eg_desc[p]) && !fabric_eg_ready[p])
+            np_wait[p]++;
+          else
+            np_wait[p] = 0;
+          if (np_wait[p] == 8)
+            model.error($sformatf("port %0d: NP waits in the fabric%0d_eg_ link stage for 8 cycles", p, p));
+        end
+
+        if (model.mode[p] == MODE_CONTAINED && port_eg_valid[p])
+          model.error($sformatf("port %0d: port%0d_eg_valid high while the slice is contained", p, p));
+
+        if (idle_watch && (port_eg_valid[p] || fabric_in_valid[p] || fabric_cpl_valid[p]))
+          model.error($sformatf("port %0d: output valid during the idle run", p));
+      end
+
+      // configuration request and completion
+      if (cfg_req_valid && cfg_req_ready) begin
+        logic [63:0] q;
+        q = cfg_req_data;
+        cfg_sent.push_back(q);
+        if (q[63])
+          model.cfg_write(int'(q[62:61]), int'(q[48:39]), q[52:49], q[31:0]);
+      end
+      if (cfg_cpl_valid && cfg_cpl_ready) begin
+        if (cfg_sent.size() == 0)
+          model.error($sformatf("configuration completion %016h without a request", cfg_cpl_data));
+        else begin
+          logic [63:0] q;
+          q = cfg_sent.pop_front();
+          if (cfg_cpl_data[63:56] != q[60:53] || cfg_cpl_data[55:53] != 3'b000 || cfg_cpl_data[52:32] != 0 ||
+              (q[63] && cfg_cpl_data[31:0] != 0))
+            model.error($sformatf("configuration completion %016h for request %016h", cfg_cpl_data, q));
+        end
+        cfg_completed++;
+        cfg_rsp[cfg_completed] = cfg_cpl_data;
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // Drivers
+    // ------------------------------------------------------------------------
+
+    for (int p = 0; p < 4; p++) begin
+
+      // fabric egress sender, honouring the NP credit for new NPs only
+      if (fe_valid[p] && fabric_eg_ready[p] && !in_reset)
+        fe_valid[p] = 1'b0;
+      if (!fe_valid[p]) begin
+        int pick;
+        pick = -1;
+        if (eg_txq[p].size() > 0 && eg_txq[p][0].not_before <= cycle) begin
+          if (!is_np(eg_txq[p][0].desc) || fabric_eg_np_ready[p])
+            pick = 0;
+          else
+            for (int i = 0; i < eg_txq[p].size(); i++)
+              if (!is_np(eg_txq[p][i].desc)) begin
+                if (eg_txq[p][i].not_before <= cycle)
+                  pick = i;
+                break;
+              end
+        end
+        if (pick >= 0) begin
+          fe_desc[p]  = eg_txq[p][pick].desc;
+          fe_valid[p] = 1'b1;
+          eg_txq[p].delete(pick);
+        end else if (fab_fill[p] && eg_txq[p].size() == 0) begin
+          int choice;
+          choice = $urandom_range(99);
+          fe_valid[p] = 1'b1;
+          if (choice < fill_np_pct && fabric_eg_np_ready[p])
+            fe_desc[p] = random_read(p);
+          else if (choice < fill_np_pct + fill_cpl_pct)
+            fe_desc[p] = make_fabric_cpl(p);
+          else
+            fe_desc[p] = make_posted(p);
+        end
+      end
+
+      // device ingress sender
+      if (pi_valid[p] && port_in_ready[p] && !in_reset)
+        pi_valid[p] = 1'b0;
+      if (!pi_valid[p]) begin
+        if (in_txq[p].size() > 0 && in_txq[p][0].not_before <= cycle) begin
+          pi_desc[p]  = in_txq[p][0].desc;
+          pi_valid[p] = 1'b1;
+          void'(in_txq[p].pop_front());
+        end else if (dev_fill[p]) begin
+          pi_valid[p] = 1'b1;
+          pi_desc[p]  = ($urandom_range(3) == 0) ? device_request(p) : make_posted(p);
+        end
+      end
+
+      fabric_eg_valid[p]  <= fe_valid[p];
+      fabric_eg_desc[p]   <= fe_desc[p];
+      port_in_valid[p]    <= pi_valid[p];
+      port_in_desc[p]     <= pi_desc[p];
+      port_eg_ready[p]    <= sink_ready(port_eg_ready_mode[p]);
+      port_eg_np_ready[p] <= !port_np_low[p];
+      fabric_in_ready[p]  <= sink_ready(fabric_in_ready_mode[p]);
+      fabric_cpl_ready[p] <= sink_ready(fabric_cpl_ready_mode[p]);
+    end
+
+    // configuration sender
+    if (cq_valid && cfg_req_ready && !in_reset)
+      cq_valid = 1'b0;
+    if (!cq_valid && cfg_txq.size() > 0) begin
+      cq_data  = cfg_txq.pop_front();
+      cq_valid = 1'b1;
+    end
+    cfg_cpl_ready <= sink_ready(cfg_cpl_ready_mode);
+    cfg_req_valid <= cq_valid;
+    cfg_req_data  <= cq_data;
+  end
+
+  // ==========================================================================
+  // Configuration access
+  // ==========================================================================
+
+  task automatic cfg_access(input bit write, input int p, input int dword, input bit [3:0] enables,
+                            input bit [31:0] data, output bit [31:0] rdata);
+    logic [63:0] q;
+    int index;
+    int start;
+    q          = '0;
+    q[63]      = write;
+    q[62:61]   = p[1:0];
+    q[60:53]   = cfg_tag;
+    q[52:49]   = enables;
+    q[48:39]   = dword[9:0];
+    q[31:0]    = data;
+    cfg_tag++;
+    cfg_requested++;
+    index = cfg_requested;
+    cfg_txq.push_back(q);
+    start = cycle;
+    while (cfg_completed < index) begin
+      @(posedge core_clk);
+      if (cycle - start > 2000) begin
+        model.error($sformatf("configuration request %016h never completed", q));
+        rdata = '0;
+        return;
+      end
+    end
+    rdata = cfg_rsp[index][31:0];
+  endtask
+
+  task automatic cfg_read(input int p, input int dword, output bit [31:0] data);
+    cfg_access(0, p, dword, 4'hF, 0, data);
+  endtask
+
+  task automatic cfg_write(input int p, input int dword, input bit [3:0] enables, input bit [31:0] data);
+    bit [31:0] unused;
+    cfg_access(1, p, dword, enables, data, unused);
+  endtask
+
+  task automatic expect_reg(input int p, input int dword, input bit [31:0] mask, input bit [31:0] value, input string what);
+    bit [31:0] data;
+    cfg_read(p, dword, data);
+    if ((data & mask) != (value & mask))
+      model.error($sformatf("port %0d %s: register dword %03h reads %08h, expected %08h under mask %08h",
+                            p, what, dword, data, value, mask));
+  endtask
+
+  // ==========================================================================
+  // Stimulus tasks
+  // ==========================================================================
+
+  task automatic wait_cycles(input int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  task automatic aux_drive_link(input int p, input bit value);
+    @(posedge aux_clk);
+    aux_link_up[p] <= value;
+  endtask
+
+  task automatic aux_drive_err(input int p, input bit value);
+    @(posedge aux_clk);
+    aux_err_trigger[p] <= value;
+  endtask
+
+  task automatic settle_after(input int p, input int delay);
+    int epoch = model.epoch[p];
+    fork
+      begin
+        wait_cycles(delay);
+        if (model.mode[p] == MODE_TRANSITION && model.epoch[p] == epoch)
+          model.settle_containment(p);
+      end
+    join_none
+  endtask
+
+  task automatic trigger_software(input int p);
+    bit [31:0] control;
+    control = model.reg_value(p, DW_CONTROL) | 32'h0040_0000;
+    cfg_write(p, DW_CONTROL, 4'b0100, control);
+    settle_after(p, FREEZE_BOUND);
+  endtask
+
+  task automatic trigger_error(input int p);
+    model.begin_containment(p);
+    aux_drive_err(p, 1'b1);
+    settle_after(p, FREEZE_BOUND);
+    aux_drive_err(p, 1'b0);
+  endtask
+
+  task automatic trigger_link_down(input int p);
+    model.begin_containment(p);
+    aux_drive_link(p, 1'b0);
+    settle_after(p, FREEZE_BOUND);
+  endtask
+
+  // Every open request of the ports answered, or an error
+  task automatic wait_answered(input bit [3:0] ports, input int limit, input string what);
+    int start = cycle;
+    forever begin
+      int open = 0;
+      for (int p = 0; p < 4; p++)
+        if (ports[p])
+          open += model.open_requests(p);
+      if (open == 0)
+        break;
+      if (cycle - start > limit) begin
+        for (int p = 0; p < 4; p++)
+          if (ports[p] && model.open_requests(p) > 0)
+            model.error($sformatf("port %0d %s: %0d requests still open after %0d cycles", p, what,
+                                  model.open_requests(p), limit));
+        break;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic wait_sent(input int p, input int count, input int limit, input string what);
+    int start = cycle;
+    while (held[p].size() < count) begin
+      if (cycle - start > limit) begin
+        model.error($sformatf("port %0d %s: only %0d of %0d requests reached the port", p, what, held[p].size(), count));
+        break;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic wait_senders_empty(input bit [3:0] ports, input int limit);
+    int start = cycle;
+    forever begin
+      bit busy = 0;
+      for (int p = 0; p < 4; p++)
+        if (ports[p] && (eg_txq[p].size() > 0 || in_txq[p].size() > 0 || fe_valid[p] || pi_valid[p]))
+          busy = 1;
+      if (!busy)
+        break;
+      if (cycle - start > limit) begin
+        model.error($sformatf("senders of ports %b still busy after %0d cycles", ports, limit));
+        break;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Flush over and Trigger Status set
+  task automatic wait_flush_done(input int p, input int limit);
+    bit [31:0] data;
+    int start = cycle;
+    wait_cycles(30);
+    forever begin
+      cfg_read(p, DW_PORT, data);
+      if (!data[16])
+        break;
+      if (cycle - start > limit) begin
+        model.error($sformatf("port %0d: Flush Busy still set after %0d cycles", p, limit));
+        break;
+      end
+      wait_cycles(8);
+    end
+    expect_reg(p, DW_STATUS, 32'h1, 32'h1, "after the flush");
+    if (model.mode[p] == MODE_TRANSITION)
+      model.settle_containment(p);
+    if (check_aux_contained) begin
+      repeat (4) @(posedge aux_clk);
+      if (!aux_contained[p])
+        model.error($sformatf("port %0d: aux_contained low with Trigger Status set", p));
+    end
+  endtask
+
+  // Clear Trigger Status, repeating while it is ignored, then settle the new state
+  task automatic release_port(input int p, input bit link_up);
+    bit [31:0] data;
+    int tries = 0;
+    model.begin_release(p);
+    forever begin
+      cfg_write(p, DW_STATUS, 4'b0001, 32'h1);
+      cfg_read(p, DW_STATUS, data);
+      if (!data[0])
+        break;
+      tries++;
+      if (tries > 50) begin
+        model.error($sformatf("port %0d: Trigger Status clear ignored 50 times", p));
+        return;
+      end
+      wait_cycles(20);
+    end
+    wait_cycles(SETTLE_CYCLES);
+    if (check_aux_contained && aux_contained[p])
+      model.error($sformatf("port %0d: aux_contained high after the release", p));
+    if (link_up) begin
+      expect_reg(p, DW_PORT, 32'h0007_0000, 32'h0002_0000, "released with link up");
+      model.settle_run(p);
+    end else begin
+      expect_reg(p, DW_PORT, 32'h0007_0000, 32'h0004_0000, "released with link down");
+      expect_reg(p, DW_STATUS, 32'h1, 32'h0, "released with link down");
+      model.settle_containment(p);
+    end
+  endtask
+
+  task automatic link_up_port(input int p);
+    aux_drive_link(p, 1'b1);
+    wait_cycles(SETTLE_CYCLES);
+    expect_reg(p, DW_PORT, 32'h0007_0000, 32'h0002_0000, "link up");
+    model.settle_run(p);
+  endtask
+
+  task automatic core_reset_pulse(input int length);
+    #(period_ns * ($urandom_range(90) + 5) / 100.0);
+    core_rst_n = 1'b0;
+    wait_cycles(length);
+    #(period_ns * ($urandom_range(90) + 5) / 100.0);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic aux_reset_pulse(input int length);
+    #($urandom_range(900) / 100.0 + 0.05);
+    aux_rst_n = 1'b0;
+    repeat (length) @(posedge aux_clk);
+    #($urandom_range(900) / 100.0 + 0.05);
+    aux_rst_n = 1'b1;
+  endtask
+
+  // Reset, links up, every port seen in RUN
+  task automatic bring_up(input bit [3:0] links);
+    aux_link_up     = '0;
+    aux_err_trigger = '0;
+    core_rst_n      = 1'b0;
+    aux_rst_n       = 1'b0;
+    repeat (6) @(posedge aux_clk);
+    #1.3 aux_rst_n = 1'b1;
+    wait_cycles(4);
+    #(period_ns * 0.3) core_rst_n = 1'b1;
+    wait_cycles(4);
+    for (int p = 0; p < 4; p++)
+      if (links[p])
+        aux_drive_link(p, 1'b1);
+    wait_cycles(SETTLE_CYCLES);
+    for (int p = 0; p < 4; p++)
+      if (links[p]) begin
+        expect_reg(p, DW_PORT, 32'h0007_0000, 32'h0002_0000, "after bring-up");
+        model.settle_run(p);
+      end else
+        model.settle_containment(p);
+  endtask
+
+  task automatic quiet_all(input int limit);
+    for (int p = 0; p < 4; p++) begin
+      fab_fill[p] = 0;
+      dev_fill[p] = 0;
+    end
+    wait_senders_empty(4'hF, limit);
+    wait_answered(4'hF, limit, "at the end");
+    wait_cycles(100);
+  endtask
+
+  task automatic check_unexpected(input int p);
+    bit [31:0] data;
+    cfg_read(p, DW_COUNTERS, data);
+    if (int'(data[15:0]) < model.unexpected_min[p] || int'(data[15:0]) > model.unexpected_max[p])
+      model.error($sformatf("port %0d: Unexpected Completions %0d, expected %0d to %0d", p, data[15:0],
+                            model.unexpected_min[p], model.unexpected_max[p]));
+  endtask
+
+  // Fault injection through the RAM model. A RAM clock may run only on access, so the slice is
+  // given traffic until the flip is taken: ingress posted (0), egress posted (1) or a completion
+  // for an unused key that reads both way RAMs (2).
+  task automatic inject(input int p, input string ram, input int word, input bit [63:0] mask, input int poke);
+    int start = cycle;
+    dpc_fault_pkg::target    = $sformatf("g_port[%0d].u_port.%s", p, ram);
+    dpc_fault_pkg::address   = word[6:0];
+    dpc_fault_pkg::flip_mask = mask;
+    dpc_fault_pkg::inject    = 1'b1;
+    while (dpc_fault_pkg::inject) begin
+      if ((cycle - start) % 6 == 0)
+        case (poke)
+          0:       in_txq[p].push_back('{make_posted(p), 0});
+          1:       eg_txq[p].push_back('{make_posted(p), 0});
+          default: in_txq[p].push_back('{make_cpl(0, key_for_set(POKE_SET, 19'h7_7777), 0, 4, 1), 0});
+        endcase
+      @(posedge core_clk);
+      if (cycle - start > 400) begin
+        model.error($sformatf("fault injection into %s word %0d was not taken", dpc_fault_pkg::target, word));
+        dpc_fault_pkg::inject = 1'b0;
+        break;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // Sustained mixed traffic on every port and both directions
+  task automatic test_workload();
+    int window_start;
+    int window_end;
+    int figure = 1 << 30;
+    bring_up(4'hF);
+    fill_np_pct   = 30;
+    fill_cpl_pct  = 30;
+    dev_delay_min = 4;
+    dev_delay_max = 24;
+    dev_split_pct = 50;
+    dev_ur_pct    = 3;
+    for (int p = 0; p < 4; p++)
+      dev_fill[p] = 1;
+    wait_cycles(offset);
+    for (int p = 0; p < 4; p++)
+      fab_fill[p] = 1;
+    rate_start  = cycle;
+    record_rate = 1;
+    check_np_ready = 1;
+    $display("FIGURE workload_start_ns %0d", int'($realtime));
+    wait_cycles(4400);
+    $display("FIGURE workload_end_ns %0d", int'($realtime));
+    record_rate = 0;
+    check_np_ready = 0;
+
+    // The figure is the fewest descriptors that any one (port, direction) stream delivered in any
+    // 1000 consecutive steady-state cycles, so 500 means one descriptor every two cycles.
+    window_start = rate_start + 300;
+    window_end   = rate_start + 4300;
+    for (int s = 0; s < 8; s++) begin
+      int count [] = new[window_end - window_start];
+      int sum = 0;
+      foreach (count[i])
+        count[i] = 0;
+      for (int i = 0; i < rate_stamps[s].size(); i++)
+        if (rate_stamps[s][i] >= window_start && rate_stamps[s][i] < window_end)
+          count[rate_stamps[s][i] - window_start]++;
+      for (int i = 0; i < 1000; i++)
+        sum += count[i];
+      if (sum < figure)
+        figure = sum;
+      for (int i = 1000; i < count.size(); i++) begin
+        sum += count[i] - count[i - 1000];
+        if (sum < figure)
+          figure = sum;
+      end
+      $display("stream port %0d %s: %0d descriptors in %0d cycles", s / 2, (s % 2) ? "ingress" : "egress",
+               rate_stamps[s].size(), 4400);
+    end
+    $display("FIGURE desc_per_kcycle %0d", figure);
+    quiet_all(4000);
+    for (int p = 0; p < 4; p++)
+      check_unexpected(p);
+  endtask
+
+  // Links up and nothing else
+  task automatic test_idle();
+    bring_up(4'hF);
+    for (int p = 0; p < 4; p++) begin
+      expect_reg(p, DW_STATUS, 32'hFFFF_FFFF, 32'h0, "idle");
+      expect_reg(p, DW_COUNTERS, 32'hFFFF_FFFF, 32'h0, "idle");
+    end
+    wait_cycles(50);
+    idle_watch = 1;
+    $display("FIGURE idle_start_ns %0d", int'($realtime));
+    wait_cycles(4000);
+    $display("FIGURE idle_end_ns %0d", int'($realtime));
+    idle_watch = 0;
+  endtask
+
+  // Containment against partial and last completions in flight
+  // Variant 4 puts one read in each of 32 consecutive sets and holds their partial and last
+  // completions in the ingress queue in set order; released just after the trigger, they meet the
+  // walk at a distance that steps through every small value across those sets.
+  task automatic race_port(input int p, input int rounds);
+    for (int round = 0; round < rounds; round++) begin
+      dpc_request reqs [$];
+      int variant = (round + p) % 5;
+      int count = (variant == 4) ? 32 : 12;
+      int base = $urandom_range(95);
+      int delay;
+      dev_mode[p] = 1;
+      held[p].delete();
+      for (int i = 0; i < count; i++) begin
+        int set = (variant == 4) ? base + i : (i * 11 + round * 37 + p * 5) % 128;
+        int key = key_for_set(set, (p << 12) | (round << 6) | i | 19'h40000);
+        eg_txq[p].push_back('{make_np(0, key, $urandom_range(7), $urandom_range(7), $urandom_range(127),
+                                      rand_range(130, 500)), 0});
+      end
+      wait_sent(p, count, 2000, "race");
+      for (int i = 0; i < held[p].size(); i++)
+        reqs.push_back(held[p][i]);
+      held[p].delete();
+      if (variant == 1 || variant == 3 || variant == 4)
+        fabric_in_ready_mode[p] = 1;
+      fabric_cpl_ready_mode[p] = (variant == 3) ? 3 : 0;
+      if (variant == 4)
+        foreach (reqs[i]) begin
+          int bytes = np_bytes(reqs[i].desc);
+          int lower = int'(reqs[i].desc[19:13]);
+          int total = ((lower & 3) + bytes + 3) / 4;
+          int first = rand_range(1, total - 1);
+          int delivered = 4 * first - (lower & 3);
+          in_txq[p].push_back('{make_cpl(0, reqs[i].key, lower, bytes, first), cycle});
+          in_txq[p].push_back('{make_cpl(0, reqs[i].key, (lower + delivered) % 128, bytes - delivered, total - first), cycle});
+        end
+      else
+        for (int i = 0; i + 2 < count; i += 3)
+          device_answer_interleaved(p, reqs[i], reqs[i + 1], reqs[i + 2], cycle);
+      delay = rand_range(0, 40);
+      if (variant == 1 || variant == 3)
+        delay = rand_range(20, 60);
+      if (variant == 4)
+        delay = 150;
+      wait_cycles(delay);
+      if (variant == 2)
+        trigger_error(p);
+      else
+        trigger_software(p);
+      if (variant == 1 || variant == 3) begin
+        wait_cycles(rand_range(0, 160));
+        fabric_in_ready_mode[p] = 0;
+      end
+      if (variant == 4) begin
+        wait_cycles(rand_range(0, 40));
+        fabric_in_ready_mode[p] = 0;
+      end
+      wait_answered(4'(1 << p), 4000, "race");
+      wait_senders_empty(4'(1 << p), 2000);
+      wait_flush_done(p, 2000);
+      expect_reg(p, DW_STATUS, 32'h67, (variant == 2) ? 32'h05 : 32'h27, "trigger reason");
+      wait_cycles(40);
+      release_port(p, 1);
+    end
+  endtask
+
+  // Mixed traffic with random back-pressure, then a random trigger, flush and release
+  task automatic stress_port(input int p, input int rounds);
+    for (int round = 0; round < rounds; round++) begin
+      int kind = $urandom_range(2);
+      dev_mode[p]              = 0;
+      port_eg_ready_mode[p]    = $urandom_range(3) == 1 ? 0 : $urandom_range(3);
+      fabric_in_ready_mode[p]  = $urandom_range(1) ? 0 : 3;
+      fabric_cpl_ready_mode[p] = $urandom_range(1) ? 0 : 2;
+      if (port_eg_ready_mode[p] == 1)
+        port_eg_ready_mode[p] = 3;
+      fab_fill[p] = 1;
+      dev_fill[p] = 1;
+      wait_cycles(rand_range(100, 500));
+      case (kind)
+        0:       trigger_software(p);
+        1:       trigger_error(p);
+        default: trigger_link_down(p);
+      endcase
+      wait_cycles(rand_range(0, 100));
+      fab_fill[p] = 0;
+      dev_fill[p] = 0;
+      wait_senders_empty(4'(1 << p), 3000);
+      wait_answered(4'(1 << p), 3000, "stress");
+      wait_flush_done(p, 2000);
+      port_eg_ready_mode[p]    = 0;
+      fabric_in_ready_mode[p]  = 0;
+      fabric_cpl_ready_mode[p] = 0;
+      if (kind == 2) begin
+        release_port(p, 0);
+        link_up_port(p);
+      end else
+        release_port(p, 1);
+    end
+  endtask
+
+  task automatic test_race();
+    bring_up(4'hF);
+    for (int p = 0; p < 4; p++)
+      fabric_cpl_ready_mode[p] = 0;
+    fork
+      race_port(0, 15);
+      race_port(1, 15);
+      race_port(2, 15);
+      race_port(3, 15);
+    join
+    fill_np_pct   = 30;
+    fill_cpl_pct  = 20;
+    dev_delay_min = 2;
+    dev_delay_max = 40;
+    dev_split_pct = 50;
+    dev_ur_pct    = 5;
+    fork
+      stress_port(0, 6);
+      stress_port(1, 6);
+      stress_port(2, 6);
+      stress_port(3, 6);
+    join
+    quiet_all(2000);
+    for (int p = 0; p < 4; p++)
+      check_unexpected(p);
+  endtask
+
+  // Every way entry and CAM entry of every port in use, then link-down
+  task automatic test_drain();
+    int seen_cycle;
+    int worst = 0;
+    bring_up(4'hF);
+    for (int p = 0; p < 4; p++) begin
+      int keys [$];
+      dev_mode[p] = 1;
+      for (int s = 0; s < 128; s++) begin
+        keys.push_back(key_for_set(s, (p << 14) | (s << 2) | 0));
+        keys.push_back(key_for_set(s, (p << 14) | (s << 2) | 1));
+        if (s < CAM_ENTRIES)
+          keys.push_back(key_for_set(s, (p << 14) | (s << 2) | 2));
+      end
+      keys.shuffle();
+      foreach (keys[i])
+        eg_txq[p].push_back('{make_np($urandom_range(3), keys[i], $urandom_range(7), $urandom_range(7),
+                                      $urandom_range(127), rand_range(1, 4096)), 0});
+    end
+    for (int p = 0; p < 4; p++)
+      wait_sent(p, 256 + CAM_ENTRIES, 6000, "tracker fill");
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < held[p].size(); i++)
+        drain_order[p].push_back(held[p][i].key);
+    wait_cycles(300);
+
+    // Trigger seen in the core domain: the aux edge that samples the fall, plus the two synchronizer stages
+    @(posedge aux_clk);
+    for (int p = 0; p < 4; p++)
+      model.begin_containment(p);
+    aux_link_up <= 4'h0;
+    @(posedge aux_clk);
+    wait_cycles(2);
+    seen_cycle = cycle;
+    for (int p = 0; p < 4; p++)
+      settle_after(p, FREEZE_BOUND);
+    wait_answered(4'hF, 3000, "drain");
+    for (int p = 0; p < 4; p++) begin
+      if (headers_seen[p] != 256 + CAM_ENTRIES)
+        model.error($sformatf("port %0d: %0d synthesized completions for %0d entries", p, headers_seen[p], 256 + CAM_ENTRIES));
+      if (last_header_cycle[p] - seen_cycle > worst)
+        worst = last_header_cycle[p] - seen_cycle;
+    end
+    $display("FIGURE drain_cycles %0d", worst);
+    for (int p = 0; p < 4; p++)
+      check_walk_order(p);
+    for (int p = 0; p < 4; p++) begin
+      wait_flush_done(p, 500);
+      expect_reg(p, DW_STATUS, 32'h67, 32'h01, "link-down reason");
+      release_port(p, 0);
+      link_up_port(p);
+      dev_mode[p] = 0;
+    end
+    dev_delay_min = 2;
+    dev_delay_max = 10;
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 20; i++)
+        eg_txq[p].push_back('{random_read(p), 0});
+    quiet_all(3000);
+  endtask
+
+  // Walk headers in set order, then the CAM entries: the third request delivered to a set is the CAM one
+  function automatic void check_walk_order(int p);
+    int delivered [int];
+    bit in_cam [int];
+    int last_set = -1;
+    int way_headers = 0;
+    for (int i = 0; i < drain_order[p].size(); i++) begin
+      int set = key_set(drain_order[p][i]);
+      if (!delivered.exists(set))
+        delivered[set] = 0;
+      delivered[set]++;
+      in_cam[drain_order[p][i]] = (delivered[set] > 2);
+    end
+    for (int i = 0; i < model.header_keys[p].size(); i++) begin
+      int key = model.header_keys[p][i];
+      if (!in_cam.exists(key))
+        continue;
+      if (in_cam[key]) begin
+        if (way_headers < 256)
+          model.error($sformatf("port %0d: CAM entry %07h answered after only %0d way entries", p, key, way_headers));
+      end else begin
+        way_headers++;
+        if (key_set(key) < last_set)
+          model.error($sformatf("port %0d: walk answered set %0d after set %0d", p, key_set(key), last_set));
+        last_set = key_set(key);
+      end
+    end
+  endfunction
+
+  // Uncontended completions, one in flight at a time, at awake and at clock-gated slices
+  task automatic latency_port(input int p);
+    for (int i = 0; i < 8; i++) begin
+      logic [55:0] list [$];
+      held[p].delete();
+      eg_txq[p].push_back('{make_read(p, next_key(p), rand_range(64, 256)), 0});
+      wait_sent(p, 1, 500, "latency");
+      build_completions(held[p].pop_front(), (i < 4) ? 0 : 100, 0, list);
+      foreach (list[j]) begin
+        wait_cycles((i % 2) ? 12 : 300);
+        in_txq[p].push_back('{list[j], 0});
+        wait_cycles(30);
+      end
+      wait_answered(4'(1 << p), 500, "latency");
+    end
+  endtask
+
+  task automatic test_latency();
+    bring_up(4'hF);
+    dev_mode = '{1, 1, 1, 1};
+    dev_ur_pct = 0;
+    measure_latency = 1;
+    fork
+      latency_port(0);
+      latency_port(1);
+      latency_port(2);
+      latency_port(3);
+    join
+    measure_latency = 0;
+    $display("FIGURE cpl_latency_cycles %0d", worst_latency);
+    quiet_all(1000);
+  endtask
+
+  // Requests to one set and a full CAM
+  task automatic conflict_fill(input int p, input int set, input int count, input int tag_base);
+    for (int i = 0; i < count; i++)
+      eg_txq[p].push_back('{make_read(p, key_for_set(set, tag_base + i), rand_range(4, 200)), 0});
+  endtask
+
+  task automatic test_conflict();
+    int base = 19'h10000;
+    bit [31:0] data;
+    bring_up(4'hF);
+    dev_split_pct = 30;
+    dev_ur_pct    = 0;
+    dev_delay_min = 2;
+    dev_delay_max = 8;
+
+    // requests to one set 2 and 4 cycles apart with 0, 1 and 2 ways free, port 0 and port 1
+    for (int free = 0; free <= 2; free++)
+      for (int gap = 2; gap <= 4; gap += 2) begin
+        int p = (gap == 2) ? 0 : 1;
+        int set = 9 + free * 20 + gap;
+        dev_mode[p] = 1;
+        held[p].delete();
+        conflict_fill(p, set, 2 - free, base);
+        base += 8;
+        wait_sent(p, 2 - free, 500, "set prefill");
+        wait_cycles(20);
+        for (int i = 0; i < 3; i++)
+          eg_txq[p].push_back('{make_read(p, key_for_set(set, base + i), rand_range(4, 200)), cycle + 2 + gap * i});
+        base += 8;
+        wait_sent(p, 5 - free, 500, "set conflict");
+        release_held(p, 4 - free);
+        wait_cycles(60);
+        trigger_software(p);
+        wait_answered(4'(1 << p), 2000, "set conflict walk");
+        wait_flush_done(p, 1000);
+        release_port(p, 1);
+      end
+
+    // Full CAM: 2 ways and 32 CAM entries on one set, the next NP waits, P and Cpl pass it
+    for (int p = 0; p < 4; p++) begin
+      dev_mode[p] = (p == 2) ? 2 : 1;
+      held[p].delete();
+      conflict_fill(p, 77, 2 + CAM_ENTRIES, base);
+    end
+    base += 64;
+    for (int p = 0; p < 4; p++)
+      wait_sent(p, 2 + CAM_ENTRIES, 2000, "CAM fill");
+    for (int p = 0; p < 4; p++) begin
+      eg_txq[p].push_back('{make_read(p, key_for_set(77, base), 16), 0});
+      if (p == 2)
+        eg_txq[p].push_back('{{2'b00, DOORBELL}, 0});
+      eg_txq[p].push_back('{make_fabric_cpl(p), 0});
+      for (int i = 0; i < 6; i++)
+        eg_txq[p].push_back('{make_posted(p), 0});
+    end
+    base += 4;
+    wait_cycles(300);
+    for (int p = 0; p < 4; p++) begin
+      if (eg_txq[p].size() != 0)
+        model.error($sformatf("port %0d: posted and completion descriptors not accepted behind a blocked NP", p));
+      if (p != 2 && held[p].size() != 2 + CAM_ENTRIES)
+        model.error($sformatf("port %0d: %0d NPs at the port with the set and the CAM full", p, held[p].size()));
+    end
+
+    // port 2's device answers only after the doorbell, which had to pass the blocked NP
+    if (held[2].size() != 1)
+      model.error($sformatf("port 2: %0d NPs held after the doorbell, expected the one that was blocked", held[2].size()));
+    release_held(2, held[2].size());
+    wait_answered(4'b0100, 2000, "doorbell");
+
+    // port 0 frees one entry, port 1 is triggered with the NP head blocked, port 3 answers all
+    release_held(0, 1);
+    wait_cycles(100);
+    if (held[0].size() != 2 + CAM_ENTRIES)
+      model.error($sformatf("port 0: blocked NP not sent after an entry was freed (%0d held)", held[0].size()));
+    release_held(0, held[0].size());
+    model.header_keys[1].delete();
+    model.header_queued[1].delete();
+    trigger_software(1);
+    wait_answered(4'b0011, 3000, "CAM full");
+    if (model.header_queued[1].size() != 3 + CAM_ENTRIES || !model.header_queued[1][0])
+      model.error($sformatf("port 1: %0d headers, the first %s the blocked queued NP", model.header_queued[1].size(),
+                            (model.header_queued[1].size() > 0 && model.header_queued[1][0]) ? "is" : "is not"));
+    wait_flush_done(1, 1000);
+    release_port(1, 1);
+    held[1].delete();
+    release_held(3, held[3].size());
+    wait_cycles(100);
+    release_held(3, held[3].size());
+    wait_answered(4'b1000, 3000, "CAM full");
+
+    // posted traffic keeps flowing while the port withholds NP credit
+    for (int p = 0; p < 4; p++)
+      dev_mode[p] = 0;
+    check_np_ready = 1;
+    port_np_low[3] = 1;
+    wait_cycles(4);
+    for (int i = 0; i < 70; i++) begin
+      eg_txq[3].push_back('{make_read(3, next_key(3), 8), 0});
+      if (i % 2)
+        eg_txq[3].push_back('{make_posted(3), 0});
+    end
+    wait_cycles(600);
+    if (fabric_eg_np_ready[3])
+      model.error("port 3: fabric3_eg_np_ready still high with the NP list full");
+    begin
+      int prior = portside_eg_count[3];
+      for (int i = 0; i < 20; i++)
+        eg_txq[3].push_back('{make_posted(3), 0});
+      wait_cycles(200);
+      if (portside_eg_count[3] - prior < 20)
+        model.error($sformatf("port 3: only %0d of 20 posted requests passed the NPs waiting for credit",
+                              portside_eg_count[3] - prior));
+    end
+    port_np_low[3] = 0;
+    check_np_ready = 0;
+    quiet_all(4000);
+    for (int p = 0; p < 4; p++)
+      check_unexpected(p);
+  endtask
+
+  // Core reset alone in mid-traffic, then a sleeping slice with entries across a reset
+  task automatic test_core_reset();
+    bit [31:0] data;
+    bring_up(4'hF);
+    fill_np_pct   = 30;
+    fill_cpl_pct  = 20;
+    dev_delay_min = 4;
+    dev_delay_max = 40;
+    dev_split_pct = 50;
+    for (int p = 0; p < 4; p++) begin
+      fab_fill[p] = 1;
+      dev_fill[p] = 1;
+    end
+    wait_cycles(rand_range(600, 900));
+
+    // reset with every sender holding valid and a configuration read waiting
+    fork
+      core_reset_pulse(CORE_RESET_MIN + 4);
+      begin
+        wait_cycles(3);
+        cfg_read(2, DW_CONTROL, data);
+        if (data != 32'h0001_0080)
+          model.error($sformatf("DPC Control read in the first cycles after reset: %08h", data));
+      end
+    join
+    for (int p = 0; p < 4; p++)
+      held[p].delete();
+    wait_cycles(SETTLE_CYCLES);
+    for (int p = 0; p < 4; p++) begin
+      expect_reg(p, DW_PORT, 32'h0007_FFFF, 32'h0002_0000, "after core reset");
+      model.settle_run(p);
+    end
+    wait_cycles(500);
+    quiet_all(4000);
+
+    // port 2 asleep with ten reads outstanding
+    dev_mode[2] = 1;
+    for (int i = 0; i < 10; i++)
+      eg_txq[2].push_back('{make_read(2, next_key(2), rand_range(4, 64)), 0});
+    wait_sent(2, 10, 500, "sleeping slice");
+    wait_cycles(400);
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_cycles(SETTLE_CYCLES);
+    for (int p = 0; p < 4; p++) begin
+      expect_reg(p, DW_PORT, 32'h0007_0000, 32'h0002_0000, "after core reset");
+      model.settle_run(p);
+    end
+    dev_split_pct = 0;
+    release_held(2, 5);
+    wait_cycles(100);
+    expect_reg(2, DW_COUNTERS, 32'h0000_FFFF, 32'd5, "late completions after reset");
+    headers_seen[2] = 0;
+    trigger_software(2);
+    wait_cycles(400);
+    wait_flush_done(2, 500);
+    if (headers_seen[2] != 0)
+      model.error($sformatf("port 2: %0d synthesized completions for requests lost by reset", headers_seen[2]));
+    release_port(2, 1);
+    release_held(2, 5);
+    wait_cycles(100);
+    expect_reg(2, DW_COUNTERS, 32'h0000_FFFF, 32'd10, "late completions after reset");
+    dev_mode[2] = 0;
+    for (int p = 0; p < 4; p++)
+      eg_txq[p].push_back('{random_read(p), 0});
+    quiet_all(2000);
+  endtask
+
+  // Aux reset alone in mid-traffic, then link and error edges
+  task automatic test_aux_reset();
+    bring_up(4'hF);
+    check_aux_contained = 0;
+    for (int p = 0; p < 4; p++) begin
+      port_eg_ready_mode[p]    = 2;
+      fabric_in_ready_mode[p]  = 3;
+      fabric_cpl_ready_mode[p] = 2;
+    end
+    cfg_cpl_ready_mode = 3;
+    fill_np_pct   = 30;
+    fill_cpl_pct  = 20;
+    dev_delay_min = 4;
+    dev_delay_max = 30;
+    dev_split_pct = 50;
+    for (int p = 0; p < 4; p++) begin
+      fab_fill[p] = 1;
+      dev_fill[p] = 1;
+    end
+    wait_cycles(500);
+    fork
+      aux_reset_pulse(AUX_RESET_MIN + 2);
+      begin
+        // edges seen only by an aux side in reset
+        repeat (2) @(posedge aux_clk);
+        aux_link_up[3]     <= 1'b0;
+        aux_err_trigger[1] <= 1'b1;
+      end
+      begin
+        repeat (3) @(posedge aux_clk);
+        if (aux_contained !== 4'h0)
+          model.error($sformatf("aux_contained %b during aux reset", aux_contained));
+      end
+    join
+    wait_cycles(200);
+    for (int p = 0; p < 4; p++)
+      expect_reg(p, DW_STATUS, 32'h1, 32'h0, "after aux reset");
+    expect_reg(3, DW_PORT, 32'h0002_0000, 32'h0, "link level taken as found");
+    aux_err_trigger[1] <= 1'b0;
+    aux_drive_link(3, 1'b1);
+    wait_cycles(500);
+
+    // edges after the aux reset trigger as usual
+    trigger_link_down(0);
+    trigger_error(2);
+    wait_cycles(300);
+    for (int p = 0; p < 4; p++) begin
+      fab_fill[p] = 0;
+      dev_fill[p] = 0;
+    end
+    wait_senders_empty(4'hF, 2000);
+    wait_flush_done(0, 1000);
+    wait_flush_done(2, 1000);
+    expect_reg(0, DW_STATUS, 32'h67, 32'h01, "link-down reason");
+    expect_reg(2, DW_STATUS, 32'h67, 32'h05, "error reason");
+    @(posedge aux_clk);
+    repeat (4) @(posedge aux_clk);
+    if (aux_contained !== 4'b0101)
+      model.error($sformatf("aux_contained %b, expected 0101", aux_contained));
+    release_port(2, 1);
+    release_port(0, 0);
+    link_up_port(0);
+    repeat (6) @(posedge aux_clk);
+    if (aux_contained !== 4'b0000)
+      model.error($sformatf("aux_contained %b after release, expected 0000", aux_contained));
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 8; i++)
+        eg_txq[p].push_back('{random_read(p), 0});
+    quiet_all(3000);
+  endtask
+
+  // Resets at their minimum lengths against link edges and each other
+  task automatic recover_port(input int p);
+    bit [31:0] status;
+    bit [31:0] portreg;
+    cfg_read(p, DW_STATUS, status);
+    cfg_read(p, DW_PORT, portreg);
+    if (status[0]) begin
+      if (status[6:1] != 6'h00 && status[6:1] != 6'h13)
+        model.error($sformatf("port %0d: trigger reason %02h after a link fall", p, status[6:1]));
+      model.begin_containment(p);
+      wait_flush_done(p, 1000);
+      release_port(p, aux_link_up[p]);
+    end else if (!aux_link_up[p] && !portreg[18] && portreg[17])
+      model.error($sformatf("port %0d: link down, not contained, and Link Up still set", p));
+    if (!aux_link_up[p])
+      aux_drive_link(p, 1'b1);
+    wait_cycles(SETTLE_CYCLES);
+    cfg_read(p, DW_PORT, portreg);
+    if (portreg[18] || !portreg[17])
+      model.error($sformatf("port %0d: register %08h after the link returned", p, portreg));
+    model.settle_run(p);
+  endtask
+
+  task automatic test_reset_sweep();
+    bring_up(4'hF);
+    check_aux_contained = 0;
+    for (int p = 0; p < 4; p++) begin
+      port_eg_ready_mode[p]    = 3;
+      fabric_in_ready_mode[p]  = 3;
+      fabric_cpl_ready_mode[p] = 3;
+    end
+    cfg_cpl_ready_mode = 2;
+    fill_np_pct   = 30;
+    fill_cpl_pct  = 20;
+    dev_delay_min = 4;
+    dev_delay_max = 30;
+    dev_split_pct = 50;
+    for (int k = 0; k < 39; k++) begin
+      int p = k % 4;
+      int kind = k % 3;
+      int step = k / 3;
+      for (int q = 0; q < 4; q++) begin
+        fab_fill[q] = 1;
+        dev_fill[q] = 1;
+      end
+      wait_cycles(rand_range(150, 400));
+      if ($urandom_range(1))
+        trigger_software((p + 1) % 4);
+      wait_cycles(rand_range(0, 30));
+      for (int q = 0; q < 4; q++)
+        model.begin_containment(q);
+      fork
+        if (kind == 0 || kind == 2)
+          core_reset_pulse(CORE_RESET_MIN);
+        if (kind == 1 || kind == 2)
+          aux_reset_pulse(AUX_RESET_MIN);
+        begin
+          // link fall swept across the end of the reset, one core cycle per step
+          wait_cycles((kind == 1) ? 10 * AUX_RESET_MIN - 4 + step : CORE_RESET_MIN - 6 + step);
+          aux_link_up[p] <= 1'b0;
+        end
+      join
+      for (int q = 0; q < 4; q++) begin
+        fab_fill[q] = 0;
+        dev_fill[q] = 0;
+      end
+      wait_cycles(SETTLE_CYCLES);
+      wait_senders_empty(4'hF, 2000);
+      for (int q = 0; q < 4; q++)
+        held[q].delete();
+      wait_cycles(300);
+      for (int q = 0; q < 4; q++)
+        recover_port(q);
+      wait_answered(4'hF, 3000, "reset sweep");
+      wait_cycles(100);
+    end
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 8; i++)
+        eg_txq[p].push_back('{random_read(p), 0});
+    quiet_all(3000);
+  endtask
+
+  // Single and double errors in queue and way RAMs
+  task automatic test_ecc();
+    bit [31:0] data;
+    int key;
+    bring_up(4'hF);
+    dev_split_pct = 0;
+    dev_ur_pct    = 0;
+    dev_delay_min = 2;
+    dev_delay_max = 6;
+
+    // walk of port 0 right after reset over never-written words made uncorrectable
+    for (int w = 0; w < 128; w += 4) begin
+      inject(0, "u_tracker.u_way0_ram", w, 64'h0000_0100_0000_0011, 2);
+      inject(0, "u_tracker.u_way1_ram", w + 1, 64'h0008_0000_0000_2001, 2);
+    end
+    wait_cycles(100);
+    headers_seen[0] = 0;
+    trigger_software(0);
+    wait_flush_done(0, 1000);
+    expect_reg(0, DW_STATUS, 32'h67, 32'h27, "software reason, no ECC trigger");
+    expect_reg(0, DW_COUNTERS, 32'hFFFF_0000, 32'h0, "no corrected errors from unused words");
+    if (headers_seen[0] != 0)
+      model.error($sformatf("port 0: %0d synthesized completions from a walk with no entries", headers_seen[0]));
+    release_port(0, 1);
+
+    // an allocation into a stale way beside a live entry, swept against a lookup and a walk
+    dev_mode[0] = 1;
+    for (int d = 0; d < 16; d++) begin
+      int set = 60 + d;
+      int key_b = key_for_set(set, 19'h1_2000 + d);
+      int key_a = key_for_set(set, 19'h1_3000 + d);
+      held[0].delete();
+      inject(0, "u_tracker.u_way0_ram", set, 64'h0000_0400_0000_0005, 2);
+      inject(0, "u_tracker.u_way1_ram", set, 64'h0100_0000_0000_0009, 2);
+      wait_cycles(20);
+      eg_txq[0].push_back('{make_read(0, key_b, 16), 0});
+      wait_sent(0, 1, 300, "stale way");
+      wait_cycles(20);
+      eg_txq[0].push_back('{make_read(0, key_a, 24), cycle + 2});
+      if (d < 8) begin
+        release_held_at(0, 0, cycle + d);
+        wait_cycles(60);
+      end else begin
+        wait_cycles(d - 6);
+        trigger_software(0);
+        wait_flush_done(0, 1000);
+        expect_reg(0, DW_STATUS, 32'h67, 32'h27, "walk beside a stale way");
+        release_port(0, 1);
+        held[0].delete();
+      end
+      wait_cycles(10);
+      expect_reg(0, DW_STATUS, 32'h1, 32'h0, "no false ECC trigger");
+      release_held(0, held[0].size());
+      wait_answered(4'b0001, 500, "stale way");
+    end
+    expect_reg(0, DW_COUNTERS, 32'hFFFF_0000, 32'h0, "no corrected errors from stale ways");
+    dev_mode[0] = 0;
+
+    // Single errors in port 1's queue RAM: egress words with the port stalled, then ingress words
+    port_eg_ready_mode[1] = 1;
+    for (int i = 0; i < 70; i++)
+      eg_txq[1].push_back('{make_posted(1), 0});
+    wait_cycles(300);
+    for (int w = 0; w < 64; w++)
+      inject(1, "u_queue.u_ram", w, 64'h1 << ((w * 7) % 64), 0);
+    port_eg_ready_mode[1] = 0;
+    wait_cycles(300);
+    cfg_read(1, DW_COUNTERS, data);
+    if (data[31:16] < 56 || data[31:16] > 64)
+      model.error($sformatf("port 1: %0d corrected errors for 64 single errors in stored egress words", data[31:16]));
+    fabric_in_ready_mode[1] = 1;
+    for (int i = 0; i < 70; i++)
+      in_txq[1].push_back('{make_posted(1), 0});
+    wait_cycles(300);
+    begin
+      bit [31:0] prior = data;
+      for (int w = 64; w < 128; w++)
+        inject(1, "u_queue.u_ram", w, 64'h1 << ((w * 5) % 64), 1);
+      fabric_in_ready_mode[1] = 0;
+      wait_cycles(300);
+      cfg_read(1, DW_COUNTERS, data);
+      if (data[31:16] - prior[31:16] < 56 || data[31:16] - prior[31:16] > 64)
+        model.error($sformatf("port 1: %0d corrected errors for 64 single errors in stored ingress words",
+                              data[31:16] - prior[31:16]));
+    end
+
+    // Single error in a live way entry of port 1: counted once, traffic intact
+    dev_mode[1] = 1;
+    held[1].delete();
+    key = key_for_set(40, 19'h2_4444);
+    eg_txq[1].push_back('{make_read(1, key, 300), 0});
+    wait_sent(1, 1, 300, "way single error");
+
+    // later writes to both ways push the entry out of the forwarding buffers, so the lookup reads the RAM
+    for (int i = 0; i < 8; i++)
+      eg_txq[1].push_back('{make_read(1, key_for_set(90 + i / 2, 19'h2_6000 + i), 8), 0});
+    wait_sent(1, 9, 300, "way single error");
+    begin
+      dpc_request entry = held[1].pop_front();
+      release_held(1, 8);
+      held[1].push_back(entry);
+    end
+    wait_cycles(80);
+    cfg_read(1, DW_COUNTERS, data);
+    inject(1, "u_tracker.u_way0_ram", 40, 64'h0000_0000_0040_0000, 2);
+    inject(1, "u_tracker.u_way1_ram", 40, 64'h0000_0000_0040_0000, 2);
+    dev_split_pct = 100;
+    release_held(1, 1);
+    wait_answered(4'b0010, 500, "way single error");
+    if (held[1].size() != 0)
+      model.error("port 1: way single error sequence left requests held");
+    dev_split_pct = 0;
+    expect_reg(1, DW_COUNTERS, 32'hFFFF_0000, data + 32'h0001_0000, "one corrected way error");
+    expect_reg(1, DW_STATUS, 32'h1, 32'h0, "single error is no trigger");
+    dev_mode[1] = 0;
+
+    // Double error in a live way entry of port 2: port 2 alone is contained
+    fill_np_pct  = 30;
+    fill_cpl_pct = 20;
+    for (int p = 0; p < 4; p++)
+      if (p != 2) begin
+        fab_fill[p] = 1;
+        dev_fill[p] = 1;
+      end
+    dev_mode[2] = 1;
+    held[2].delete();
+    key = key_for_set(50, 19'h3_3333);
+    eg_txq[2].push_back('{make_read(2, key, 100), 0});
+    for (int i = 0; i < 5; i++)
+      eg_txq[2].push_back('{make_read(2, next_key(2), 100), 0});
+    wait_sent(2, 6, 300, "way double error");
+    inject(2, "u_tracker.u_way0_ram", 50, 64'h0000_0800_0000_0100, 2);
+    inject(2, "u_tracker.u_way1_ram", 50, 64'h0000_0800_0000_0100, 2);
+    held[2][0].corrupt = 1;
+    model.corrupt_allowance[2] = 1;
+    model.begin_containment(2);
+    release_held(2, 1);
+    wait_cycles(100);
+    model.settle_containment(2);
+    wait_answered(4'b0100, 2000, "way double error");
+    wait_flush_done(2, 1000);
+    expect_reg(2, DW_STATUS, 32'h67, 32'h01, "ECC reason");
+    for (int p = 0; p < 4; p++)
+      if (p != 2)
+        expect_reg(p, DW_STATUS, 32'h1, 32'h0, "other ports run on");
+    held[2].delete();
+    release_port(2, 1);
+    dev_mode[2] = 0;
+
+    // Double errors in stored egress words of port 3: contained, nothing corrupt leaves
+    fab_fill[3] = 0;
+    dev_fill[3] = 0;
+    wait_senders_empty(4'b1000, 1000);
+    wait_answered(4'b1000, 1000, "before the queue double error");
+    port_eg_ready_mode[3] = 1;
+    for (int i = 0; i < 20; i++)
+      eg_txq[3].push_back('{make_posted(3), 0});
+    wait_cycles(100);
+    model.begin_containment(3);
+    for (int w = 0; w < 64; w++)
+      inject(3, "u_queue.u_ram", w, 64'h0000_0001_0000_0001 << (w % 31), 0);
+    wait_cycles(20);
+    port_eg_ready_mode[3] = 0;
+    wait_cycles(FREEZE_BOUND);
+    model.settle_containment(3);
+    wait_flush_done(3, 1000);
+    expect_reg(3, DW_STATUS, 32'h67, 32'h01, "ECC reason");
+    release_port(3, 1);
+    quiet_all(3000);
+    for (int p = 0; p < 4; p++)
+      check_unexpected(p);
+  endtask
+
+  function automatic void release_held_at(int p, int index, int at);
+    logic [55:0] list [$];
+    build_completions(held[p][index], 0, 0, list);
+    foreach (list[i])
+      in_txq[p].push_back('{list[i], at});
+    held[p].delete(index);
+  endfunction
+
+  // Release rules, link-down holds, reused tags and the register map
+  task automatic test_release();
+    bit [31:0] data;
+    int key;
+    bring_up(4'hF);
+    cfg_cpl_ready_mode = 2;
+    dev_split_pct = 50;
+    dev_ur_pct    = 0;
+    dev_delay_min = 2;
+    dev_delay_max = 8;
+
+    // register map at reset
+    for (int p = 0; p < 4; p++) begin
+      expect_reg(p, DW_CAP_HEADER, 32'hFFFF_FFFF, 32'h1401_001D, "reset value");
+      expect_reg(p, DW_CONTROL,    32'hFFFF_FFFF, 32'h0001_0080, "reset value");
+      expect_reg(p, DW_STATUS,     32'hFFFF_FFFF, 32'h0,         "reset value");
+      expect_reg(p, DW_VENDOR_CAP, 32'hFFFF_FFFF, 32'h0010_000B, "reset value");
+      expect_reg(p, DW_VENDOR_HDR, 32'hFFFF_FFFF, 32'h0100_0001, "reset value");
+      expect_reg(p, DW_PORT,       32'hFFFF_FFFF, 32'h0002_0000, "reset value");
+      expect_reg(p, DW_COUNTERS,   32'hFFFF_FFFF, 32'h0,         "reset value");
+      expect_reg(p, 'h00,          32'hFFFF_FFFF, 32'h0,         "unimplemented");
+      expect_reg(p, 'h43,          32'hFFFF_FFFF, 32'h0,         "unimplemented");
+      expect_reg(p, 'h3FF,         32'hFFFF_FFFF, 32'h0,         "unimplemented");
+    end
+    cfg_write(1, DW_CAP_HEADER, 4'hF, 32'hFFFF_FFFF);
+    cfg_write(1, DW_VENDOR_HDR, 4'hF, 32'h0);
+    cfg_write(1, DW_COUNTERS, 4'hF, 32'hFFFF_FFFF);
+    cfg_write(1, 'h43, 4'hF, 32'hFFFF_FFFF);
+    expect_reg(1, DW_CAP_HEADER, 32'hFFFF_FFFF, 32'h1401_001D, "read-only");
+    expect_reg(1, DW_VENDOR_HDR, 32'hFFFF_FFFF, 32'h0100_0001, "read-only");
+    expect_reg(1, DW_COUNTERS, 32'hFFFF_FFFF, 32'h0, "read-only");
+    expect_reg(1, 'h43, 32'hFFFF_FFFF, 32'h0, "unimplemented");
+
+    // byte enables on Port ID and DPC Control
+    cfg_write(1, DW_PORT, 4'b0001, 32'hFFFF_FF34);
+    expect_reg(1, DW_PORT, 32'h0000_FFFF, 32'h0000_0034, "Port ID low byte");
+    cfg_write(1, DW_PORT, 4'b0010, 32'hFFFF_12FF);
+    expect_reg(1, DW_PORT, 32'h0007_FFFF, 32'h0002_1234, "Port ID high byte");
+    cfg_write(1, DW_PORT, 4'b1100, 32'hFFFF_0000);
+    expect_reg(1, DW_PORT, 32'h0007_FFFF, 32'h0002_1234, "Port ID upper bytes");
+    cfg_write(1, DW_CONTROL, 4'b1011, 32'hFFBB_FFFF);
+    expect_reg(1, DW_CONTROL, 32'hFFFF_FFFF, 32'h0001_0080, "control without byte 2");
+    cfg_write(1, DW_CONTROL, 4'b0100, 32'h0004_0000);
+    expect_reg(1, DW_CONTROL, 32'hFFFF_FFFF, 32'h0004_0080, "trigger enable 00, completion control 1");
+    cfg_write(1, DW_STATUS, 4'hF, 32'h0);
+    cfg_write(1, DW_STATUS, 4'b1110, 32'hFFFF_FFFF);
+    expect_reg(1, DW_STATUS, 32'hFFFF_FFFF, 32'h0, "status writes without a trigger");
+
+    // trigger enable 00 masks aux_err_trigger
+    aux_drive_err(1, 1'b1);
+    wait_cycles(150);
+    aux_drive_err(1, 1'b0);
+    expect_reg(1, DW_STATUS, 32'hFFFF_FFFF, 32'h0, "masked error trigger");
+
+    // software trigger with unsupported request status and Port ID 1234; a read right after sees it
+    dev_mode[1] = 1;
+    held[1].delete();
+    for (int i = 0; i < 4; i++)
+      eg_txq[1].push_back('{random_read(1), 0});
+    wait_sent(1, 4, 300, "UR status");
+    port_eg_ready_mode[1] = 1;
+    for (int i = 0; i < 3; i++)
+      eg_txq[1].push_back('{random_read(1), 0});
+    wait_cycles(30);
+    cfg_write(1, DW_CONTROL, 4'b0100, 32'h0044_0000);
+    settle_after(1, FREEZE_BOUND);
+    expect_reg(1, DW_STATUS, 32'h67, 32'h27, "status right after the software trigger");
+    expect_reg(1, DW_CONTROL, 32'hFFFF_FFFF, 32'h0004_0080, "software trigger reads 0");
+    wait_flush_done(1, 1000);
+    port_eg_ready_mode[1] = 0;
+
+    // a further trigger while contained changes nothing
+    aux_drive_err(1, 1'b1);
+    cfg_write(1, DW_CONTROL, 4'b0100, 32'h0045_0000);
+    wait_cycles(100);
+    aux_drive_err(1, 1'b0);
+    expect_reg(1, DW_STATUS, 32'h67, 32'h27, "reason of the first trigger held");
+    eg_txq[1].push_back('{random_read(1), 0});
+    eg_txq[1].push_back('{make_posted(1), 0});
+    wait_answered(4'b0010, 300, "NP answered while contained");
+    release_port(1, 1);
+    held[1].delete();
+    dev_mode[1] = 0;
+
+    // completer abort status after Completion Control returns to 0, error trigger reason
+    cfg_write(1, DW_CONTROL, 4'b0100, 32'h0001_0000);
+    dev_mode[1] = 1;
+    for (int i = 0; i < 3; i++)
+      eg_txq[1].push_back('{random_read(1), 0});
+    wait_sent(1, 3, 300, "CA status");
+    trigger_error(1);
+    wait_flush_done(1, 1000);
+    expect_reg(1, DW_STATUS, 32'h67, 32'h05, "error reason");
+    release_port(1, 1);
+    held[1].delete();
+    dev_mode[1] = 0;
+
+    // Clear ignored during the flush: header stream stalled by the fabric
+    dev_mode[0] = 1;
+    held[0].delete();
+    for (int i = 0; i < 40; i++)
+      eg_txq[0].push_back('{random_read(0), 0});
+    wait_sent(0, 40, 500, "clear during flush");
+    fabric_cpl_ready_mode[0] = 1;
+    trigger_software(0);
+    wait_cycles(200);
+    cfg_write(0, DW_STATUS, 4'b0001, 32'h1);
+    expect_reg(0, DW_STATUS, 32'h1, 32'h1, "clear during the flush");
+    expect_reg(0, DW_PORT, 32'h0001_0000, 32'h0001_0000, "Flush Busy");
+    begin
+      int eg_before = model.eg_accepted[0];
+      int in_before = model.in_accepted[0];
+      eg_txq[0].push_back('{make_posted(0), 0});
+      in_txq[0].push_back('{make_posted(0), 0});
+      wait_cycles(100);
+      if (model.eg_accepted[0] != eg_before || model.in_accepted[0] != in_before)
+        model.error("port 0: fabric0_eg_ or port0_in_ accepted a descriptor during the flush");
+    end
+    fabric_cpl_ready_mode[0] = 0;
+    wait_answered(4'b0001, 1000, "clear during flush");
+    wait_flush_done(0, 1000);
+
+    // link-down during the walk, then a release while the link is down
+    release_port(0, 1);
+    for (int i = 0; i < 60; i++)
+      eg_txq[0].push_back('{random_read(0), 0});
+    wait_sent(0, 40 + 60, 800, "link-down walk");
+    fabric_cpl_ready_mode[0] = 3;
+    trigger_software(0);
+    wait_cycles(30);
+    aux_drive_link(0, 1'b0);
+    wait_answered(4'b0001, 2000, "link-down walk");
+    fabric_cpl_ready_mode[0] = 0;
+    wait_flush_done(0, 1000);
+    release_port(0, 0);
+    held[0].delete();
+    dev_mode[0] = 0;
+    for (int i = 0; i < 4; i++) begin
+      eg_txq[0].push_back('{random_read(0), 0});
+      eg_txq[0].push_back('{make_posted(0), 0});
+    end
+    wait_answered(4'b0001, 500, "NP answered in link-down hold");
+    expect_reg(0, DW_STATUS, 32'h1, 32'h0, "no new trigger in link-down hold");
+    link_up_port(0);
+    eg_txq[0].push_back('{random_read(0), 0});
+    wait_answered(4'b0001, 500, "after retrain");
+    trigger_link_down(0);
+    wait_flush_done(0, 1000);
+    expect_reg(0, DW_STATUS, 32'h67, 32'h01, "new fall triggers");
+    release_port(0, 0);
+    link_up_port(0);
+
+    // error trigger, link held down by the port, clear while down, retrain
+    trigger_error(3);
+    wait_cycles(10);
+    aux_drive_link(3, 1'b0);
+    wait_flush_done(3, 1000);
+    release_port(3, 0);
+    eg_txq[3].push_back('{random_read(3), 0});
+    wait_answered(4'b1000, 500, "link-down hold");
+    wait_cycles(200);
+    expect_reg(3, DW_STATUS, 32'h1, 32'h0, "status stays clear while the link is down");
+    headers_seen[3] = 0;
+    trigger_software(3);
+    wait_flush_done(3, 500);
+    expect_reg(3, DW_STATUS, 32'h67, 32'h27, "software trigger in link-down hold");
+    if (headers_seen[3] != 0)
+      model.error($sformatf("port 3: %0d headers from a flush in link-down hold", headers_seen[3]));
+    release_port(3, 0);
+    link_up_port(3);
+    expect_reg(3, DW_STATUS, 32'h1, 32'h0, "retrained");
+    trigger_link_down(3);
+    wait_flush_done(3, 1000);
+    expect_reg(3, DW_STATUS, 32'h67, 32'h01, "only a new fall triggers");
+    release_port(3, 0);
+    link_up_port(3);
+
+    // pre-trigger traffic held at both links, then tag reuse across the release.
+    // Posted writes ahead of U's completion keep it in the ingress queue, so the walk answers U.
+    dev_mode[2] = 1;
+    held[2].delete();
+    key = next_key(2);
+    eg_txq[2].push_back('{make_read(2, key, 64), 0});
+    wait_sent(2, 1, 300, "stale completion");
+    begin
+      dpc_request u = held[2][0];
+      fabric_in_ready_mode[2] = 1;
+      for (int i = 0; i < 16; i++)
+        in_txq[2].push_back('{make_posted(2), 0});
+      dev_split_pct = 0;
+      release_held(2, 1);
+      port_eg_ready_mode[2] = 1;
+      eg_txq[2].push_back('{random_read(2), 0});
+      wait_cycles(60);
+      trigger_software(2);
+      wait_cycles(400);
+      if (u.state != REQ_DONE || !u.synthesized)
+        model.error("port 2: read U not answered by the walk while its completion waited in the ingress queue");
+      cfg_write(2, DW_STATUS, 4'b0001, 32'h1);
+      expect_reg(2, DW_STATUS, 32'h1, 32'h1, "clear with pre-trigger ingress held");
+      eg_txq[2].push_back('{make_read(2, key, 32), 0});
+      wait_cycles(100);
+      port_eg_ready_mode[2] = 0;
+      wait_cycles(100);
+      fabric_in_ready_mode[2] = 0;
+      wait_answered(4'b0100, 1000, "stale completion");
+      wait_flush_done(2, 500);
+      release_port(2, 1);
+      dev_mode[2] = 0;
+      eg_txq[2].push_back('{make_read(2, key, 48), 0});
+      wait_answered(4'b0100, 500, "reused tag after release");
+    end
+
+    // a lost read, its tag reused, then a walk gives exactly one completion
+    dev_mode[3] = 1;
+    held[3].delete();
+    key = next_key(3);
+    eg_txq[3].push_back('{make_read(3, key, 128), 0});
+    wait_sent(3, 1, 300, "lost read");
+    held[3].delete();
+    wait_cycles(50);
+    eg_txq[3].push_back('{make_read(3, key, 256), 0});
+    wait_sent(3, 1, 300, "lost read");
+    wait_cycles(20);
+    headers_seen[3] = 0;
+    trigger_link_down(3);
+    wait_answered(4'b1000, 1000, "lost read");
+    wait_flush_done(3, 1000);
+    wait_cycles(100);
+    if (headers_seen[3] != 1)
+      model.error($sformatf("port 3: %0d synthesized completions for one reused tag", headers_seen[3]));
+    release_port(3, 0);
+    link_up_port(3);
+    held[3].delete();
+    dev_mode[3] = 0;
+    quiet_all(2000);
+    for (int p = 0; p < 4; p++)
+      check_unexpected(p);
+  endtask
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  initial begin
+    dpc_fault_pkg::inject = 1'b0;
+    model = new();
+    cycle = 0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("offset=%d", offset))
+      offset = 0;
+    if (!$value$plusargs("trace=%d", trace_ports))
+      trace_ports = 0;
+    void'($urandom(seed));
+
+    fabric_eg_valid  = '0;
+    port_in_valid    = '0;
+    port_eg_ready    = '0;
+    port_eg_np_ready = '0;
+    fabric_in_ready  = '0;
+    fabric_cpl_ready = '0;
+    cfg_req_valid    = 1'b0;
+    cfg_req_data     = '0;
+    cfg_cpl_ready    = 1'b1;
+    aux_link_up      = '0;
+    aux_err_trigger  = '0;
+    scan_en          = 1'b0;
+    scan_in          = '0;
+    test_mode        = 1'b0;
+    foreach (fabric_eg_desc[p]) begin
+      fabric_eg_desc[p] = '0;
+      port_in_desc[p]   = '0;
+      fe_valid[p]       = 1'b0;
+      pi_valid[p]       = 1'b0;
+      fe_desc[p]        = '0;
+      pi_desc[p]        = '0;
+      tag_count[p]      = 0;
+      dev_mode[p]       = 0;
+      fab_fill[p]       = 0;
+      dev_fill[p]       = 0;
+      port_eg_ready_mode[p]    = 0;
+      fabric_in_ready_mode[p]  = 0;
+      fabric_cpl_ready_mode[p] = 0;
+      port_np_low[p]           = 0;
+      np_after_fall[p]         = 0;
+      last_header_cycle[p]     = 0;
+      np_wait[p]               = 0;
+      portside_eg_count[p]     = 0;
+      headers_seen[p]          = 0;
+      hold_port_eg[p]          = 0;
+      hold_fabric_in[p]        = 0;
+      hold_fabric_cpl[p]       = 0;
+    end
+    fill_np_pct   = 30;
+    fill_cpl_pct  = 30;
+    dev_delay_min = 4;
+    dev_delay_max = 20;
+    dev_split_pct = 50;
+    dev_ur_pct    = 0;
+    cfg_cpl_ready_mode = 0;
+    check_aux_contained = 1;
+    hold_cfg_cpl    = 0;
+    rst_low_edges   = 0;
+    rst_high_edges  = 0;
+    measure_latency = 0;
+    worst_latency   = 0;
+    record_rate     = 0;
+    rate_start      = 0;
+    idle_watch      = 0;
+    check_np_ready  = 0;
+    cfg_requested      = 0;
+    cfg_completed   = 0;
+    cq_valid      = 1'b0;
+    cq_data       = '0;
+    cfg_tag       = 8'h10;
+    serial        = 0;
+
+    $display("dpc_tb: test %s seed %0d offset %0d core period %0.3f ns", test_name, seed, offset, period_ns);
+    case (test_name)
+      "workload":    test_workload();
+      "idle":        test_idle();
+      "race":        test_race();
+      "drain":       test_drain();
+      "latency":     test_latency();
+      "conflict":    test_conflict();
+      "core_reset":  test_core_reset();
+      "aux_reset":   test_aux_reset();
+      "reset_sweep": test_reset_sweep();
+      "ecc":         test_ecc();
+      "release":     test_release();
+      default:       model.error($sformatf("unknown test %s", test_name));
+    endcase
+
+    for (int p = 0; p < 4; p++)
+      model.final_check(p, test_name != "idle");
+    $display("dpc_tb: %0d cycles, egress %0d/%0d/%0d/%0d, ingress %0d/%0d/%0d/%0d, headers %0d/%0d/%0d/%0d",
+             cycle, model.eg_delivered[0], model.eg_delivered[1], model.eg_delivered[2], model.eg_delivered[3],
+             model.in_delivered[0], model.in_delivered[1], model.in_delivered[2], model.in_delivered[3],
+             model.headers[0], model.headers[1], model.headers[2], model.headers[3]);
+    $display("dpc_tb: headers within 8 cycles of a real completion %0d/%0d/%0d/%0d, completions dropped after the walk %0d/%0d/%0d/%0d",
+             model.close_races[0], model.close_races[1], model.close_races[2], model.close_races[3],
+             model.late_drops[0], model.late_drops[1], model.late_drops[2], model.late_drops[3]);
+    $display("dpc_tb: walk headers %0d/%0d/%0d/%0d, after a partial %0d/%0d/%0d/%0d, after a dropped completion %0d/%0d/%0d/%0d",
+             model.headers_walk[0], model.headers_walk[1], model.headers_walk[2], model.headers_walk[3],
+             model.headers_after_partial[0], model.headers_after_partial[1], model.headers_after_partial[2],
+             model.headers_after_partial[3], model.headers_after_drop[0], model.headers_after_drop[1],
+             model.headers_after_drop[2], model.headers_after_drop[3]);
+    if (model.eg_delivered.sum() + model.in_delivered.sum() + model.headers.sum() == 0 && test_name != "idle")
+      model.error("no transfer seen");
+    if (model.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s (%0d errors)", model.first_error, model.errors);
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #300us;
+    $display("BENCH FAIL watchdog: %s still running at cycle %0d", test_name, cycle);
+    $finish;
+  end
+
+endmodule
