@@ -376,7 +376,7 @@ module dpc_tracker
     );
   end
 
-  // each helper reads a few fields of the write-back stage
+  // Write-back match functions read only a few fields of the stage
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic writeback_clears(input writeback_t writeback, input target_t target,
                                             input logic [SET_W-1:0] index);

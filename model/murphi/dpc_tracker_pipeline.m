@@ -87,7 +87,7 @@ var
   request  : array [ReqId] of Request;
 
 -- ============================================================================
--- Helpers
+-- Functions and procedures
 -- ============================================================================
 
 function KeyOf(r: ReqId): Key;
