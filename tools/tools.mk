@@ -1,0 +1,26 @@
+# ============================================================================
+# tools.mk  Tool commands and options of the flow
+# ============================================================================
+
+THREADS          ?= 8
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH            := gatesyn
+SYNTH_SCRIPT     := tools/synth.tcl
+SYNTH_LEAK_PRICE ?= 0.04
+SYNTH_CMD         = $(SYNTH) $(SYNTH_SCRIPT)
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# OpenROAD's command language; the run exits at the end of each stage's script
+LAYOUT           := laypnr
+LAYOUT_CMD        = $(LAYOUT) -no_init -no_splash -exit -threads $(THREADS)
+
+# Pictures and DEF reading
+VIEWER           := openroad
+VIEWER_CMD        = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit -threads $(THREADS)
