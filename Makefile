@@ -1,0 +1,122 @@
+# ============================================================================
+# Makefile  Synthesis and layout of dpc_unit
+# ============================================================================
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------------
+
+DESIGN_TOP     := dpc_unit
+CAM_ENTRIES    ?= 32
+FLOW_HOME      ?= /opt/orfs/flow
+PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR    := $(PLATFORM_DIR)/lib/NLDM
+KIT_LEF_DIR    := $(PLATFORM_DIR)/lef
+RAM_MASTER     := fakeregfile_128x64
+
+# Weak drive strengths crowd pin access; flops without a scan twin stay out so
+# that every functional flop can take its scan twin
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQNx*_* DHLx*_* DLLx*_*
+
+BUILD          := build/flow
+LOGS           := $(BUILD)/logs
+REPORTS        := $(BUILD)/reports
+
+RTL            := $(sort $(wildcard rtl/*.sv))
+CONSTRAINTS    := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/grade.sdc
+
+export DESIGN_TOP CAM_ENTRIES PLATFORM_DIR KIT_LIB_DIR KIT_LEF_DIR RAM_MASTER THREADS SYNTH_LEAK_PRICE DONT_USE_CELLS
+
+.PHONY: all synth floorplan scan place early-def picture grade-check clean FORCE
+.DELETE_ON_ERROR:
+
+all: place early-def picture
+
+synth:      $(BUILD)/1_synth.v
+floorplan:  $(BUILD)/2_floorplan.odb
+scan:       $(BUILD)/3_scan.odb
+place:      $(BUILD)/4_place.odb
+early-def:  $(BUILD)/4_place.def
+picture:    $(BUILD)/4_place.png
+
+# ----------------------------------------------------------------------------
+# Stage keys
+# ----------------------------------------------------------------------------
+
+# Each stage keeps a hash of the content of its inputs, its settings and the key
+# of the stage before it. The key file is rewritten only when the hash changes,
+# so a stage runs again on a change of content, never on a file date alone.
+define stage_key
+	@mkdir -p $(BUILD) $(LOGS) $(REPORTS)
+	@{ printf '%s\n' $(2); cat $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "key changed: $@"; fi
+endef
+
+SYNTH_SETTINGS     := top=$(DESIGN_TOP) cam=$(CAM_ENTRIES) leak=$(SYNTH_LEAK_PRICE) kit=$(PLATFORM_DIR) dont_use="$(DONT_USE_CELLS)" tool="$(shell $(SYNTH) --version 2>&1 | head -1)"
+LAYOUT_SETTINGS    := kit=$(PLATFORM_DIR) dont_use="$(DONT_USE_CELLS)" tool="$(shell $(LAYOUT) -version 2>&1 | head -1)"
+
+$(BUILD)/synth.key: grade-check FORCE
+	$(call stage_key,$(RTL) $(SYNTH_SCRIPT) $(CONSTRAINTS),$(SYNTH_SETTINGS))
+
+$(BUILD)/floorplan.key: $(BUILD)/synth.key FORCE
+	$(call stage_key,$< flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl,$(LAYOUT_SETTINGS))
+
+$(BUILD)/scan.key: $(BUILD)/floorplan.key FORCE
+	$(call stage_key,$< flow/setup.tcl flow/scan.tcl,$(LAYOUT_SETTINGS))
+
+$(BUILD)/place.key: $(BUILD)/scan.key FORCE
+	$(call stage_key,$< flow/setup.tcl flow/place.tcl,$(LAYOUT_SETTINGS))
+
+$(BUILD)/views.key: $(BUILD)/place.key FORCE
+	$(call stage_key,$< flow/setup.tcl flow/write_def.tcl flow/picture.tcl,$(LAYOUT_SETTINGS) viewer="$(shell $(VIEWER) -version 2>&1 | head -1)")
+
+# ----------------------------------------------------------------------------
+# Grade constraints
+# ----------------------------------------------------------------------------
+
+# The committed grade constraints must equal what the script writes from the kit
+grade-check:
+	@mkdir -p $(BUILD)
+	tclsh constraints/grade.tcl $(KIT_LIB_DIR) rtl $(BUILD)/grade.sdc
+	@diff -u constraints/grade.sdc $(BUILD)/grade.sdc || \
+	    { echo "constraints/grade.sdc is stale: run tclsh constraints/grade.tcl $(KIT_LIB_DIR) rtl constraints/grade.sdc"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+$(BUILD)/1_synth.v: $(BUILD)/synth.key
+	@mkdir -p $(BUILD)/synth
+	SYNTH_DIR=$(BUILD)/synth $(SYNTH_CMD) > $(LOGS)/1_synth.log 2>&1
+	cp $(BUILD)/synth/$(DESIGN_TOP).v $@
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.key $(BUILD)/1_synth.v
+	SYNTH_NETLIST=$(BUILD)/1_synth.v STAGE_DB=$@ REPORT_DIR=$(REPORTS) \
+	    $(LAYOUT_CMD) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1
+
+$(BUILD)/3_scan.odb: $(BUILD)/scan.key $(BUILD)/2_floorplan.odb
+	PREVIOUS_DB=$(BUILD)/2_floorplan.odb STAGE_DB=$@ REPORT_DIR=$(REPORTS) \
+	    $(LAYOUT_CMD) flow/scan.tcl > $(LOGS)/3_scan.log 2>&1
+
+$(BUILD)/4_place.odb: $(BUILD)/place.key $(BUILD)/3_scan.odb
+	PREVIOUS_DB=$(BUILD)/3_scan.odb STAGE_DB=$@ REPORT_DIR=$(REPORTS) \
+	    $(LAYOUT_CMD) flow/place.tcl > $(LOGS)/4_place.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# Sign-off's early check and the picture read DEF, since the database is the
+# layout tool's own
+$(BUILD)/4_place.def: $(BUILD)/views.key $(BUILD)/4_place.odb
+	PREVIOUS_DB=$(BUILD)/4_place.odb STAGE_DEF=$@ $(LAYOUT_CMD) flow/write_def.tcl > $(LOGS)/4_place_def.log 2>&1
+
+$(BUILD)/4_place.png: $(BUILD)/views.key $(BUILD)/4_place.def
+	STAGE_DEF=$(BUILD)/4_place.def PICTURE=$@ $(VIEWER_CMD) flow/picture.tcl > $(LOGS)/4_place_png.log 2>&1
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

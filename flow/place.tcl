@@ -1,0 +1,110 @@
+# ============================================================================
+# place.tcl  Timing-driven placement, port buffers and design repair
+# ============================================================================
+
+source flow/setup.tcl
+
+read_db $::env(PREVIOUS_DB)
+read_sdc constraints/func.sdc
+
+set report_dir $::env(REPORT_DIR)
+
+# Signals stay on M2 to M7 for the estimates; M1 is left to pin access
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+# The scan stage left rough places; this pass goes on from them with the chains
+# and the scan_en tree in the netlist
+global_placement -incremental -timing_driven -routability_driven -density 0.70
+
+# ----------------------------------------------------------------------------
+# Port buffers and electrical repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+
+# Repair buffers join no group. A buffer that serves only one CAM and already
+# stands in or at its region joins it, so that legalization keeps it there;
+# one placed farther away stays out rather than being dragged across the die.
+proc join_cam_groups {} {
+    set block [ord::get_db_block]
+    set reach [ord::microns_to_dbu 2.0]
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        set groups {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isSpecial] || [$iterm getNet] eq "NULL"} continue
+            if {[[$iterm getNet] getITermCount] > 64} continue
+            foreach other [[$iterm getNet] getITerms] {
+                set peer [$other getInst]
+                if {$peer eq $inst} continue
+                lappend groups [$peer getGroup]
+            }
+        }
+        set groups [lsort -unique $groups]
+        if {[llength $groups] != 1 || [lindex $groups 0] eq "NULL"} continue
+        set group [lindex $groups 0]
+        set box   [lindex [[$group getRegion] getBoundaries] 0]
+        lassign [$inst getLocation] x y
+        if {$x >= [$box xMin] - $reach && $x <= [$box xMax] + $reach
+            && $y >= [$box yMin] - $reach && $y <= [$box yMax] + $reach} {
+            $group addInst $inst
+        }
+    }
+}
+join_cam_groups
+
+# ----------------------------------------------------------------------------
+# Detailed placement and timing repair
+# ----------------------------------------------------------------------------
+
+detailed_placement
+
+# Legalization lengthens some nets past the slew limit, so the electrical repair
+# runs once more on legal places, ahead of the timing repair that can undo its
+# buffer chains. Timing repair in turn leaves a few slews over, so both run a
+# second time; the second timing pass mends what the slew buffers cost.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0
+repair_design
+repair_timing -setup -setup_margin 0
+join_cam_groups
+detailed_placement
+
+optimize_mirroring
+check_placement -verbose
+
+write_db $::env(STAGE_DB)
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+report_checks -corner ss -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
+    > $report_dir/place_setup_ss.rpt
+report_checks -corner ss -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+    > $report_dir/place_hold_ss.rpt
+report_checks -corner ff -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+    > $report_dir/place_hold_ff.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.rpt
+
+report_worst_slack -max -digits 1 >  $report_dir/place_summary.txt
+report_tns         -max -digits 1 >> $report_dir/place_summary.txt
+report_worst_slack -min -digits 1 >> $report_dir/place_summary.txt
+report_design_area                >> $report_dir/place_summary.txt
+
+# ----------------------------------------------------------------------------
+# Congestion
+# ----------------------------------------------------------------------------
+
+# A global route of the placed design, for its overflow only; it is not saved
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -allow_congestion -congestion_report_file $report_dir/place_congestion.rpt

@@ -1,0 +1,48 @@
+# ============================================================================
+# setup.tcl  Libraries, corners and wire parasitics
+# ============================================================================
+
+set platform_dir $::env(PLATFORM_DIR)
+set lib_dir      $platform_dir/lib/NLDM
+set lef_dir      $platform_dir/lef
+set ram_master   fakeregfile_128x64
+
+# ----------------------------------------------------------------------------
+# Technology and cell views
+# ----------------------------------------------------------------------------
+
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+    read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $lef_dir/$ram_master.lef
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# Setup and hold close at ss, hold also at ff; tt is the power corner
+define_corners ss tt ff
+
+foreach {corner tag} {ss SS tt TT ff FF} {
+    foreach vt {RVT LVT SLVT} {
+        foreach group {INVBUF SIMPLE AO OA SEQ} {
+            read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib*]] 0]
+        }
+    }
+    # The RAM has a typical view only, which serves every corner under its own derate
+    read_liberty -corner $corner $lib_dir/$ram_master.lib
+}
+
+# Weak drive strengths and flops without a scan twin, as in synthesis
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ----------------------------------------------------------------------------
+# Wire parasitics
+# ----------------------------------------------------------------------------
+
+source $platform_dir/setRC.tcl
+
+# Clock nets are estimated on M5, where the tree is routed, not on the kit's mix
+set_wire_rc -clock -layer M5
+
