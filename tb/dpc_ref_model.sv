@@ -107,6 +107,7 @@ package dpc_ref_pkg;
     bit          forbid;
     bit          delivered;
     bit          discarded;
+    bit          uncorrectable;
     dpc_request  request;
   endclass
 
@@ -151,7 +152,6 @@ package dpc_ref_pkg;
     bit [1:0]    trigger_enable  [PORTS];
     int          unexpected_min  [PORTS];
     int          unexpected_max  [PORTS];
-    int          corrupt_allowance [PORTS];
 
     int          eg_accepted     [PORTS];
     int          eg_delivered    [PORTS];
@@ -166,6 +166,9 @@ package dpc_ref_pkg;
     int          close_races           [PORTS];
     int          late_drops            [PORTS];
     int          real_terminations [PORTS];
+
+    bit [3:0]    link_seen;
+    bit          aux_in_reset;
 
     int          cycle;
     int          errors;
@@ -189,7 +192,6 @@ package dpc_ref_pkg;
         close_races[p] = 0;
         late_drops[p] = 0;
         real_terminations[p] = 0;
-        corrupt_allowance[p] = 0;
       end
     endfunction
 
@@ -268,6 +270,33 @@ package dpc_ref_pkg;
                           p, r.key, r.accept_cycle));
       end
       mode[p] = MODE_RUN;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Aux reset: the core holds the levels it last saw, and on the release a
+    // link found down that was last seen up is a fall. Nothing else is an edge.
+    // ------------------------------------------------------------------------
+
+    function void aux_reset_begin(bit [3:0] links);
+      link_seen    = links;
+      aux_in_reset = 1'b1;
+    endfunction
+
+    function bit [3:0] aux_reset_end(bit [3:0] links);
+      bit [3:0] falls;
+      falls        = link_seen & ~links;
+      aux_in_reset = 1'b0;
+      for (int p = 0; p < PORTS; p++)
+        if (falls[p])
+          begin_containment(p);
+      link_seen = links;
+      return falls;
+    endfunction
+
+    // The requester ended a request by its completion timeout
+    function void timeout_request(dpc_request r);
+      if (r.state == REQ_SENT || r.state == REQ_QUEUED)
+        r.state = REQ_LOST;
     endfunction
 
     function bit containment_possible(int p);
@@ -409,6 +438,9 @@ package dpc_ref_pkg;
       end
       it = eg_list[p][idx];
       it.delivered = 1;
+      if (it.uncorrectable)
+        error($sformatf("port %0d: descriptor %014h left on port%0d_eg_ after its queue word took a double error",
+                        p, d, p));
       if (it.forbid)
         error($sformatf("port %0d: descriptor %014h accepted during containment reached the port", p, d));
       r = it.request;
@@ -484,6 +516,9 @@ package dpc_ref_pkg;
       for (int i = 0; i < idx; i++)
         skip_item(p, in_fifo[p][i]);
       it = in_fifo[p][idx];
+      if (it.uncorrectable)
+        error($sformatf("port %0d: descriptor %014h reached fabric%0d_in_ after its queue word took a double error",
+                        p, d, p));
       for (int i = 0; i <= idx; i++)
         void'(in_fifo[p].pop_front());
       if (is_cpl(d))
@@ -492,6 +527,8 @@ package dpc_ref_pkg;
 
     // A completion discarded while contained may or may not be counted as unexpected
     function void skip_item(int p, dpc_item it);
+      if (it.uncorrectable)
+        return;
       if (it.forbid) begin
         if (is_cpl(it.desc))
           unexpected_max[p]++;
@@ -594,8 +631,14 @@ package dpc_ref_pkg;
           continue;
         if (candidate == null)
           candidate = r;
-        if (r.corrupt ||
-            (bytes == (r.remaining % 4096) && lower == r.lower && attr == r.desc[25:23] &&
+        if (r.corrupt) begin
+          error($sformatf("port %0d: synthesized completion for key %07h, whose entry held an uncorrectable error",
+                          p, key));
+          candidate = null;
+          found = 1;
+          break;
+        end
+        if ((bytes == (r.remaining % 4096) && lower == r.lower && attr == r.desc[25:23] &&
              tc == r.desc[22:20] && kind == r.desc[53:52])) begin
           header_keys[p].push_back(r.key);
           header_queued[p].push_back(r.state == REQ_QUEUED);
@@ -607,6 +650,10 @@ package dpc_ref_pkg;
             headers_after_drop[p]++;
           if (r.last_cpl_cycle > 0 && cycle - r.last_cpl_cycle <= 8)
             close_races[p]++;
+          if (r.state == REQ_QUEUED)
+            for (int j = 0; j < requests[p].size(); j++)
+              if (requests[p][j] != r && requests[p][j].state == REQ_SENT && requests[p][j].key == r.key)
+                requests[p][j].state = REQ_CLEARED;
           r.state       = REQ_DONE;
           r.synthesized = 1;
           r.done_cycle  = cycle;
@@ -619,8 +666,6 @@ package dpc_ref_pkg;
           error($sformatf("port %0d: header for key %07h carries bc %0d la %02h attr %0d tc %0d kind %0d, expected bc %0d la %02h attr %0d tc %0d kind %0d",
                           p, key, bytes, lower, attr, tc, kind, candidate.remaining % 4096, candidate.lower,
                           candidate.desc[25:23], candidate.desc[22:20], candidate.desc[53:52]));
-        else if (corrupt_allowance[p] > 0)
-          corrupt_allowance[p]--;
         else
           error($sformatf("port %0d: synthesized completion for key %07h, which has no open request", p, key));
       end

@@ -19,6 +19,13 @@ module dpc_tb;
   localparam int POKE_SET       = 123;
   localparam int AUX_RESET_MIN  = 4;
 
+  // Walk race sweeps: cycles from the software trigger's completion to the
+  // rise of fabricP_in_ready, centred on where the design's walk meets a
+  // completion, with several cycles of margin on each side
+  localparam int WAY_SWEEP_FIRST = 20;
+  localparam int CAM_SWEEP_FIRST = 236;
+  localparam int SWEEP_LENGTH    = 18;
+
   localparam logic [53:0] DOORBELL = 54'h2D_00BE_11DB_E11D;
 
   localparam int DW_CAP_HEADER  = 'h40;
@@ -218,6 +225,25 @@ module dpc_tb;
   bit           check_aux_contained;
 
   // ==========================================================================
+  // Outputs in core reset
+  // ==========================================================================
+
+  function automatic void check_outputs_quiet(string when);
+    if (fabric_eg_ready != 0 || fabric_eg_np_ready != 0 || port_eg_valid != 0 || port_in_ready != 0 ||
+        fabric_in_valid != 0 || fabric_cpl_valid != 0 || cfg_req_ready !== 1'b0 || cfg_cpl_valid !== 1'b0)
+      model.error($sformatf("ready or valid high in reset (%s): fabric_eg_ready %b np_ready %b port_eg_valid %b port_in_ready %b fabric_in_valid %b fabric_cpl_valid %b cfg %b%b",
+                            when, fabric_eg_ready, fabric_eg_np_ready, port_eg_valid, port_in_ready, fabric_in_valid,
+                            fabric_cpl_valid, cfg_req_ready, cfg_cpl_valid));
+  endfunction
+
+  // one picosecond after the assertion, before any clock edge
+  always @(negedge core_rst_n) begin
+    #0.001;
+    if (!core_rst_n)
+      check_outputs_quiet("right after the assertion");
+  end
+
+  // ==========================================================================
   // Descriptor sources
   // ==========================================================================
 
@@ -349,14 +375,11 @@ module dpc_tb;
     end
     in_reset = (rst_low_edges > 0) || (rst_high_edges == 1);
 
-    // outputs quiet in reset: the design registers reset synchronously, so two edges are allowed
-    if ((rst_low_edges > 2) || (rst_high_edges == 1 && rst_low_edges == 0 && cycle > 3)) begin
-      if (fabric_eg_ready != 0 || fabric_eg_np_ready != 0 || port_eg_valid != 0 || port_in_ready != 0 ||
-          fabric_in_valid != 0 || fabric_cpl_valid != 0 || cfg_req_ready !== 1'b0 || cfg_cpl_valid !== 1'b0)
-        model.error($sformatf("ready or valid high in reset: fabric_eg_ready %b np_ready %b port_eg_valid %b port_in_ready %b fabric_in_valid %b fabric_cpl_valid %b cfg %b%b",
-                              fabric_eg_ready, fabric_eg_np_ready, port_eg_valid, port_in_ready, fabric_in_valid,
-                              fabric_cpl_valid, cfg_req_ready, cfg_cpl_valid));
-    end
+    // Outputs fall as soon as the reset is asserted and stay low for one whole cycle after the
+    // release. An edge samples the levels of the cycle before it, so the first edge in reset and
+    // the first two edges after the release all see levels that must be low.
+    if (rst_low_edges >= 1 || (rst_high_edges <= 2 && cycle > 3))
+      check_outputs_quiet("at an edge");
     if (!core_rst_n)
       model.core_reset();
 
@@ -847,8 +870,13 @@ module dpc_tb;
     wait_cycles(100);
   endtask
 
+  // A posted descriptor sent behind any dropped completions lets the model
+  // account for them before the counter is read
   task automatic check_unexpected(input int p);
     bit [31:0] data;
+    in_txq[p].push_back('{make_posted(p), 0});
+    wait_senders_empty(4'(1 << p), 500);
+    wait_cycles(40);
     cfg_read(p, DW_COUNTERS, data);
     if (int'(data[15:0]) < model.unexpected_min[p] || int'(data[15:0]) > model.unexpected_max[p])
       model.error($sformatf("port %0d: Unexpected Completions %0d, expected %0d to %0d", p, data[15:0],
@@ -1056,7 +1084,64 @@ module dpc_tb;
     end
   endtask
 
+  // A last completion against the walk step on its own entry, in a way (port 0)
+  // or in the CAM (port 1). Twelve posted writes ahead of the completion keep
+  // it in the ingress queue while fabricP_in_ready is low, and the ready rises
+  // a swept number of cycles after the software trigger, so each step issues
+  // the completion one cycle later against the same walk. While the
+  // completion issues first it retires the entry and the walk finds nothing.
+  // Six such steps just before the first walk win put the walk step 1 to 5
+  // cycles behind the completion, at a slot the completion may take from it.
+  task automatic walk_race_sweep(input int p, input bit in_cam, input int first, input int last);
+    int set = 20 + p;
+    int fills = in_cam ? 2 : 0;
+    int first_walk_win = -1;
+    int completion_wins = 0;
+    bit wins [$];
+    string pattern = "";
+    for (int delta = first; delta <= last; delta++) begin
+      logic [55:0] list [$];
+      dpc_request r;
+      dev_mode[p] = 1;
+      held[p].delete();
+      for (int i = 0; i < fills; i++)
+        eg_txq[p].push_back('{make_read(p, key_for_set(set, 19'h6_0000 + 4 * (delta - first) + i), 64), 0});
+      eg_txq[p].push_back('{make_read(p, key_for_set(set, 19'h6_8000 + (p << 10) + delta - first), 64), 0});
+      wait_sent(p, fills + 1, 300, "walk race");
+      r = held[p].pop_back();
+      build_completions(r, 0, 0, list);
+      fabric_in_ready_mode[p] = 1;
+      for (int i = 0; i < 12; i++)
+        in_txq[p].push_back('{make_posted(p), 0});
+      in_txq[p].push_back('{list[0], 0});
+      wait_cycles(60);
+      trigger_software(p);
+      wait_cycles(delta);
+      fabric_in_ready_mode[p] = 0;
+      wait_answered(4'(1 << p), 2000, "walk race");
+      wait_flush_done(p, 1000);
+      wins.push_back(r.synthesized);
+      held[p].delete();
+      release_port(p, 1);
+    end
+
+    foreach (wins[i]) begin
+      pattern = {pattern, wins[i] ? "W" : "c"};
+      if (wins[i] && first_walk_win < 0)
+        first_walk_win = i;
+    end
+    for (int i = first_walk_win - 1; i >= 0 && !wins[i]; i--)
+      completion_wins++;
+    $display("walk race port %0d %s: %s, walk first from step %0d of %0d, %0d completion wins before it",
+             p, in_cam ? "CAM" : "way", pattern, first_walk_win, wins.size(), completion_wins);
+    if (first_walk_win < 0 || completion_wins < 6)
+      model.error($sformatf("port %0d: walk race sweep %0d to %0d did not bracket the %s walk step (first walk win %0d, %0d completion wins before it)",
+                            p, first, last, in_cam ? "CAM" : "way", first_walk_win, completion_wins));
+  endtask
+
   task automatic test_race();
+    int sweep_first [2];
+    int sweep_last  [2];
     bring_up(4'hF);
     for (int p = 0; p < 4; p++)
       fabric_cpl_ready_mode[p] = 0;
@@ -1065,6 +1150,18 @@ module dpc_tb;
       race_port(1, 15);
       race_port(2, 15);
       race_port(3, 15);
+    join
+    if (!$value$plusargs("way_sweep=%d", sweep_first[0]))
+      sweep_first[0] = WAY_SWEEP_FIRST;
+    if (!$value$plusargs("cam_sweep=%d", sweep_first[1]))
+      sweep_first[1] = CAM_SWEEP_FIRST;
+    if (!$value$plusargs("sweep_length=%d", sweep_last[0]))
+      sweep_last[0] = SWEEP_LENGTH;
+    sweep_last[1] = sweep_first[1] + sweep_last[0] - 1;
+    sweep_last[0] = sweep_first[0] + sweep_last[0] - 1;
+    fork
+      walk_race_sweep(0, 0, sweep_first[0], sweep_last[0]);
+      walk_race_sweep(1, 1, sweep_first[1], sweep_last[1]);
     join
     fill_np_pct   = 30;
     fill_cpl_pct  = 20;
@@ -1414,26 +1511,56 @@ module dpc_tb;
       dev_fill[p] = 1;
     end
     wait_cycles(500);
+
+    // Pins that move while the aux side is in reset: port 3's link falls and
+    // stays down, port 0's link drops and returns, port 1's error rises.
+    model.aux_reset_begin(aux_link_up);
     fork
-      aux_reset_pulse(AUX_RESET_MIN + 2);
+      aux_reset_pulse(AUX_RESET_MIN + 8);
       begin
-        // edges seen only by an aux side in reset
         repeat (2) @(posedge aux_clk);
         aux_link_up[3]     <= 1'b0;
+        aux_link_up[0]     <= 1'b0;
         aux_err_trigger[1] <= 1'b1;
+        repeat (2) @(posedge aux_clk);
+        aux_link_up[0]     <= 1'b1;
       end
       begin
         repeat (3) @(posedge aux_clk);
         if (aux_contained !== 4'h0)
           model.error($sformatf("aux_contained %b during aux reset", aux_contained));
       end
+      begin
+        repeat (6) @(posedge aux_clk);
+        expect_reg(3, DW_PORT, 32'h0002_0000, 32'h0002_0000, "link level held during aux reset");
+        for (int p = 0; p < 4; p++)
+          expect_reg(p, DW_STATUS, 32'h1, 32'h0, "during aux reset");
+      end
     join
+    begin
+      bit [3:0] falls = model.aux_reset_end(aux_link_up);
+      if (falls != 4'b1000)
+        model.error($sformatf("aux reset case set up wrongly: falls %b", falls));
+    end
+
+    // the fall is taken once the aux side is out of reset; the others take no edge
+    repeat (10) @(posedge aux_clk);
+    settle_after(3, FREEZE_BOUND);
     wait_cycles(200);
-    for (int p = 0; p < 4; p++)
-      expect_reg(p, DW_STATUS, 32'h1, 32'h0, "after aux reset");
-    expect_reg(3, DW_PORT, 32'h0002_0000, 32'h0, "link level taken as found");
+    for (int p = 0; p < 3; p++)
+      expect_reg(p, DW_STATUS, 32'h1, 32'h0, "no edge taken across the aux reset");
+    expect_reg(3, DW_PORT, 32'h0002_0000, 32'h0, "link level found down");
+    wait_flush_done(3, 1000);
+    expect_reg(3, DW_STATUS, 32'h67, 32'h01, "link found down after aux reset");
     aux_err_trigger[1] <= 1'b0;
-    aux_drive_link(3, 1'b1);
+    fab_fill[3] = 0;
+    dev_fill[3] = 0;
+    wait_senders_empty(4'b1000, 2000);
+    release_port(3, 0);
+    wait_answered(4'b1000, 1000, "link-down hold after aux reset");
+    link_up_port(3);
+    fab_fill[3] = 1;
+    dev_fill[3] = 1;
     wait_cycles(500);
 
     // edges after the aux reset trigger as usual
@@ -1466,11 +1593,16 @@ module dpc_tb;
   endtask
 
   // Resets at their minimum lengths against link edges and each other
-  task automatic recover_port(input int p);
+  task automatic recover_port(input int p, input bit must_fall, input bit must_hold);
     bit [31:0] status;
     bit [31:0] portreg;
     cfg_read(p, DW_STATUS, status);
     cfg_read(p, DW_PORT, portreg);
+    if (must_fall && (!status[0] || status[6:1] != 6'h00))
+      model.error($sformatf("port %0d: link fall across an aux reset left status %02h, expected a link-down trigger",
+                            p, status[6:0]));
+    if (must_hold && status[0])
+      model.error($sformatf("port %0d: status %02h after an aux reset with the link up throughout", p, status[6:0]));
     if (status[0]) begin
       if (status[6:1] != 6'h00 && status[6:1] != 6'h13)
         model.error($sformatf("port %0d: trigger reason %02h after a link fall", p, status[6:1]));
@@ -1506,13 +1638,16 @@ module dpc_tb;
       int p = k % 4;
       int kind = k % 3;
       int step = k / 3;
+      int software_port = -1;
       for (int q = 0; q < 4; q++) begin
         fab_fill[q] = 1;
         dev_fill[q] = 1;
       end
       wait_cycles(rand_range(150, 400));
-      if ($urandom_range(1))
-        trigger_software((p + 1) % 4);
+      if ($urandom_range(1)) begin
+        software_port = (p + 1) % 4;
+        trigger_software(software_port);
+      end
       wait_cycles(rand_range(0, 30));
       for (int q = 0; q < 4; q++)
         model.begin_containment(q);
@@ -1537,7 +1672,7 @@ module dpc_tb;
         held[q].delete();
       wait_cycles(300);
       for (int q = 0; q < 4; q++)
-        recover_port(q);
+        recover_port(q, kind == 1 && q == p, kind == 1 && q != p && q != software_port);
       wait_answered(4'hF, 3000, "reset sweep");
       wait_cycles(100);
     end
@@ -1681,7 +1816,6 @@ module dpc_tb;
     inject(2, "u_tracker.u_way0_ram", 50, 64'h0000_0800_0000_0100, 2);
     inject(2, "u_tracker.u_way1_ram", 50, 64'h0000_0800_0000_0100, 2);
     held[2][0].corrupt = 1;
-    model.corrupt_allowance[2] = 1;
     model.begin_containment(2);
     release_held(2, 1);
     wait_cycles(100);
@@ -1696,7 +1830,10 @@ module dpc_tb;
     release_port(2, 1);
     dev_mode[2] = 0;
 
-    // Double errors in stored egress words of port 3: contained, nothing corrupt leaves
+    // Double errors in stored egress words of port 3: contained, and no word
+    // read after the upset is forwarded. With the port stalled, at most the
+    // descriptors in the pick, correct and port link stages left the RAM
+    // before it, so the first four of twenty may still leave.
     fab_fill[3] = 0;
     dev_fill[3] = 0;
     wait_senders_empty(4'b1000, 1000);
@@ -1705,6 +1842,7 @@ module dpc_tb;
     for (int i = 0; i < 20; i++)
       eg_txq[3].push_back('{make_posted(3), 0});
     wait_cycles(100);
+    mark_uncorrectable(3, 0, 4, 20, "egress");
     model.begin_containment(3);
     for (int w = 0; w < 64; w++)
       inject(3, "u_queue.u_ram", w, 64'h0000_0001_0000_0001 << (w % 31), 0);
@@ -1715,10 +1853,49 @@ module dpc_tb;
     wait_flush_done(3, 1000);
     expect_reg(3, DW_STATUS, 32'h67, 32'h01, "ECC reason");
     release_port(3, 1);
+
+    // Double errors in stored ingress words of port 3. The fabricP_in_
+    // register, the tracker stages and its fabric-side buffer hold fewer than
+    // twelve descriptors read before the upset; the rest must be discarded.
+    wait_cycles(100);
+    fabric_in_ready_mode[3] = 1;
+    for (int i = 0; i < 24; i++)
+      in_txq[3].push_back('{make_posted(3), 0});
+    wait_cycles(150);
+    mark_uncorrectable(3, 1, 12, 24, "ingress");
+    model.begin_containment(3);
+    for (int w = 64; w < 128; w++)
+      inject(3, "u_queue.u_ram", w, 64'h0000_0004_0000_0002 << (w % 29), 1);
+    fabric_in_ready_mode[3] = 0;
+    wait_cycles(FREEZE_BOUND);
+    model.settle_containment(3);
+    wait_flush_done(3, 1000);
+    expect_reg(3, DW_STATUS, 32'h67, 32'h01, "ECC reason, ingress");
+    release_port(3, 1);
     quiet_all(3000);
     for (int p = 0; p < 4; p++)
       check_unexpected(p);
   endtask
+
+  // Queue items from the skip-th on are stored in words that take a double
+  // error. The ones before may have left the RAM before the upset, so each of
+  // them may leave or be discarded.
+  function automatic void mark_uncorrectable(int p, bit ingress, int skip, int expected, string what);
+    int count = 0;
+    int size = ingress ? model.in_fifo[p].size() : model.eg_list[p].size();
+    for (int i = 0; i < size; i++) begin
+      dpc_item it = ingress ? model.in_fifo[p][i] : model.eg_list[p][i];
+      if (!it.delivered && !it.discarded) begin
+        if (count >= skip)
+          it.uncorrectable = 1;
+        else
+          it.optional = 1;
+        count++;
+      end
+    end
+    if (count != expected)
+      model.error($sformatf("%s double error: %0d descriptors queued, expected %0d", what, count, expected));
+  endfunction
 
   function automatic void release_held_at(int p, int index, int at);
     logic [55:0] list [$];
@@ -1727,6 +1904,64 @@ module dpc_tb;
       in_txq[p].push_back('{list[i], at});
     held[p].delete(index);
   endfunction
+
+  // Read A is dropped by the device and ended by the requester's timeout, and
+  // read B reuses its key. The link then falls with B sent to the port (0),
+  // queued behind posted writes at a stalled port (1), held back by withheld
+  // NP credit (2), or queued as in 1 with A in a CAM entry (3). B receives
+  // exactly one terminating completion and A none.
+  task automatic lost_read_reuse(input int p, input int variant);
+    int key;
+    int fills = (variant == 3) ? 2 : 0;
+    int set = 100 + variant;
+    int first_header;
+    int answers = 0;
+    dpc_request a;
+    dev_mode[p] = 1;
+    held[p].delete();
+    for (int i = 0; i < fills; i++)
+      eg_txq[p].push_back('{make_read(p, key_for_set(set, 19'h5_1000 + i), 64), 0});
+    key = key_for_set(set, 19'h5_2000 + variant);
+    eg_txq[p].push_back('{make_read(p, key, 128), 0});
+    wait_sent(p, fills + 1, 300, "lost read");
+    a = held[p].pop_back();
+    model.timeout_request(a);
+    wait_cycles(50);
+    if (variant == 1 || variant == 3) begin
+      port_eg_ready_mode[p] = 1;
+      for (int i = 0; i < 4; i++)
+        eg_txq[p].push_back('{make_posted(p), 0});
+    end
+    if (variant == 2) begin
+      port_np_low[p] = 1;
+      wait_cycles(8);
+    end
+    eg_txq[p].push_back('{make_read(p, key, 256), 0});
+    if (variant == 0)
+      wait_sent(p, fills + 1, 300, "reused key");
+    else begin
+      wait_cycles(80);
+      if (model.queued_requests(p) != 1)
+        model.error($sformatf("port %0d lost read variant %0d: reused read not waiting in the queue", p, variant));
+    end
+    first_header = model.header_keys[p].size();
+    trigger_link_down(p);
+    wait_answered(4'(1 << p), 1000, "reused key");
+    wait_flush_done(p, 1000);
+    wait_cycles(100);
+    for (int i = first_header; i < model.header_keys[p].size(); i++)
+      if (model.header_keys[p][i] == key)
+        answers++;
+    if (answers != 1)
+      model.error($sformatf("port %0d lost read variant %0d: %0d synthesized completions for the reused key", p,
+                            variant, answers));
+    port_eg_ready_mode[p] = 0;
+    port_np_low[p] = 0;
+    release_port(p, 0);
+    link_up_port(p);
+    held[p].delete();
+    dev_mode[p] = 0;
+  endtask
 
   // Release rules, link-down holds, reused tags and the register map
   task automatic test_release();
@@ -1941,28 +2176,9 @@ module dpc_tb;
       wait_answered(4'b0100, 500, "reused tag after release");
     end
 
-    // a lost read, its tag reused, then a walk gives exactly one completion
-    dev_mode[3] = 1;
-    held[3].delete();
-    key = next_key(3);
-    eg_txq[3].push_back('{make_read(3, key, 128), 0});
-    wait_sent(3, 1, 300, "lost read");
-    held[3].delete();
-    wait_cycles(50);
-    eg_txq[3].push_back('{make_read(3, key, 256), 0});
-    wait_sent(3, 1, 300, "lost read");
-    wait_cycles(20);
-    headers_seen[3] = 0;
-    trigger_link_down(3);
-    wait_answered(4'b1000, 1000, "lost read");
-    wait_flush_done(3, 1000);
-    wait_cycles(100);
-    if (headers_seen[3] != 1)
-      model.error($sformatf("port 3: %0d synthesized completions for one reused tag", headers_seen[3]));
-    release_port(3, 0);
-    link_up_port(3);
-    held[3].delete();
-    dev_mode[3] = 0;
+    // a lost read, its tag reused, then a link fall gives exactly one completion
+    for (int variant = 0; variant < 4; variant++)
+      lost_read_reuse(3, variant);
     quiet_all(2000);
     for (int p = 0; p < 4; p++)
       check_unexpected(p);
