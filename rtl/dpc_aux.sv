@@ -6,6 +6,7 @@ module dpc_aux (
   input  logic       aux_clk,
   input  logic       aux_rst,
   input  logic       core_clk,
+  input  logic       core_rst,
 
   // aux pins
   input  logic [3:0] aux_link_up,
@@ -16,7 +17,8 @@ module dpc_aux (
   input  logic [3:0] trigger_status,
   output logic [3:0] link_up,
   output logic [3:0] err_trigger,
-  output logic       aux_ready
+  output logic       aux_ready,
+  output logic [3:0] link_seen
 );
 
   logic       reset_delayed;
@@ -89,5 +91,15 @@ module dpc_aux (
     .async_in (ready_level),
     .sync_out (aux_ready)
   );
+
+  // Link level for the registers, held while the aux side is in reset
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      link_seen <= 4'b0000;
+    end
+    else if (aux_ready) begin
+      link_seen <= link_up;
+    end
+  end
 
 endmodule

@@ -32,6 +32,8 @@ module dpc_cam
   input  logic [CAM_INDEX_W-1:0] reserve_index,
   input  logic                   clear_enable,
   input  logic [CAM_INDEX_W-1:0] clear_index,
+  input  logic                   cancel_enable,
+  input  logic [CAM_INDEX_W-1:0] cancel_index,
   output logic [CAM_ENTRIES-1:0] valid,
   output logic                   free_any,
   output logic [CAM_INDEX_W-1:0] free_index
@@ -114,7 +116,8 @@ module dpc_cam
     end
   end
 
-  // an entry is valid from the cycle it is reserved, before its word lands
+  // An entry is valid from the cycle it is reserved, before its word lands.
+  // A cancelled reservation is cleared beside any write-back clear.
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_q <= '0;
@@ -122,7 +125,8 @@ module dpc_cam
       for (int i = 0; i < CAM_ENTRIES; i++) begin
         if (reserve_enable && reserve_index == CAM_INDEX_W'(i)) begin
           valid_q[i] <= 1'b1;
-        end else if (clear_enable && clear_index == CAM_INDEX_W'(i)) begin
+        end else if ((clear_enable && clear_index == CAM_INDEX_W'(i))
+                     || (cancel_enable && cancel_index == CAM_INDEX_W'(i))) begin
           valid_q[i] <= 1'b0;
         end
       end

@@ -82,11 +82,16 @@ module dpc_port
   // Trigger edges and pending triggers
   // ==========================================================================
 
-  // Edges count only while the aux side has been ready for a cycle, so the
-  // levels found when it leaves reset raise no trigger.
+  // While the aux side is in reset the crossed levels mean nothing, so the
+  // last levels seen are held and the state machine uses the held link
+  // level. On its return a link found down that was last seen up is a fall,
+  // while an error level found high is no rise. The levels load during a
+  // core reset, so a level held across it is not an edge.
   logic aux_ready_q;
   logic link_up_q;
   logic err_trigger_q;
+  logic level_load;
+  logic link_level;
   logic link_fall;
   logic err_rise;
   logic pending_link_q;
@@ -94,14 +99,18 @@ module dpc_port
   logic pending_software_q;
   logic pending_clear_q;
 
-  assign link_fall = aux_ready && aux_ready_q && link_up_q && !link_up;
-  assign err_rise  = aux_ready && aux_ready_q && !err_trigger_q && err_trigger
-                     && trigger_enable != 2'b00;
+  assign level_load = aux_ready || link_reset;
+  assign link_level = aux_ready ? link_up : link_up_q;
+  assign link_fall  = aux_ready && link_up_q && !link_up;
+  assign err_rise   = aux_ready && aux_ready_q && !err_trigger_q && err_trigger
+                      && trigger_enable != 2'b00;
 
   always_ff @(posedge core_clk) begin
-    aux_ready_q   <= aux_ready;
-    link_up_q     <= link_up;
-    err_trigger_q <= err_trigger;
+    aux_ready_q <= aux_ready;
+    if (level_load) begin
+      link_up_q     <= link_up;
+      err_trigger_q <= err_trigger;
+    end
   end
 
   always_ff @(posedge core_clk) begin
@@ -262,6 +271,7 @@ module dpc_port
   logic [KEY_W-1:0]       purge_key;
   target_t                purge_target;
   logic [CAM_INDEX_W-1:0] purge_cam_index;
+  logic                   purge_exclude;
   logic [SET_W-1:0]       candidate_set;
   logic                   candidate_way0_free;
   logic                   candidate_way1_free;
@@ -276,6 +286,7 @@ module dpc_port
   logic [SET_W-1:0]       alloc_set;
   logic [CAM_INDEX_W-1:0] alloc_cam_index;
   entry_t                 alloc_entry;
+  logic                   alloc_cancel;
   logic [1:0]             alloc_buffer_free;
   logic                   tracker_hold;
   logic                   queue_quiet;
@@ -313,6 +324,7 @@ module dpc_port
     .purge_key           (purge_key),
     .purge_target        (purge_target),
     .purge_cam_index     (purge_cam_index),
+    .purge_exclude       (purge_exclude),
     .candidate_set       (candidate_set),
     .candidate_way0_free (candidate_way0_free),
     .candidate_way1_free (candidate_way1_free),
@@ -327,6 +339,7 @@ module dpc_port
     .alloc_set           (alloc_set),
     .alloc_cam_index     (alloc_cam_index),
     .alloc_entry         (alloc_entry),
+    .alloc_cancel        (alloc_cancel),
     .alloc_buffer_free   (alloc_buffer_free),
     .hold                (tracker_hold),
     .quiet               (queue_quiet),
@@ -357,6 +370,7 @@ module dpc_port
   logic [KEY_W-1:0]  check_key;
   logic              check_conflict;
   logic              tracker_busy;
+  logic              purge_busy;
   logic              lookup_empty;
   logic [1:0]        tracker_corrected;
   logic              tracker_uncorrectable;
@@ -372,6 +386,7 @@ module dpc_port
     .purge_key           (purge_key),
     .purge_target        (purge_target),
     .purge_cam_index     (purge_cam_index),
+    .purge_exclude       (purge_exclude),
     .candidate_set       (candidate_set),
     .candidate_way0_free (candidate_way0_free),
     .candidate_way1_free (candidate_way1_free),
@@ -386,6 +401,7 @@ module dpc_port
     .alloc_set           (alloc_set),
     .alloc_cam_index     (alloc_cam_index),
     .alloc_entry         (alloc_entry),
+    .alloc_cancel        (alloc_cancel),
     .alloc_buffer_free   (alloc_buffer_free),
     .walk_request        (walk_request),
     .walk_index          (walk_index),
@@ -403,6 +419,7 @@ module dpc_port
     .hold                (tracker_hold),
     .queue_quiet         (queue_quiet),
     .busy                (tracker_busy),
+    .purge_busy          (purge_busy),
     .lookup_empty        (lookup_empty),
     .corrected_events    (tracker_corrected),
     .uncorrectable       (tracker_uncorrectable),
@@ -426,6 +443,13 @@ module dpc_port
   assign in_link_live  = in_link_head_live || (in_skid_valid_q && !in_skid_discard_q);
   assign release_ready = !in_link_live && ingress_empty && lookup_empty;
 
+  // The walk waits for every purge to write back. A purge in its write-back
+  // cycle no longer holds it, since the phase step is registered and the
+  // first walk step issues after the clear has landed.
+  logic drain_done;
+
+  assign drain_done = egress_empty && !eg_head_valid_q && alloc_buffer_free == 2'd2 && !purge_busy;
+
   dpc_flush #(.CAM_ENTRIES(CAM_ENTRIES)) u_flush (
     .clk                (slice_clk),
     .rst                (reset_q),
@@ -434,8 +458,8 @@ module dpc_port
     .trigger_software   (sw_trigger || pending_software_q),
     .trigger_ecc        (queue_uncorrectable || tracker_uncorrectable),
     .status_clear       (status_clear || pending_clear_q),
-    .link_up            (link_up && aux_ready),
-    .egress_empty       (egress_empty && !eg_head_valid_q && alloc_buffer_free == 2'd2),
+    .link_up            (link_level),
+    .egress_empty       (drain_done),
     .release_ready      (release_ready),
     .walk_request       (walk_request),
     .walk_index         (walk_index),

@@ -39,6 +39,7 @@ module dpc_queue
   output logic [KEY_W-1:0]       purge_key,
   output target_t                purge_target,
   output logic [CAM_INDEX_W-1:0] purge_cam_index,
+  output logic                   purge_exclude,
 
   // tracker: allocation
   output logic [SET_W-1:0]       candidate_set,
@@ -55,6 +56,7 @@ module dpc_queue
   output logic [SET_W-1:0]       alloc_set,
   output logic [CAM_INDEX_W-1:0] alloc_cam_index,
   output entry_t                 alloc_entry,
+  output logic                   alloc_cancel,
   input  logic [1:0]             alloc_buffer_free,
   input  logic                   hold,
   output logic                   quiet,
@@ -91,6 +93,7 @@ module dpc_queue
 
   typedef struct packed {
     logic                   valid;
+    logic                   exclude;
     logic [KEY_W-1:0]       key;
     target_t                target;
     logic [CAM_INDEX_W-1:0] cam_index;
@@ -450,6 +453,8 @@ module dpc_queue
   logic              decoded_uncorrectable;
   logic [DESC_W-1:0] read_desc;
   logic              eg_run_read;
+  logic              np_read;
+  logic              np_read_intact;
   logic              out_push;
   logic              out_pop;
 
@@ -478,10 +483,17 @@ module dpc_queue
   assign corrected        = read_q.valid && decoded_corrected;
   assign uncorrectable    = read_q.valid && decoded_uncorrectable;
   assign eg_run_read      = read_q.valid && !read_q.ingress && !read_q.drain;
+  assign np_read          = read_q.valid && !read_q.ingress && read_q.np;
+  assign np_read_intact   = np_read && !decoded_uncorrectable;
 
   // A request picked before a freeze still writes its entry and purges the
-  // older one, since the walk will answer it from that entry.
+  // older one, since the walk will answer it from that entry. A request whose
+  // word is uncorrectable is dropped: its word is still written, which keeps
+  // the error flag off the buffer enables, and the cancel clears the valid
+  // bit. Other uncorrectable egress words need no gate here, because the
+  // trigger they raise leaves RUN at this edge and empties the output buffer.
   assign alloc_valid     = eg_run_read && read_q.np;
+  assign alloc_cancel    = alloc_valid && decoded_uncorrectable;
   assign alloc_target    = read_q.target;
   assign alloc_set       = read_q.set;
   assign alloc_cam_index = read_q.cam_index;
@@ -490,7 +502,7 @@ module dpc_queue
 
   always_comb begin
     if (read_q.valid && read_q.drain && read_q.np) begin
-      answer_valid = 1'b1;
+      answer_valid = !decoded_uncorrectable;
       answer_entry = np_entry(read_desc);
     end else begin
       answer_valid = answering && eg_link_valid && eg_link_np && answer_room != 4'd0;
@@ -498,15 +510,19 @@ module dpc_queue
     end
   end
 
+  // Every intact NP word purges older entries with its key, whether it
+  // leaves for the port or the drain answers it, and only an allocation
+  // excludes its own new entry. Uncorrectable ingress words are dropped.
   always_ff @(posedge clk) begin
     if (rst) begin
       in_corrected_q <= '0;
       purge_q        <= '0;
     end else begin
-      in_corrected_q.valid <= read_q.valid && read_q.ingress;
-      purge_q.valid        <= alloc_valid;
+      in_corrected_q.valid <= read_q.valid && read_q.ingress && !decoded_uncorrectable;
+      purge_q.valid        <= np_read_intact;
     end
     in_corrected_q.desc <= read_desc;
+    purge_q.exclude     <= !read_q.drain;
     purge_q.key         <= desc_key(read_desc);
     purge_q.target      <= read_q.target;
     purge_q.cam_index   <= read_q.cam_index;
@@ -518,6 +534,7 @@ module dpc_queue
   assign purge_key       = purge_q.key;
   assign purge_target    = purge_q.target;
   assign purge_cam_index = purge_q.cam_index;
+  assign purge_exclude   = purge_q.exclude;
   assign quiet           = !(read_q.valid && (read_q.ingress || read_q.np)) && !in_corrected_q.valid
                            && !purge_q.valid;
 

@@ -20,6 +20,7 @@ module dpc_tracker
   input  logic [KEY_W-1:0]       purge_key,
   input  target_t                purge_target,
   input  logic [CAM_INDEX_W-1:0] purge_cam_index,
+  input  logic                   purge_exclude,
 
   // allocation candidate for the non-posted head
   input  logic [SET_W-1:0]       candidate_set,
@@ -40,6 +41,7 @@ module dpc_tracker
   input  logic [SET_W-1:0]       alloc_set,
   input  logic [CAM_INDEX_W-1:0] alloc_cam_index,
   input  entry_t                 alloc_entry,
+  input  logic                   alloc_cancel,
   output logic [1:0]             alloc_buffer_free,
 
   // tracker walk
@@ -65,6 +67,7 @@ module dpc_tracker
 
   // status
   output logic                   busy,
+  output logic                   purge_busy,
   output logic                   lookup_empty,
   output logic [1:0]             corrected_events,
   output logic                   uncorrectable,
@@ -189,7 +192,7 @@ module dpc_tracker
       issue_op.key           = purge_key;
       issue_op.target        = purge_target;
       issue_op.cam_index     = purge_cam_index;
-      issue_op.exclude_valid = 1'b1;
+      issue_op.exclude_valid = purge_exclude;
     end else if (walk_request && !hold) begin
       walk_accept         = 1'b1;
       issue_op.valid      = 1'b1;
@@ -233,6 +236,9 @@ module dpc_tracker
   logic              reserved_q;
   target_t           reserved_target_q;
   logic [SET_W-1:0]  reserved_index_q;
+  logic              cancel_q;
+  target_t           cancel_target_q;
+  logic [SET_W-1:0]  cancel_index_q;
   logic              alloc_drain;
 
   dpc_ram_128x64 u_way0_ram (
@@ -272,13 +278,16 @@ module dpc_tracker
   logic [CODE_W-1:0]      cam_write_code;
   logic                   cam_force;
 
-  // CAM words reserved whose allocation word has not landed
+  // CAM words reserved whose allocation word has not landed, or whose
+  // reservation is being handed back
   logic [CAM_ENTRIES-1:0] cam_unwritten;
 
   always_comb begin
     for (int i = 0; i < CAM_ENTRIES; i++) begin
       cam_unwritten[i] = (reserved_q && reserved_target_q == TARGET_CAM
                           && reserved_index_q == SET_W'(i))
+                         || (cancel_q && cancel_target_q == TARGET_CAM
+                             && cancel_index_q == SET_W'(i))
                          || (alloc_q[0].valid && alloc_q[0].target == TARGET_CAM
                              && alloc_q[0].index == SET_W'(i))
                          || (alloc_q[1].valid && alloc_q[1].target == TARGET_CAM
@@ -309,6 +318,8 @@ module dpc_tracker
     .reserve_index   (reserve_cam_index),
     .clear_enable    (writeback_q.valid && writeback_q.clear_cam),
     .clear_index     (writeback_q.cam_index),
+    .cancel_enable   (cancel_q && cancel_target_q == TARGET_CAM),
+    .cancel_index    (cancel_index_q[CAM_INDEX_W-1:0]),
     .valid           (cam_valid),
     .free_any        (cam_free_any),
     .free_index      (cam_free_index)
@@ -345,7 +356,7 @@ module dpc_tracker
   // buffer come from there, and the write-back landing at the end of this
   // cycle comes from that stage. The write-back after it is taken at
   // compare. A word reserved on the last edge has no data anywhere yet and
-  // counts as not valid.
+  // counts as not valid, and so does a reservation being handed back.
   update_t                landed_q [3][3];
   logic [31:0]            cam_valid_all;
 
@@ -441,6 +452,10 @@ module dpc_tracker
           && reserved_index_q == candidate_index[k]) begin
         forwarded_valid[k] = 1'b0;
       end
+      if (cancel_q && cancel_target_q == candidate_target[k]
+          && cancel_index_q == candidate_index[k]) begin
+        forwarded_valid[k] = 1'b0;
+      end
     end
   end
 
@@ -480,6 +495,7 @@ module dpc_tracker
   logic [2:0]       merge_match;
   logic [2:0]       relevant;
   logic [2:0]       used;
+  logic [2:0]       damaged;
   logic [SET_W-1:0] merge_index   [3];
 
   assign merge_index[0] = compare_q.set;
@@ -518,11 +534,14 @@ module dpc_tracker
     used = relevant & merge_valid & ~merge_fresh;
   end
 
-  // ECC events count only for valid words that came from the RAM or CAM
+  // ECC events count only for valid words that came from the RAM or CAM. A
+  // used word that is uncorrectable never matches and is cleared without a
+  // completion.
   always_comb begin
+    damaged          = used & compare_uncorrectable;
     corrected_events = 2'(used[0] & compare_corrected[0]) + 2'(used[1] & compare_corrected[1])
                        + 2'(used[2] & compare_corrected[2]);
-    uncorrectable    = |(used & compare_uncorrectable);
+    uncorrectable    = |damaged;
   end
 
   logic [2:0]       lookup_hit;
@@ -532,6 +551,7 @@ module dpc_tracker
   logic [SET_W-1:0] chosen_index;
   entry_t           updated_entry;
   logic             any_cam_valid;
+  logic             walk_live;
   logic             recheck_hit;
   logic             fifo_push;
   logic             push_forward;
@@ -542,7 +562,7 @@ module dpc_tracker
   assign any_cam_valid = |cam_valid;
 
   always_comb begin
-    lookup_hit = merge_match & relevant;
+    lookup_hit = merge_match & relevant & ~damaged;
     if (lookup_hit[0]) begin
       chosen = 2'd0;
     end else if (lookup_hit[1]) begin
@@ -564,7 +584,8 @@ module dpc_tracker
     updated_entry.byte_count    = compare_q.progress.byte_count;
     updated_entry.lower_address = compare_q.progress.lower_address;
     chosen_index                = (chosen == 2'd2) ? merge_index[2] : compare_q.set;
-    recheck_hit                 = !recheck_found_q && merge_match[2];
+    walk_live                   = |(merge_valid & relevant);
+    recheck_hit                 = !recheck_found_q && merge_match[2] && !damaged[2];
   end
 
   always_comb begin
@@ -592,11 +613,14 @@ module dpc_tracker
           push_forward = |lookup_hit;
           push_pending = ~|lookup_hit && any_cam_valid;
           unexpected   = ~|lookup_hit && !any_cam_valid;
+          writeback_d.clear_way0 = damaged[0];
+          writeback_d.clear_way1 = damaged[1];
+          writeback_d.clear_cam  = damaged[2];
           if (|lookup_hit) begin
             if (compare_q.progress.last) begin
-              writeback_d.clear_way0 = chosen == 2'd0;
-              writeback_d.clear_way1 = chosen == 2'd1;
-              writeback_d.clear_cam  = chosen == 2'd2;
+              writeback_d.clear_way0 = damaged[0] || chosen == 2'd0;
+              writeback_d.clear_way1 = damaged[1] || chosen == 2'd1;
+              writeback_d.clear_cam  = damaged[2] || chosen == 2'd2;
             end else begin
               writeback_d.write        = 1'b1;
               writeback_d.write_target = target_t'(chosen);
@@ -607,22 +631,23 @@ module dpc_tracker
         end
         OP_PURGE: begin
           // the new request's own entry is excluded
-          writeback_d.clear_way0 = lookup_hit[0]
+          writeback_d.clear_way0 = (lookup_hit[0] || damaged[0])
                                    && !(compare_q.exclude_valid && compare_q.target == TARGET_WAY0);
-          writeback_d.clear_way1 = lookup_hit[1]
+          writeback_d.clear_way1 = (lookup_hit[1] || damaged[1])
                                    && !(compare_q.exclude_valid && compare_q.target == TARGET_WAY1);
-          writeback_d.clear_cam  = lookup_hit[2]
+          writeback_d.clear_cam  = (lookup_hit[2] || damaged[2])
                                    && !(compare_q.exclude_valid && compare_q.target == TARGET_CAM
                                         && compare_q.cam_index == compare_cam_index);
         end
         OP_WALK: begin
           walk_done         = 1'b1;
-          walk_answer_valid = |(merge_valid & relevant);
-          writeback_d.clear_way0 = walk_answer_valid && compare_q.target == TARGET_WAY0;
-          writeback_d.clear_way1 = walk_answer_valid && compare_q.target == TARGET_WAY1;
-          writeback_d.clear_cam  = walk_answer_valid && compare_q.target == TARGET_CAM;
+          walk_answer_valid = walk_live && ~|damaged;
+          writeback_d.clear_way0 = walk_live && compare_q.target == TARGET_WAY0;
+          writeback_d.clear_way1 = walk_live && compare_q.target == TARGET_WAY1;
+          writeback_d.clear_cam  = walk_live && compare_q.target == TARGET_CAM;
         end
         OP_RECHECK: begin
+          writeback_d.clear_cam = damaged[2];
           if (recheck_hit) begin
             if (compare_q.progress.last) begin
               writeback_d.clear_cam = 1'b1;
@@ -761,6 +786,7 @@ module dpc_tracker
       way_valid_q[0] <= '0;
       way_valid_q[1] <= '0;
       reserved_q     <= 1'b0;
+      cancel_q       <= 1'b0;
     end else begin
       if (writeback_q.valid && writeback_q.clear_way0) begin
         way_valid_q[0][writeback_q.set] <= 1'b0;
@@ -774,11 +800,23 @@ module dpc_tracker
       if (reserve_valid && reserve_target == TARGET_WAY1) begin
         way_valid_q[1][reserve_set] <= 1'b1;
       end
+      if (cancel_q && cancel_target_q == TARGET_WAY0) begin
+        way_valid_q[0][cancel_index_q] <= 1'b0;
+      end
+      if (cancel_q && cancel_target_q == TARGET_WAY1) begin
+        way_valid_q[1][cancel_index_q] <= 1'b0;
+      end
       reserved_q <= reserve_valid;
+      cancel_q   <= alloc_cancel;
     end
   end
 
+  // A reservation whose request word was uncorrectable is cleared one edge
+  // after the word is decoded, keeping the decoder off the valid-bit enables.
+  // Until then it counts as not valid for every operation.
   always_ff @(posedge clk) begin
+    cancel_target_q     <= reserved_target_q;
+    cancel_index_q      <= reserved_index_q;
     reserved_target_q   <= reserve_target;
     reserved_index_q    <= (reserve_target == TARGET_CAM) ? SET_W'(reserve_cam_index) : reserve_set;
     candidate_way0_free <= !way_valid_q[0][candidate_set];
@@ -926,7 +964,11 @@ module dpc_tracker
   // ==========================================================================
 
   assign busy         = read_q.valid || correct_q.valid || compare_q.valid || writeback_q.valid
-                        || |fifo_used_q || alloc_q[0].valid || recheck_state_q != RECHECK_IDLE;
+                        || |fifo_used_q || alloc_q[0].valid || cancel_q
+                        || recheck_state_q != RECHECK_IDLE;
+  assign purge_busy   = (read_q.valid && read_q.kind == OP_PURGE)
+                        || (correct_q.valid && correct_q.kind == OP_PURGE)
+                        || (compare_q.valid && compare_q.kind == OP_PURGE);
   assign lookup_empty = !read_q.valid && !correct_q.valid && !compare_q.valid && !writeback_q.valid
                         && recheck_state_q == RECHECK_IDLE && (fifo_used_q & fifo_pending_q) == '0;
 
