@@ -553,20 +553,23 @@ receive no completion, and late completions for them miss and are counted.
 
 The aux minimum is two synchronizer cycles, the reset edge at the aux
 registers, and one cycle of margin. A core that sees ``aux_ready`` low ignores
-link and error edges, and on its rise takes the levels as found without a
-trigger. At the minimum length ``aux_ready`` stays low for at least six aux
+link and error edges and holds the levels it last saw. On the rise of
+``aux_ready`` a link found down that was last seen up counts as a fall, so a
+link lost during an aux reset still contains its slice. An error level that
+changed during the aux reset takes no edge. The Link Up register shows the
+held level meanwhile. At the minimum length ``aux_ready`` stays low for at least six aux
 cycles (60 ns), far longer than the two core cycles that its synchronizer
 needs, so the core sees any aux reset. An aux reset alone clears the
 aux capture registers and ``aux_contained``. Slice states and DPC Trigger
 Status are kept, and ``aux_contained`` shows the status again within three aux
 cycles of the release.
 
-No link accepts a transfer while the logic behind it is in reset. The ready
-outputs are cleared at the second edge after ``core_rst_n`` falls (per-slice
-stage, then the ready register), and rise no earlier than the fourth edge after
-it rises (two synchronizer cycles, the per-slice stage and the ready register).
-A transfer on the first two edges after the assertion is lost with the rest of
-the block's state.
+No link accepts a transfer while the logic behind it is in reset. Every ready
+and valid output of a link is gated with ``core_rst_n`` itself at the top
+level, so it falls as soon as the pin is asserted. The gate uses the pin and
+not the synchronizer output, which keeps the reset tree off the output
+budgets. After the release the outputs rise no earlier than the fourth edge
+(two synchronizer cycles, the per-slice stage and the ready register).
 
 6.3 Modes
 ---------
