@@ -44,7 +44,7 @@ Specification, section 10).
        landed-update buffer, the CAM included. The RAM model returns the old
        word on a same-edge read and write. (Specification, section 4.4)
      - DPC Unit Protocol Models, tracker pipeline model (distances 1 to 5) and
-       ``test=contain_race``
+       ``test=race``
    * - R2
      - Two NP requests to one set, two cycles apart, both choose way 0 because
        its valid bit is set only at write-back. The first request is
@@ -52,7 +52,7 @@ Specification, section 10).
      - serious
      - The valid bit of the chosen way or CAM entry is set in the cycle it is
        chosen. (Specification, section 4.5)
-     - DPC Unit Protocol Models, tracker pipeline model and ``test=cam_fill``
+     - DPC Unit Protocol Models, tracker pipeline model and ``test=conflict``
    * - R3
      - Allocations and lookups share one issue slot that is already full at
        the target rate, so each collision slips a descriptor and a 1000-cycle
@@ -61,7 +61,7 @@ Specification, section 10).
      - Allocation takes no issue slot and writes through a two-entry buffer
        that lookups search. Every shared resource has at least the capacity
        asked of it. (Specification, section 4.7)
-     - ``test=workload``, ``test=workload_offset``
+     - ``test=workload`` at offsets 0 and 1 (seeds 1 and 2)
    * - R4
      - With the CAM full, an NP to a full set stalls the fabric link stage. A
        posted doorbell behind it cannot enter, and a device that answers only
@@ -70,7 +70,7 @@ Specification, section 10).
      - Every descriptor is queued. A head that cannot allocate blocks only the
        NP list, which holds at most 48 words. At a flush, queued NPs are
        answered from their descriptors. (Specification, section 4.1)
-     - ``test=cam_fill`` and DPC Unit Protocol Models, message model (posted
+     - ``test=conflict`` and DPC Unit Protocol Models, message model (posted
        passing a blocked NP)
    * - R5
      - A partial completion waits in the ``fabricP_in_`` stage under
@@ -80,7 +80,7 @@ Specification, section 10).
      - A header is offered only while no completion of the same request waits
        in the ``fabricP_in_`` stage, and the fabric keeps the order between the
        two streams. (Interface, section 7)
-     - ``test=contain_race`` and DPC Unit Protocol Models, message model
+     - ``test=race`` and DPC Unit Protocol Models, message model
    * - R6
      - A core reset of an idle slice does not reach its flip-flops because its
        clock gate stays closed, so old valid bits survive. A link-down on an
@@ -89,7 +89,7 @@ Specification, section 10).
      - The per-slice reset and a pending trigger hold the gate open. The
        trigger logic, reset stage and enable sit on the ungated branch. The
        minimum core reset covers this path. (Specification, section 6.2)
-     - ``test=reset_core``, ``test=drain``, ``test=reset_min``
+     - ``test=core_reset``, ``test=drain``, ``test=reset_sweep``
    * - R7
      - The RAM has only a typical view, so sign-off needs 10% derates on it.
        The planned 5% fails the constraint check, and with aging the late read
@@ -113,7 +113,7 @@ Specification, section 10).
      - minor
      - Error flags count only for words that are used. (Specification, section
        3.3)
-     - ``test=ecc``, ``test=reset_min``
+     - ``test=ecc``, ``test=reset_sweep``
    * - R10
      - One upset in a CAM key bit makes the one-cycle match miss, and the
        completion is dropped although the error was correctable.
@@ -169,7 +169,7 @@ Specification, section 10).
      - ``fabricP_eg_np_ready`` falls while fewer than four NPs fit, so an NP
        never waits in the link stage, and ``portP_eg_np_ready`` stops NP
        selection at the port. (Interface, section 2.2)
-     - ``test=cam_fill`` and DPC Unit Protocol Models, message model
+     - ``test=conflict`` and DPC Unit Protocol Models, message model
    * - R17
      - At a trigger a picked read waits at the port stage and a completion
        waits in the ingress queue behind a stalled write. The walk answers both,
@@ -180,7 +180,7 @@ Specification, section 10).
        port input is accepted and discarded. A release is taken only when the
        ingress stage, queue and pipeline hold nothing from before the trigger.
        (Interface, sections 6.2 and 6.3)
-     - ``test=release``, ``test=contain_race`` and DPC Unit Protocol Models,
+     - ``test=release``, ``test=race`` and DPC Unit Protocol Models,
        message model
    * - R18
      - DPC holds the link down until software clears the status. A level
@@ -210,7 +210,7 @@ Specification, section 10).
        drain, issues one purge lookup that clears an older entry with the same
        key before any completion of the new request can reach the tracker.
        (Specification, section 4.5)
-     - ``test=contain_race`` and DPC Unit Protocol Models, tracker pipeline
+     - ``test=race`` and DPC Unit Protocol Models, tracker pipeline
        model
    * - R21
      - A way is reserved for request A, and in the same cycle A's word lands
