@@ -20,7 +20,7 @@ module dpc_cam
   input  logic [CAM_INDEX_W-1:0] force_index,
   output logic                   hit,
   output logic [CAM_INDEX_W-1:0] hit_index,
-  output logic [CODE_W-1:0]      hit_code,
+  output logic [CODE_W-1:0]      hit_code,   // one cycle after the match
 
   // entry write
   input  logic                   write_enable,
@@ -97,10 +97,26 @@ module dpc_cam
   always_comb begin
     hit       = node_any[1] && !node_multi[1];
     hit_index = '0;
-    hit_code  = '0;
     for (int i = 0; i < CAM_ENTRIES; i++) begin
-      hit_code  = hit_code | ({CODE_W{select[i]}} & entry_code[i]);
       hit_index = hit_index | ({CAM_INDEX_W{select[i]}} & CAM_INDEX_W'(i));
+    end
+  end
+
+  // Codeword select, correct stage
+  // The one-hot select is registered and the word is taken from the entry
+  // flip-flops one edge later. A write landing on that edge is also in the
+  // landed-update buffer, which the tracker prefers, so the later word is
+  // never the one used.
+  logic [CAM_ENTRIES-1:0] select_q;
+
+  always_ff @(posedge clk) begin
+    select_q <= select;
+  end
+
+  always_comb begin
+    hit_code = '0;
+    for (int i = 0; i < CAM_ENTRIES; i++) begin
+      hit_code = hit_code | ({CODE_W{select_q[i]}} & entry_code[i]);
     end
   end
 

@@ -139,42 +139,55 @@ module dpc_port
   logic [DESC_W-1:0] eg_skid_q;
   logic              eg_head_valid_q;
   logic              eg_skid_valid_q;
-  logic              eg_head_np_q;
-  logic              eg_skid_np_q;
   logic              eg_link_push;
   logic              eg_link_pop;
   logic              eg_link_pop_request;
   logic              eg_head_keep;
   logic              eg_push_np;
-  logic [1:0]        eg_link_count_next;
+  logic [1:0]        eg_link_held;
   logic [6:0]        queue_np_count;
   logic [6:0]        queue_eg_count;
-  logic [7:0]        np_total;
-  logic [7:0]        eg_total;
+  logic [7:0]        np_held;
+  logic [7:0]        eg_held;
+  logic              eg_ready_held;
+  logic              eg_ready_pushed;
+  logic              np_ready_held;
+  logic              np_ready_pushed;
+  logic              np_ready_pushed_np;
 
-  assign eg_link_push       = fabric_eg_valid && fabric_eg_ready;
-  assign eg_link_pop        = eg_link_pop_request && awake;
-  assign eg_head_keep       = eg_head_valid_q && !eg_link_pop;
-  assign eg_push_np         = desc_is_np(fabric_eg_desc);
-  assign eg_link_count_next = 2'(eg_head_valid_q) + 2'(eg_skid_valid_q) + 2'(eg_link_push)
-                              - 2'(eg_link_pop);
-  assign np_total           = 8'(queue_np_count) + 8'(eg_head_valid_q && eg_head_np_q)
-                              + 8'(eg_skid_valid_q && eg_skid_np_q) + 8'(eg_link_push && eg_push_np);
-  assign eg_total           = 8'(queue_eg_count) + 8'(eg_link_count_next);
+  assign eg_link_push = fabric_eg_valid && fabric_eg_ready;
+  assign eg_link_pop  = eg_link_pop_request && awake;
+  assign eg_head_keep = eg_head_valid_q && !eg_link_pop;
+  assign eg_push_np   = desc_is_np(fabric_eg_desc);
+  assign eg_link_held = 2'(eg_head_valid_q) + 2'(eg_skid_valid_q) - 2'(eg_link_pop);
+  assign np_held      = 8'(queue_np_count) + 8'(eg_head_valid_q && desc_is_np(eg_head_q))
+                        + 8'(eg_skid_valid_q && desc_is_np(eg_skid_q));
+  assign eg_held      = 8'(queue_eg_count) + 8'(eg_link_held);
+
+  // The ready levels are worked out from registers for each outcome of the
+  // push, so the pins only select among them at the end of the cycle.
+  assign eg_ready_held      = state_after != STATE_FLUSH && eg_link_held != 2'd2;
+  assign eg_ready_pushed    = state_after != STATE_FLUSH && eg_link_held == 2'd0;
+  assign np_ready_held      = state_after != STATE_FLUSH
+                              && (state_after != STATE_RUN
+                                  || (np_held <= 8'(NP_LIMIT - 4) && eg_held <= 8'd60));
+  assign np_ready_pushed    = state_after != STATE_FLUSH
+                              && (state_after != STATE_RUN
+                                  || (np_held <= 8'(NP_LIMIT - 4) && eg_held <= 8'd59));
+  assign np_ready_pushed_np = state_after != STATE_FLUSH
+                              && (state_after != STATE_RUN
+                                  || (np_held <= 8'(NP_LIMIT - 5) && eg_held <= 8'd59));
 
   always_ff @(posedge core_clk) begin
     if (!eg_head_keep) begin
       if (eg_skid_valid_q) begin
-        eg_head_q    <= eg_skid_q;
-        eg_head_np_q <= eg_skid_np_q;
+        eg_head_q <= eg_skid_q;
       end else if (eg_link_push) begin
-        eg_head_q    <= fabric_eg_desc;
-        eg_head_np_q <= eg_push_np;
+        eg_head_q <= fabric_eg_desc;
       end
     end
     if (eg_link_push && (eg_head_keep || eg_skid_valid_q)) begin
-      eg_skid_q    <= fabric_eg_desc;
-      eg_skid_np_q <= eg_push_np;
+      eg_skid_q <= fabric_eg_desc;
     end
   end
 
@@ -188,11 +201,15 @@ module dpc_port
       eg_head_valid_q    <= eg_head_keep || eg_skid_valid_q || eg_link_push;
       eg_skid_valid_q    <= (eg_head_keep && eg_skid_valid_q)
                             || (eg_link_push && (eg_head_keep || eg_skid_valid_q));
-      fabric_eg_ready    <= state_after != STATE_FLUSH && eg_link_count_next != 2'd2;
+      fabric_eg_ready    <= eg_link_push ? eg_ready_pushed : eg_ready_held;
       // four more non-posted requests fit in the list and in free words
-      fabric_eg_np_ready <= state_after != STATE_FLUSH
-                            && (state_after != STATE_RUN
-                                || (np_total <= 8'(NP_LIMIT - 4) && eg_total <= 8'd60));
+      if (!eg_link_push) begin
+        fabric_eg_np_ready <= np_ready_held;
+      end else if (eg_push_np) begin
+        fabric_eg_np_ready <= np_ready_pushed_np;
+      end else begin
+        fabric_eg_np_ready <= np_ready_pushed;
+      end
     end
   end
 
@@ -214,7 +231,7 @@ module dpc_port
   logic              in_link_drop;
   logic              in_link_head_live;
   logic              in_head_keep;
-  logic [1:0]        in_link_count_next;
+  logic [1:0]        in_link_held;
   logic              in_link_discard;
 
   assign in_link_discard    = state == STATE_CONTAINED || state == STATE_LINKDOWN;
@@ -223,8 +240,7 @@ module dpc_port
   assign in_link_push       = port_in_valid && port_in_ready;
   assign in_link_pop        = (in_link_pop_request && awake) || in_link_drop;
   assign in_head_keep       = in_head_valid_q && !in_link_pop;
-  assign in_link_count_next = 2'(in_head_valid_q) + 2'(in_skid_valid_q) + 2'(in_link_push)
-                              - 2'(in_link_pop);
+  assign in_link_held       = 2'(in_head_valid_q) + 2'(in_skid_valid_q) - 2'(in_link_pop);
 
   always_ff @(posedge core_clk) begin
     if (!in_head_keep) begin
@@ -251,7 +267,8 @@ module dpc_port
       in_head_valid_q <= in_head_keep || in_skid_valid_q || in_link_push;
       in_skid_valid_q <= (in_head_keep && in_skid_valid_q)
                          || (in_link_push && (in_head_keep || in_skid_valid_q));
-      port_in_ready   <= state_after != STATE_FLUSH && in_link_count_next != 2'd2;
+      port_in_ready   <= state_after != STATE_FLUSH
+                         && (in_link_push ? in_link_held == 2'd0 : in_link_held != 2'd2);
     end
   end
 
@@ -488,52 +505,85 @@ module dpc_port
   // portP_eg_ output stage
   // ==========================================================================
 
-  logic port_eg_np_q;
-  logic eg_load;
+  // Each output stage is a two-entry skid stage: the output register and a
+  // skid register. The slice loads it only while the skid register is free,
+  // so the ready pins reach no further than the stage enables.
+  logic              port_eg_np_q;
+  logic [DESC_W-1:0] eg_out_skid_q;
+  logic              eg_out_skid_np_q;
+  logic              eg_out_skid_valid_q;
+  logic              eg_out_free;
+  logic              eg_load;
+  logic              eg_running;
 
-  assign eg_load      = awake && eg_out_valid && state_after == STATE_RUN
-                        && (!port_eg_valid || port_eg_ready);
+  assign eg_running   = state_after == STATE_RUN;
+  assign eg_load      = awake && eg_out_valid && eg_running && !eg_out_skid_valid_q;
+  assign eg_out_free  = !port_eg_valid || port_eg_ready;
   assign eg_out_pop   = eg_load;
-  assign port_np_sent = port_eg_valid && port_eg_ready && port_eg_np_q;
 
   always_ff @(posedge core_clk) begin
-    if (eg_load) begin
+    if (eg_out_free && eg_out_skid_valid_q) begin
+      port_eg_desc <= eg_out_skid_q;
+      port_eg_np_q <= eg_out_skid_np_q;
+    end else if (eg_out_free && eg_load) begin
       port_eg_desc <= eg_out_desc;
       port_eg_np_q <= desc_is_np(eg_out_desc);
     end
-  end
-
-  // leaving RUN cancels the descriptor on offer
-  always_ff @(posedge core_clk) begin
-    if (link_reset) begin
-      port_eg_valid    <= 1'b0;
-      port_np_credit_q <= 1'b0;
-    end else begin
-      port_eg_valid    <= state_after == STATE_RUN && (eg_load || (port_eg_valid && !port_eg_ready));
-      port_np_credit_q <= port_eg_np_ready;
+    if (!eg_out_free && eg_load) begin
+      eg_out_skid_q    <= eg_out_desc;
+      eg_out_skid_np_q <= desc_is_np(eg_out_desc);
     end
   end
+
+  // leaving RUN cancels the descriptors on offer and in the skid register
+  always_ff @(posedge core_clk) begin
+    if (link_reset) begin
+      port_eg_valid       <= 1'b0;
+      eg_out_skid_valid_q <= 1'b0;
+      port_np_credit_q    <= 1'b0;
+    end else begin
+      port_eg_valid       <= eg_running
+                             && (eg_out_free ? (eg_out_skid_valid_q || eg_load) : port_eg_valid);
+      eg_out_skid_valid_q <= eg_running
+                             && (eg_out_free ? 1'b0 : (eg_out_skid_valid_q || eg_load));
+      port_np_credit_q    <= port_eg_np_ready;
+    end
+  end
+
+  // The send only selects the next in-flight count in the queue
+  assign port_np_sent = port_eg_valid && port_eg_ready && port_eg_np_q;
 
   // ==========================================================================
   // fabricP_in_ output stage
   // ==========================================================================
 
-  logic in_load;
+  logic [DESC_W-1:0] in_out_skid_q;
+  logic              in_out_skid_valid_q;
+  logic              in_out_free;
+  logic              in_load;
 
-  assign in_load            = awake && tracker_fabric_valid && (!fabric_in_valid || fabric_in_ready);
+  assign in_load            = awake && tracker_fabric_valid && !in_out_skid_valid_q;
+  assign in_out_free        = !fabric_in_valid || fabric_in_ready;
   assign tracker_fabric_pop = in_load;
 
   always_ff @(posedge core_clk) begin
-    if (in_load) begin
+    if (in_out_free && in_out_skid_valid_q) begin
+      fabric_in_desc <= in_out_skid_q;
+    end else if (in_out_free && in_load) begin
       fabric_in_desc <= tracker_fabric_desc;
+    end
+    if (!in_out_free && in_load) begin
+      in_out_skid_q <= tracker_fabric_desc;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (link_reset) begin
-      fabric_in_valid <= 1'b0;
+      fabric_in_valid     <= 1'b0;
+      in_out_skid_valid_q <= 1'b0;
     end else begin
-      fabric_in_valid <= in_load || (fabric_in_valid && !fabric_in_ready);
+      fabric_in_valid     <= in_out_free ? (in_out_skid_valid_q || in_load) : fabric_in_valid;
+      in_out_skid_valid_q <= in_out_free ? 1'b0 : (in_out_skid_valid_q || in_load);
     end
   end
 
@@ -553,14 +603,23 @@ module dpc_port
   logic        cpl_abort_q;
   logic        cpl_unsupported_q;
   logic [15:0] cpl_port_id_q;
+  entry_t      cpl_skid_entry_q;
+  logic        cpl_skid_abort_q;
+  logic        cpl_skid_unsupported_q;
+  logic [15:0] cpl_skid_port_id_q;
+  logic        cpl_skid_valid_q;
+  logic        cpl_out_free;
   logic        in_stage_conflict;
   logic        cpl_load;
 
   assign check_key         = entry_key(header_stage_q);
-  assign in_stage_conflict = fabric_in_valid && desc_is_cpl(fabric_in_desc)
-                             && desc_key(fabric_in_desc) == check_key;
+  assign in_stage_conflict = (fabric_in_valid && desc_is_cpl(fabric_in_desc)
+                              && desc_key(fabric_in_desc) == check_key)
+                             || (in_out_skid_valid_q && desc_is_cpl(in_out_skid_q)
+                                 && desc_key(in_out_skid_q) == check_key);
   assign cpl_load          = awake && header_stage_valid_q && !check_conflict && !in_stage_conflict
-                             && (!fabric_cpl_valid || fabric_cpl_ready);
+                             && !cpl_skid_valid_q;
+  assign cpl_out_free      = !fabric_cpl_valid || fabric_cpl_ready;
   assign header_stage_load = awake && answer_valid && (!header_stage_valid_q || cpl_load);
   assign answer_pop        = header_stage_load;
 
@@ -579,11 +638,22 @@ module dpc_port
   end
 
   always_ff @(posedge core_clk) begin
-    if (cpl_load) begin
+    if (cpl_out_free && cpl_skid_valid_q) begin
+      cpl_entry_q       <= cpl_skid_entry_q;
+      cpl_abort_q       <= cpl_skid_abort_q;
+      cpl_unsupported_q <= cpl_skid_unsupported_q;
+      cpl_port_id_q     <= cpl_skid_port_id_q;
+    end else if (cpl_out_free && cpl_load) begin
       cpl_entry_q       <= header_stage_q;
       cpl_abort_q       <= !completion_control;
       cpl_unsupported_q <= completion_control;
       cpl_port_id_q     <= port_id;
+    end
+    if (!cpl_out_free && cpl_load) begin
+      cpl_skid_entry_q       <= header_stage_q;
+      cpl_skid_abort_q       <= !completion_control;
+      cpl_skid_unsupported_q <= completion_control;
+      cpl_skid_port_id_q     <= port_id;
     end
   end
 
@@ -597,8 +667,10 @@ module dpc_port
   always_ff @(posedge core_clk) begin
     if (link_reset) begin
       fabric_cpl_valid <= 1'b0;
+      cpl_skid_valid_q <= 1'b0;
     end else begin
-      fabric_cpl_valid <= cpl_load || (fabric_cpl_valid && !fabric_cpl_ready);
+      fabric_cpl_valid <= cpl_out_free ? (cpl_skid_valid_q || cpl_load) : fabric_cpl_valid;
+      cpl_skid_valid_q <= cpl_out_free ? 1'b0 : (cpl_skid_valid_q || cpl_load);
     end
   end
 
@@ -606,15 +678,19 @@ module dpc_port
   // Error and completion counters
   // ==========================================================================
 
+  // Correction events are registered ahead of the adder, off the decoders
+  logic [1:0]  tracker_corrected_q;
   logic [16:0] corrected_sum;
 
-  assign corrected_sum = 17'(corrected_count) + 17'(queue_corrected) + 17'(tracker_corrected);
+  assign corrected_sum = 17'(corrected_count) + 17'(queue_corrected) + 17'(tracker_corrected_q);
 
   always_ff @(posedge slice_clk) begin
     if (reset_q) begin
-      unexpected_count <= '0;
-      corrected_count  <= '0;
+      unexpected_count    <= '0;
+      corrected_count     <= '0;
+      tracker_corrected_q <= '0;
     end else begin
+      tracker_corrected_q <= tracker_corrected;
       if (tracker_unexpected && unexpected_count != 16'hffff) begin
         unexpected_count <= unexpected_count + 16'd1;
       end
@@ -630,9 +706,10 @@ module dpc_port
   // clears and still starts its flush.
   always_ff @(posedge core_clk) begin
     slice_clk_en <= core_rst || reset_q
-                    || fabric_eg_valid || port_in_valid
                     || eg_head_valid_q || in_head_valid_q
                     || port_eg_valid || fabric_in_valid || fabric_cpl_valid
+                    || eg_out_skid_valid_q || in_out_skid_valid_q || cpl_skid_valid_q
+                    || tracker_corrected_q != 2'd0
                     || queue_busy || tracker_busy || flush_engine_busy || header_stage_valid_q
                     || link_fall || err_rise || sw_trigger || status_clear
                     || pending_link_q || pending_error_q || pending_software_q || pending_clear_q

@@ -88,6 +88,7 @@ module dpc_queue
 
   typedef struct packed {
     logic              valid;
+    logic              damaged;
     logic [DESC_W-1:0] desc;
   } corrected_t;
 
@@ -457,6 +458,9 @@ module dpc_queue
   logic              np_read_intact;
   logic              out_push;
   logic              out_pop;
+  logic [1:0]        np_in_flight_picked;
+
+  assign np_in_flight_picked = np_in_flight_q + 2'(pick_np);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -480,7 +484,6 @@ module dpc_queue
   );
 
   assign read_desc        = decoded_data[DESC_W-1:0];
-  assign corrected        = read_q.valid && decoded_corrected;
   assign uncorrectable    = read_q.valid && decoded_uncorrectable;
   assign eg_run_read      = read_q.valid && !read_q.ingress && !read_q.drain;
   assign np_read          = read_q.valid && !read_q.ingress && read_q.np;
@@ -510,6 +513,16 @@ module dpc_queue
     end
   end
 
+  // The decoder flags are registered before they reach the error counter
+  // and the tracker issue, which keeps the RAM read path at one decode.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      corrected <= 1'b0;
+    end else begin
+      corrected <= read_q.valid && decoded_corrected;
+    end
+  end
+
   // Every intact NP word purges older entries with its key, whether it
   // leaves for the port or the drain answers it, and only an allocation
   // excludes its own new entry. Uncorrectable ingress words are dropped.
@@ -518,17 +531,18 @@ module dpc_queue
       in_corrected_q <= '0;
       purge_q        <= '0;
     end else begin
-      in_corrected_q.valid <= read_q.valid && read_q.ingress && !decoded_uncorrectable;
+      in_corrected_q.valid <= read_q.valid && read_q.ingress;
       purge_q.valid        <= np_read_intact;
     end
-    in_corrected_q.desc <= read_desc;
+    in_corrected_q.damaged <= decoded_uncorrectable;
+    in_corrected_q.desc    <= read_desc;
     purge_q.exclude     <= !read_q.drain;
     purge_q.key         <= desc_key(read_desc);
     purge_q.target      <= read_q.target;
     purge_q.cam_index   <= read_q.cam_index;
   end
 
-  assign in_op_valid     = in_corrected_q.valid;
+  assign in_op_valid     = in_corrected_q.valid && !in_corrected_q.damaged;
   assign in_op_desc      = in_corrected_q.desc;
   assign purge_valid     = purge_q.valid;
   assign purge_key       = purge_q.key;
@@ -568,7 +582,7 @@ module dpc_queue
         out_read_q <= out_read_q + 2'd1;
       end
       out_count_q    <= out_count_q + 3'(out_push) - 3'(out_pop);
-      np_in_flight_q <= np_in_flight_q + 2'(pick_np) - 2'(port_np_sent);
+      np_in_flight_q <= port_np_sent ? np_in_flight_picked - 2'd1 : np_in_flight_picked;
     end
   end
 
@@ -582,6 +596,6 @@ module dpc_queue
                          && !in_corrected_q.valid;
   assign busy          = pc_count_q != 7'd0 || np_count_q != 7'd0 || in_count_q != 7'd0
                          || out_count_q != 3'd0 || read_q.valid || in_corrected_q.valid
-                         || purge_q.valid;
+                         || purge_q.valid || corrected;
 
 endmodule

@@ -145,6 +145,7 @@ module dpc_tracker
   // ==========================================================================
 
   recheck_state_t         recheck_state_q;
+  logic                   recheck_issue_q;
   logic [CAM_INDEX_W-1:0] recheck_index_q;
   logic                   recheck_found_q;
   logic [DESC_W-1:0]      recheck_desc_q;
@@ -161,7 +162,7 @@ module dpc_tracker
   logic [3:0]             fifo_count;
 
   assign fifo_count    = fifo_write_q - fifo_read_q;
-  assign recheck_issue = recheck_state_q == RECHECK_ISSUE;
+  assign recheck_issue = recheck_issue_q;
 
   // ==========================================================================
   // Issue: set hash, way RAM address, CAM key
@@ -337,10 +338,11 @@ module dpc_tracker
     end
   end
 
+  assign correct_code[2] = cam_hit_code;
+
   always_ff @(posedge clk) begin
     correct_code[0]      <= way_read_code[0];
     correct_code[1]      <= way_read_code[1];
-    correct_code[2]      <= cam_hit_code;
     correct_cam_selected <= cam_force || cam_hit;
     correct_cam_index    <= cam_hit_index;
   end
@@ -917,8 +919,12 @@ module dpc_tracker
       recheck_state_q <= RECHECK_IDLE;
       recheck_index_q <= '0;
       recheck_found_q <= 1'b0;
+      recheck_issue_q <= 1'b0;
       fifo_recheck_q  <= '0;
     end else begin
+      recheck_issue_q <= (recheck_state_q == RECHECK_WAIT && queue_quiet)
+                         || (recheck_state_q == RECHECK_ISSUE
+                             && recheck_index_q != CAM_INDEX_W'(CAM_ENTRIES - 1));
       case (recheck_state_q)
         RECHECK_IDLE: begin
           if (recheck_waiting) begin
