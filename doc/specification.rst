@@ -151,8 +151,12 @@ scrubbed, except when the operation writes the entry back anyway.
 4 Data flow and pipelines
 =========================
 
-Every stream is registered at the boundary on data and ready, so no path runs
-from an input pin to an output pin.
+Every stream is registered at the boundary. Input valid and data pins go
+straight into flip-flops. Each output stage is a two-entry skid stage whose
+output register drives the pin, and an input ready pin drives only the load
+enables of that stage, which is what a full-rate valid/ready stream needs. The
+only path from an input pin to an output pin is the reset pin, which gates the
+link handshakes (section 6.2).
 
 4.1 Egress path
 ---------------
@@ -217,7 +221,8 @@ Completions.
 
 The tracker write-back runs in the same cycle as the fabric link stage, so a
 completion that has passed the tracker can only be waiting in the
-``fabricP_in_`` register. The flush engine relies on this (section 5.1).
+``fabricP_in_`` output stage (its register or its skid register). The flush
+engine relies on this (section 5.1).
 
 4.3 Tracker pipeline
 --------------------
@@ -233,9 +238,10 @@ Stage                 Cycle  Work
 issue                 i      set hash, way read address (sampled at the end of the
                              cycle), CAM key, or the set or CAM index of a walk step
 read                  i+1    both way words registered, CAM match on the stored,
-                             uncorrected keys and hit select, CAM word and index
-                             registered
-correct               i+2    both way words and the CAM word decoded
+                             uncorrected keys and hit select, one-hot hit vector
+                             and index registered
+correct               i+2    CAM word selected by the registered hit vector, both
+                             way words and the CAM word decoded
 compare and merge     i+3    forwarding, key compare in both ways, corrected CAM key
                              compared with the lookup key, new byte count and lower
                              address, or retire
@@ -448,8 +454,8 @@ Step  Action
       header with its remaining byte count and lower address and is retired at
       write-back. A set with two valid entries takes two header cycles.
 6     A header for a request is offered on ``fabricP_cpl_`` only while the
-      ``fabricP_in_`` register holds no completion with the same requester ID and
-      tag. Answers to queued NPs come first, then the walk in set and CAM order.
+      ``fabricP_in_`` output stage holds no completion with the same requester
+      ID and tag. Answers to queued NPs come first, then the walk in set and CAM order.
 7     After the last header the slice enters CONTAINED. New egress NPs are
       answered directly, posted requests and completions are discarded, and
       ``portP_in_`` is accepted and discarded.
