@@ -154,9 +154,8 @@ scrubbed, except when the operation writes the entry back anyway.
 Every stream is registered at the boundary. Input valid and data pins go
 straight into flip-flops. Each output stage is a two-entry skid stage whose
 output register drives the pin, and an input ready pin drives only the load
-enables of that stage, which is what a full-rate valid/ready stream needs. The
-only path from an input pin to an output pin is the reset pin, which gates the
-link handshakes (section 6.2).
+enables of that stage, which is what a full-rate valid/ready stream needs. No
+path runs from an input pin to an output pin.
 
 4.1 Egress path
 ---------------
@@ -571,10 +570,9 @@ Status are kept, and ``aux_contained`` shows the status again within three aux
 cycles of the release.
 
 No link accepts a transfer while the logic behind it is in reset. Every ready
-and valid output of a link is gated with ``core_rst_n`` itself at the top
-level, so it falls as soon as the pin is asserted. The gate uses the pin and
-not the synchronizer output, which keeps the reset tree off the output
-budgets. After the release the outputs rise no earlier than the fourth edge
+and valid output of a link is gated at the top level with the output of the
+core reset synchronizer, which asserts asynchronously, so the output falls as
+soon as ``core_rst_n`` is asserted. The raw pin reaches only the synchronizer. After the release the outputs rise no earlier than the fourth edge
 (two synchronizer cycles, the per-slice stage and the ready register).
 
 6.3 Modes

@@ -132,15 +132,15 @@ module dpc_unit #(
   assign core_rst = !core_rst_n_sync;
   assign aux_rst  = !aux_rst_n_sync;
 
-  // Link handshakes fall with the reset pin itself, not one edge later, so
-  // that no transfer is taken while the logic behind a link is in reset. The
-  // pin is used rather than the synchronizer output to keep the reset tree
-  // off the output budgets.
+  // Link handshakes fall with the asynchronous assertion of the reset
+  // synchronizer, not one edge later, so that no transfer is taken while the
+  // logic behind a link is in reset. The raw pin reaches the synchronizer
+  // alone.
   logic cfg_req_ready_stage;
   logic cfg_cpl_valid_stage;
 
-  assign cfg_req_ready = cfg_req_ready_stage && core_rst_n;
-  assign cfg_cpl_valid = cfg_cpl_valid_stage && core_rst_n;
+  assign cfg_req_ready = cfg_req_ready_stage && core_rst_n_sync;
+  assign cfg_cpl_valid = cfg_cpl_valid_stage && core_rst_n_sync;
 
   // ==========================================================================
   // Scan
@@ -175,25 +175,25 @@ module dpc_unit #(
   assign fabric_eg_valid[2] = fabric2_eg_valid;
   assign fabric_eg_valid[3] = fabric3_eg_valid;
 
-  assign fabric0_eg_ready = fabric_eg_ready[0] && core_rst_n;
-  assign fabric1_eg_ready = fabric_eg_ready[1] && core_rst_n;
-  assign fabric2_eg_ready = fabric_eg_ready[2] && core_rst_n;
-  assign fabric3_eg_ready = fabric_eg_ready[3] && core_rst_n;
+  assign fabric0_eg_ready = fabric_eg_ready[0] && core_rst_n_sync;
+  assign fabric1_eg_ready = fabric_eg_ready[1] && core_rst_n_sync;
+  assign fabric2_eg_ready = fabric_eg_ready[2] && core_rst_n_sync;
+  assign fabric3_eg_ready = fabric_eg_ready[3] && core_rst_n_sync;
 
-  assign fabric0_eg_np_ready = fabric_eg_np_ready[0] && core_rst_n;
-  assign fabric1_eg_np_ready = fabric_eg_np_ready[1] && core_rst_n;
-  assign fabric2_eg_np_ready = fabric_eg_np_ready[2] && core_rst_n;
-  assign fabric3_eg_np_ready = fabric_eg_np_ready[3] && core_rst_n;
+  assign fabric0_eg_np_ready = fabric_eg_np_ready[0] && core_rst_n_sync;
+  assign fabric1_eg_np_ready = fabric_eg_np_ready[1] && core_rst_n_sync;
+  assign fabric2_eg_np_ready = fabric_eg_np_ready[2] && core_rst_n_sync;
+  assign fabric3_eg_np_ready = fabric_eg_np_ready[3] && core_rst_n_sync;
 
   assign fabric_eg_desc[0] = fabric0_eg_desc;
   assign fabric_eg_desc[1] = fabric1_eg_desc;
   assign fabric_eg_desc[2] = fabric2_eg_desc;
   assign fabric_eg_desc[3] = fabric3_eg_desc;
 
-  assign port0_eg_valid = port_eg_valid[0] && core_rst_n;
-  assign port1_eg_valid = port_eg_valid[1] && core_rst_n;
-  assign port2_eg_valid = port_eg_valid[2] && core_rst_n;
-  assign port3_eg_valid = port_eg_valid[3] && core_rst_n;
+  assign port0_eg_valid = port_eg_valid[0] && core_rst_n_sync;
+  assign port1_eg_valid = port_eg_valid[1] && core_rst_n_sync;
+  assign port2_eg_valid = port_eg_valid[2] && core_rst_n_sync;
+  assign port3_eg_valid = port_eg_valid[3] && core_rst_n_sync;
 
   assign port_eg_ready[0] = port0_eg_ready;
   assign port_eg_ready[1] = port1_eg_ready;
@@ -215,20 +215,20 @@ module dpc_unit #(
   assign port_in_valid[2] = port2_in_valid;
   assign port_in_valid[3] = port3_in_valid;
 
-  assign port0_in_ready = port_in_ready[0] && core_rst_n;
-  assign port1_in_ready = port_in_ready[1] && core_rst_n;
-  assign port2_in_ready = port_in_ready[2] && core_rst_n;
-  assign port3_in_ready = port_in_ready[3] && core_rst_n;
+  assign port0_in_ready = port_in_ready[0] && core_rst_n_sync;
+  assign port1_in_ready = port_in_ready[1] && core_rst_n_sync;
+  assign port2_in_ready = port_in_ready[2] && core_rst_n_sync;
+  assign port3_in_ready = port_in_ready[3] && core_rst_n_sync;
 
   assign port_in_desc[0] = port0_in_desc;
   assign port_in_desc[1] = port1_in_desc;
   assign port_in_desc[2] = port2_in_desc;
   assign port_in_desc[3] = port3_in_desc;
 
-  assign fabric0_in_valid = fabric_in_valid[0] && core_rst_n;
-  assign fabric1_in_valid = fabric_in_valid[1] && core_rst_n;
-  assign fabric2_in_valid = fabric_in_valid[2] && core_rst_n;
-  assign fabric3_in_valid = fabric_in_valid[3] && core_rst_n;
+  assign fabric0_in_valid = fabric_in_valid[0] && core_rst_n_sync;
+  assign fabric1_in_valid = fabric_in_valid[1] && core_rst_n_sync;
+  assign fabric2_in_valid = fabric_in_valid[2] && core_rst_n_sync;
+  assign fabric3_in_valid = fabric_in_valid[3] && core_rst_n_sync;
 
   assign fabric_in_ready[0] = fabric0_in_ready;
   assign fabric_in_ready[1] = fabric1_in_ready;
@@ -240,10 +240,10 @@ module dpc_unit #(
   assign fabric2_in_desc = fabric_in_desc[2];
   assign fabric3_in_desc = fabric_in_desc[3];
 
-  assign fabric0_cpl_valid = fabric_cpl_valid[0] && core_rst_n;
-  assign fabric1_cpl_valid = fabric_cpl_valid[1] && core_rst_n;
-  assign fabric2_cpl_valid = fabric_cpl_valid[2] && core_rst_n;
-  assign fabric3_cpl_valid = fabric_cpl_valid[3] && core_rst_n;
+  assign fabric0_cpl_valid = fabric_cpl_valid[0] && core_rst_n_sync;
+  assign fabric1_cpl_valid = fabric_cpl_valid[1] && core_rst_n_sync;
+  assign fabric2_cpl_valid = fabric_cpl_valid[2] && core_rst_n_sync;
+  assign fabric3_cpl_valid = fabric_cpl_valid[3] && core_rst_n_sync;
 
   assign fabric_cpl_ready[0] = fabric0_cpl_ready;
   assign fabric_cpl_ready[1] = fabric1_cpl_ready;
