@@ -883,6 +883,18 @@ module dpc_tb;
                             model.unexpected_min[p], model.unexpected_max[p]));
   endtask
 
+  // Corrected ECC Errors stays 0 on ports that were given no upset
+  task automatic check_no_corrected(input bit [3:0] ports, input string what);
+    bit [31:0] data;
+    for (int p = 0; p < 4; p++)
+      if (ports[p]) begin
+        cfg_read(p, DW_COUNTERS, data);
+        if (data[31:16] != 0)
+          model.error($sformatf("port %0d %s: %0d corrected ECC errors without an injected upset", p, what,
+                                data[31:16]));
+      end
+  endtask
+
   // Fault injection through the RAM model. A RAM clock may run only on access, so the slice is
   // given traffic until the flip is taken: ingress posted (0), egress posted (1) or a completion
   // for an unused key that reads both way RAMs (2).
@@ -1350,6 +1362,11 @@ module dpc_tb;
     base += 64;
     for (int p = 0; p < 4; p++)
       wait_sent(p, 2 + CAM_ENTRIES, 2000, "CAM fill");
+
+    // A completion for no request misses while CAM entries are valid, so it
+    // is rechecked against every CAM entry and then dropped as unexpected
+    for (int p = 0; p < 4; p++)
+      in_txq[p].push_back('{make_cpl(0, key_for_set(3, 19'h7_7000 + p), 0, 4, 1), 0});
     for (int p = 0; p < 4; p++) begin
       eg_txq[p].push_back('{make_read(p, key_for_set(77, base), 16), 0});
       if (p == 2)
@@ -1438,6 +1455,7 @@ module dpc_tb;
       dev_fill[p] = 1;
     end
     wait_cycles(rand_range(600, 900));
+    check_no_corrected(4'b1111, "before the core reset");
 
     // reset with every sender holding valid and a configuration read waiting
     fork
@@ -1590,6 +1608,32 @@ module dpc_tb;
       for (int i = 0; i < 8; i++)
         eg_txq[p].push_back('{random_read(p), 0});
     quiet_all(3000);
+
+    // A core reset inside a long aux reset finds the aux capture cleared, so
+    // no link is seen and every slice stays in LINKDOWN until the aux side
+    // is out of reset and finds the links up
+    model.aux_reset_begin(aux_link_up);
+    #($urandom_range(900) / 100.0 + 0.05);
+    aux_rst_n = 1'b0;
+    repeat (AUX_RESET_MIN) @(posedge aux_clk);
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_cycles(SETTLE_CYCLES);
+    for (int p = 0; p < 4; p++)
+      expect_reg(p, DW_PORT, 32'h0007_0000, 32'h0004_0000, "core reset inside an aux reset");
+    #($urandom_range(900) / 100.0 + 0.05);
+    aux_rst_n = 1'b1;
+    if (model.aux_reset_end(aux_link_up) != 4'b0000)
+      model.error("aux reset around a core reset set up wrongly");
+    wait_cycles(SETTLE_CYCLES);
+    for (int p = 0; p < 4; p++) begin
+      expect_reg(p, DW_PORT, 32'h0007_0000, 32'h0002_0000, "aux side out of reset after a core reset");
+      expect_reg(p, DW_STATUS, 32'h1, 32'h0, "aux side out of reset after a core reset");
+      model.settle_run(p);
+    end
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 4; i++)
+        eg_txq[p].push_back('{random_read(p), 0});
+    quiet_all(2000);
   endtask
 
   // Resets at their minimum lengths against link edges and each other
@@ -1644,6 +1688,7 @@ module dpc_tb;
         dev_fill[q] = 1;
       end
       wait_cycles(rand_range(150, 400));
+      check_no_corrected(4'b1111, "before a reset");
       if ($urandom_range(1)) begin
         software_port = (p + 1) % 4;
         trigger_software(software_port);
@@ -2060,6 +2105,26 @@ module dpc_tb;
     held[1].delete();
     dev_mode[1] = 0;
 
+    // Queued reads answered in the drain while fabric1_cpl_ stalls, so the
+    // answer buffer fills; every read still gets exactly one header
+    dev_mode[1] = 1;
+    held[1].delete();
+    port_eg_ready_mode[1] = 1;
+    for (int i = 0; i < 24; i++)
+      eg_txq[1].push_back('{random_read(1), 0});
+    wait_senders_empty(4'b0010, 500);
+    wait_cycles(20);
+    fabric_cpl_ready_mode[1] = 1;
+    trigger_software(1);
+    wait_cycles(200);
+    fabric_cpl_ready_mode[1] = 0;
+    port_eg_ready_mode[1] = 0;
+    wait_answered(4'b0010, 1000, "answers behind a stalled fabric");
+    wait_flush_done(1, 1000);
+    release_port(1, 1);
+    held[1].delete();
+    dev_mode[1] = 0;
+
     // Clear ignored during the flush: header stream stalled by the fabric
     dev_mode[0] = 1;
     held[0].delete();
@@ -2279,6 +2344,7 @@ module dpc_tb;
       "release":     test_release();
       default:       model.error($sformatf("unknown test %s", test_name));
     endcase
+    check_no_corrected((test_name == "ecc") ? 4'b1101 : 4'b1111, "at the end");
 
     for (int p = 0; p < 4; p++)
       model.final_check(p, test_name != "idle");
