@@ -220,6 +220,7 @@ module dpc_queue
   logic [1:0]       np_in_flight_q;
   logic             np_fresh_q;
   logic [7:0]       np_stamp_q;
+  logic             np_older_seen_q;
   logic             pick_turn_np_q;
   logic             in_read_last_q;
   logic             read_turn_ingress_q;
@@ -243,7 +244,7 @@ module dpc_queue
   assign candidate_set  = np_head_set_q;
   assign eg_link_set    = set_hash(desc_key(eg_link_desc));
   assign stamp_distance = posted_out_q - np_stamp_q;
-  assign np_older_clear = stamp_distance < 8'd128;
+  assign np_older_clear = np_older_seen_q || stamp_distance < 8'd128;
   assign np_alloc_ok    = candidate_way0_free || candidate_way1_free || candidate_cam_free;
   assign out_room       = 3'(out_count_q) + 3'(read_q.valid && !read_q.ingress && !read_q.drain)
                           < 3'(OUT_DEPTH);
@@ -393,6 +394,16 @@ module dpc_queue
 
   always_ff @(posedge clk) begin
     np_stamp_q <= stamp_q[np_head_q];
+  end
+
+  // The stamp distance wraps once 128 posted requests have passed a waiting
+  // head, so the head keeps the fact that its older posted requests have left.
+  always_ff @(posedge clk) begin
+    if (rst || !np_fresh_q) begin
+      np_older_seen_q <= 1'b0;
+    end else if (stamp_distance < 8'd128) begin
+      np_older_seen_q <= 1'b1;
+    end
   end
 
   // ==========================================================================
