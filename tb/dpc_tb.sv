@@ -18,6 +18,7 @@ module dpc_tb;
   localparam int CORE_RESET_MIN = 16;
   localparam int POKE_SET       = 123;
   localparam int AUX_RESET_MIN  = 4;
+  localparam int NP_RESUME_BOUND = 100;    // core cycles from the return of port NP credit until a waiting NP leaves
 
   // Walk race sweeps: cycles from the software trigger's completion to the
   // rise of fabricP_in_ready, centred on where the design's walk meets a
@@ -211,6 +212,7 @@ module dpc_tb;
   bit           check_np_ready;
   int           np_wait [4];
   int           portside_eg_count [4];
+  int           portside_np_count [4];
   int           headers_seen [4];
   int           drain_order [4][$];
   bit           hold_port_eg    [4];
@@ -472,6 +474,7 @@ module dpc_tb;
           if (record_rate)
             rate_stamps[2 * p].push_back(cycle);
           if (is_np(d)) begin
+            portside_np_count[p]++;
             if (!port_eg_np_ready[p]) begin
               np_after_fall[p]++;
               if (np_after_fall[p] > 2)
@@ -1321,8 +1324,57 @@ module dpc_tb;
       eg_txq[p].push_back('{make_read(p, key_for_set(set, tag_base + i), rand_range(4, 200)), 0});
   endtask
 
+  // With port NP credit withheld, an optional earlier read, `leading` posted
+  // requests, the read under test and `trailing` posted requests. Every posted
+  // request passes the waiting reads, and once the credit returns every read
+  // leaves within NP_RESUME_BOUND cycles and completes normally.
+  task automatic np_behind_posted(input int p, input bit earlier, input int leading, input int trailing);
+    int posted = leading + trailing;
+    int reads = earlier ? 2 : 1;
+    int np_prior;
+    int eg_prior;
+    int start;
+    dev_mode[p] = 0;
+    port_np_low[p] = 1;
+    wait_cycles(8);
+    np_prior = portside_np_count[p];
+    eg_prior = portside_eg_count[p];
+    if (earlier)
+      eg_txq[p].push_back('{make_read(p, next_key(p), 16), 0});
+    for (int i = 0; i < leading; i++)
+      eg_txq[p].push_back('{make_posted(p), 0});
+    if (earlier) begin
+      start = cycle;
+      while (portside_eg_count[p] - eg_prior < leading && cycle - start < 4 * posted + 200)
+        @(posedge core_clk);
+    end
+    eg_txq[p].push_back('{make_read(p, next_key(p), 16), 0});
+    for (int i = 0; i < trailing; i++)
+      eg_txq[p].push_back('{make_posted(p), 0});
+    start = cycle;
+    while (portside_eg_count[p] - eg_prior < posted && cycle - start < 4 * posted + 200)
+      @(posedge core_clk);
+    wait_cycles(20);
+    if (portside_eg_count[p] - eg_prior != posted || portside_np_count[p] != np_prior)
+      model.error($sformatf("port %0d: %0d of %0d posted requests and %0d NPs reached the port with its NP credit withheld",
+                            p, portside_eg_count[p] - eg_prior - (portside_np_count[p] - np_prior), posted,
+                            portside_np_count[p] - np_prior));
+    port_np_low[p] = 0;
+    start = cycle;
+    while (portside_np_count[p] - np_prior < reads && cycle - start <= NP_RESUME_BOUND)
+      @(posedge core_clk);
+    if (portside_np_count[p] - np_prior < reads)
+      model.error($sformatf("port %0d: %0d of %0d waiting NPs sent within %0d cycles of the NP credit returning after %0d posted requests passed them",
+                            p, portside_np_count[p] - np_prior, reads, NP_RESUME_BOUND, posted));
+    else
+      $display("port %0d: %0d waiting NPs sent %0d cycles after the NP credit returned, %0d posted requests passed them",
+               p, reads, cycle - start, posted);
+    wait_answered(4'(1 << p), 500, "NP behind posted");
+  endtask
+
   task automatic test_conflict();
     int base = 19'h10000;
+    int pass_count;
     bit [31:0] data;
     bring_up(4'hF);
     dev_split_pct = 30;
@@ -1436,6 +1488,19 @@ module dpc_tb;
     end
     port_np_low[3] = 0;
     check_np_ready = 0;
+    wait_answered(4'b1000, 2000, "NP credit withheld");
+
+    // Reads held by withheld NP credit while hundreds of posted requests pass,
+    // also a second read that 170 more pass before it reaches the head. A
+    // design whose 8-bit stamp distance wraps is blocked from 128 to 255
+    // passed requests and clear again at 256, so port 0 passes 400, not 300.
+    if (!$value$plusargs("np_pass_count=%d", pass_count))
+      pass_count = 400;
+    fork
+      np_behind_posted(0, 0, 0, pass_count);
+      np_behind_posted(1, 1, 130, 0);
+      np_behind_posted(2, 1, 130, 170);
+    join
     quiet_all(4000);
     for (int p = 0; p < 4; p++)
       check_unexpected(p);
@@ -2300,6 +2365,7 @@ module dpc_tb;
       last_header_cycle[p]     = 0;
       np_wait[p]               = 0;
       portside_eg_count[p]     = 0;
+      portside_np_count[p]     = 0;
       headers_seen[p]          = 0;
       hold_port_eg[p]          = 0;
       hold_fabric_in[p]        = 0;
