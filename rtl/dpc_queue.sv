@@ -220,7 +220,9 @@ module dpc_queue
   logic [1:0]       np_in_flight_q;
   logic             np_fresh_q;
   logic [7:0]       np_stamp_q;
-  logic             np_older_seen_q;
+  logic [63:0]      older_left_q;
+  logic [5:0]       stamp_scan_q;
+  logic [7:0]       scan_distance;
   logic             pick_turn_np_q;
   logic             in_read_last_q;
   logic             read_turn_ingress_q;
@@ -244,7 +246,8 @@ module dpc_queue
   assign candidate_set  = np_head_set_q;
   assign eg_link_set    = set_hash(desc_key(eg_link_desc));
   assign stamp_distance = posted_out_q - np_stamp_q;
-  assign np_older_clear = np_older_seen_q || stamp_distance < 8'd128;
+  assign scan_distance  = posted_out_q - stamp_q[stamp_scan_q];
+  assign np_older_clear = older_left_q[np_head_q] || stamp_distance < 8'd128;
   assign np_alloc_ok    = candidate_way0_free || candidate_way1_free || candidate_cam_free;
   assign out_room       = 3'(out_count_q) + 3'(read_q.valid && !read_q.ingress && !read_q.drain)
                           < 3'(OUT_DEPTH);
@@ -396,13 +399,22 @@ module dpc_queue
     np_stamp_q <= stamp_q[np_head_q];
   end
 
-  // The stamp distance wraps once 128 posted requests have passed a waiting
-  // head, so the head keeps the fact that its older posted requests have left.
+  // A stamp distance wraps once 128 posted requests have passed a waiting
+  // non-posted word, so each word keeps the fact that its older posted
+  // requests have left. A scan visits every word in 64 cycles, well inside
+  // the 128 dequeues that a wrap takes.
   always_ff @(posedge clk) begin
-    if (rst || !np_fresh_q) begin
-      np_older_seen_q <= 1'b0;
-    end else if (stamp_distance < 8'd128) begin
-      np_older_seen_q <= 1'b1;
+    if (rst) begin
+      older_left_q <= '0;
+      stamp_scan_q <= '0;
+    end else begin
+      stamp_scan_q <= stamp_scan_q + 6'd1;
+      if (scan_distance < 8'd128) begin
+        older_left_q[stamp_scan_q] <= 1'b1;
+      end
+      if (eg_write_grant) begin
+        older_left_q[next_free_q] <= 1'b0;
+      end
     end
   end
 
