@@ -375,8 +375,9 @@ clear of Trigger Status during the flush                ignored
 ports                                                   fully independent; their relative order is free
 ======================================================  ========================================================
 
-The tracker holds 256 way entries (128 sets of 2 ways) and 32 overflow CAM
-entries per port. The set of a request is a fold of its 26-bit key
+The tracker holds 256 way entries (128 sets of 2 ways) and 8 overflow CAM
+entries per port. The CAM depth is the parameter ``CAM_ENTRIES`` of
+``dpc_unit``, which accepts 8 to 32 and is 8 in this build. The set of a request is a fold of its 26-bit key
 ``K = {requester ID, tag}``::
 
     set = K[6:0] ^ K[13:7] ^ K[20:14] ^ {2'b00, K[25:21]}

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module dpc_unit #(
-  parameter int CAM_ENTRIES = 32
+  parameter int CAM_ENTRIES = 8
 ) (
   input  logic          core_clk,
   input  logic          core_rst_n,

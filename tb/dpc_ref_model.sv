@@ -14,7 +14,7 @@ package dpc_ref_pkg;
   localparam int PORTS       = 4;
   localparam int SETS        = 128;
   localparam int WAYS        = 2;
-  localparam int CAM_ENTRIES = 32;
+  localparam int CAM_ENTRIES = 8;
 
   typedef enum int {MODE_RUN, MODE_TRANSITION, MODE_CONTAINED} mode_e;
   typedef enum int {REQ_QUEUED, REQ_SENT, REQ_DONE, REQ_LOST, REQ_CLEARED} req_state_e;

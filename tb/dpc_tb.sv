@@ -1405,7 +1405,7 @@ module dpc_tb;
         release_port(p, 1);
       end
 
-    // Full CAM: 2 ways and 32 CAM entries on one set, the next NP waits, P and Cpl pass it
+    // Full CAM: 2 ways and every CAM entry on one set, the next NP waits, P and Cpl pass it
     for (int p = 0; p < 4; p++) begin
       dev_mode[p] = (p == 2) ? 2 : 1;
       held[p].delete();
