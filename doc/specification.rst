@@ -27,7 +27,9 @@ them, derives its budgets and gives the physical design.
 The size is set by the depth of the overflow CAM, the RTL parameter
 ``CAM_ENTRIES`` (planned 32, accepted 8 to 32). It is chosen at the first
 synthesis to come nearest 85,000 cells and is not changed afterwards to pad or
-cut the design.
+cut the design. With clock gating, synthesis gave 82,781 cells at 8 entries
+and about 88,600 at 16, so the block is built with 8 entries (run 03 of the
+run records).
 
 2 Units
 =======
