@@ -10,6 +10,7 @@ set threads      $::env(THREADS)
 set lib_dir      $::env(KIT_LIB_DIR)
 set lef_dir      $::env(KIT_LEF_DIR)
 set macro        $::env(RAM_MASTER)
+set clock_gate   $::env(CLOCK_GATE_CELL)
 
 set_thread_count $threads
 
@@ -50,6 +51,15 @@ set_design_rules -same_polarity
 set_keep_hierarchy dpc_cam
 
 # ----------------------------------------------------------------------------
+# Clock gating
+# ----------------------------------------------------------------------------
+
+# Load enables become library clock gates in place of hold multiplexers, so an
+# idle register group stops its own clock. The gates come out with the test
+# enable tied low; the scan stage connects it to scan_en.
+set_clock_gating -cells $clock_gate
+
+# ----------------------------------------------------------------------------
 # Design and constraints
 # ----------------------------------------------------------------------------
 
@@ -71,6 +81,7 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
 
 synthesize -stages $out_dir/stages
+write_hints $out_dir/hints
 
 write_netlist $out_dir/dpc_unit.v
 report_results > $out_dir/results.txt

@@ -24,3 +24,10 @@ LAYOUT_CMD        = $(LAYOUT) -no_init -no_splash -exit -threads $(THREADS)
 # Pictures and DEF reading
 VIEWER           := openroad
 VIEWER_CMD        = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit -threads $(THREADS)
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+# Tracker unit bench in the four-state simulator
+TRACKER_UNIT     := tools/tracker_unit.sh
