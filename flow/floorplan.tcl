@@ -95,8 +95,17 @@ puts [format "floorplan: slice %.2f um wide, CAM region %.2f x %.2f um, way RAMs
 
 # RAM pins lie on the west edge in R0. Way 0 turns them east (MY) and way 1 keeps
 # them west, so both face the tracker pipeline between them; the queue RAM faces east.
+
+# Pin access at the RAM edge depends on where the M3 and M5 tracks, the sites
+# and the RAM's M4 supply bars fall against its pins. Copies at different
+# offsets from a multiple of 0.432 um (the common pitch of sites, M3 and M5
+# tracks) routed differently: some left hundreds of spacing violations or
+# shorts to the supply bars at every pin. The offsets that routed clean were
+# 0.216 um for RAMs with their pins east (MY) and 0.108 um for those with their
+# pins west (R0). place_macro puts y on the M4 tracks itself.
 proc place_ram {inst x y orientation} {
-    set x [expr {0.054 * round($x / 0.054)}]
+    set offset [expr {$orientation eq "MY" ? 0.216 : 0.108}]
+    set x [expr {$offset + 0.432 * round(($x - $offset) / 0.432)}]
     set y [expr {0.270 * round($y / 0.270)}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }
@@ -217,8 +226,11 @@ set die_top     [expr {$die_height}]
 set centre      [expr {$die_width / 2}]
 set centre_half 8.0
 
-# Core clock at the north edge centre, where the trunk starts
-place_pin -pin_name core_clk -layer M5 -location [list $centre $die_top] -pin_size {0.048 0.4}
+# Core clock at the north edge centre, where the trunk starts. The pin lies on
+# an M5 track, wholly inside the die, at the one-track width that the layer's
+# width table allows.
+set clock_x [expr {0.012 + 0.048 * round(($centre - 0.012) / 0.048)}]
+place_pin -pin_name core_clk -layer M5 -location [list $clock_x [expr {$die_top - 0.2}]] -pin_size {0.024 0.4}
 
 # Port links south, fabric links north, each under its own slice
 for {set port 0} {$port < 4} {incr port} {

@@ -17,8 +17,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # ----------------------------------------------------------------------------
 
 # The scan stage left rough places; this pass goes on from them with the chains
-# and the scan_en tree in the netlist
-global_placement -incremental -timing_driven -routability_driven -density 0.70
+# and the scan_en tree in the netlist. Its own buffering on rough places is not
+# kept: that added a fifth to the cell area, mostly behind register outputs,
+# and the repairs below buffer on legal places for what the limits need.
+global_placement -incremental -timing_driven -routability_driven -density 0.70 \
+    -keep_resize_below_overflow 0
 
 # ----------------------------------------------------------------------------
 # Port buffers and electrical repair
@@ -69,8 +72,14 @@ detailed_placement
 # runs once more on legal places, ahead of the timing repair that can undo its
 # buffer chains. Timing repair in turn leaves a few slews over, so both run a
 # second time; the second timing pass mends what the slew buffers cost.
+#
+# The first timing pass sizes and rebuilds logic without buffering. Left to
+# itself, the repair took back its sizing step and buffered instead, adding
+# some 32,000 buffers for the same end slack; sized first, it needed under
+# a thousand.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin 0 -skip_buffering
 repair_timing -setup -setup_margin 0
 repair_design
 repair_timing -setup -setup_margin 0

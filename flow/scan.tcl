@@ -84,17 +84,18 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 lappend chains [lmap entry [lsort -integer -index 2 $aux_flops] { lindex $entry 0 }]
 
 # A chain must not end on a synchronizer's first stage, which would put the
-# scan output behind a metastable flop; such a flop moves one place up.
+# scan output behind a metastable flop; the last other flop moves to the end.
 proc move_first_stage_up {chain} {
-    set last [expr {[llength $chain] - 1}]
-    while {$last > 0 && [string match *sync.first_stage* [[lindex $chain $last] getName]]} {
-        set chain [lreplace $chain [expr {$last - 1}] $last [lindex $chain $last] [lindex $chain [expr {$last - 1}]]]
-        incr last -1
+    if {![string match *sync.first_stage* [[lindex $chain end] getName]]} {
+        return $chain
     }
-    if {[string match *sync.first_stage* [[lindex $chain end] getName]]} {
-        error "scan: chain ends on a synchronizer's first stage"
+    for {set index [expr {[llength $chain] - 2}]} {$index >= 0} {incr index -1} {
+        set inst [lindex $chain $index]
+        if {![string match *sync.first_stage* [$inst getName]]} {
+            return [concat [lreplace $chain $index $index] [list $inst]]
+        }
     }
-    return $chain
+    error "scan: chain holds only synchronizer first stages"
 }
 
 proc output_net {inst} {
@@ -190,6 +191,26 @@ set pins {}
 foreach chain $chains {
     foreach inst $chain { lappend pins [$inst findITerm SE] }
 }
+
+# Clock gates that synthesis inferred come with their test enable tied low. They
+# join the tree in place order, so that shift mode opens every gate.
+set tied_nets {}
+set gates     {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm SE]
+    if {[$pin getNet] eq $scan_enable} continue
+    if {[$pin getNet] ne "NULL"} { lappend tied_nets [$pin getNet] }
+    $pin disconnect
+    lassign [$inst getLocation] x y
+    lappend gates [list $pin $x $y]
+}
+foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $gates]] {
+    lappend pins [lindex $entry 0]
+}
+foreach net [lsort -unique $tied_nets] { remove_dead_logic $net }
+puts "scan: [llength $gates] inferred clock gates put on scan_en"
+
 while {[llength $pins] > $tree_fanout} {
     set pins [buffer_level $pins]
 }

@@ -21,10 +21,15 @@ read_lef $lef_dir/$ram_master.lef
 # Corners
 # ----------------------------------------------------------------------------
 
-# Setup and hold close at ss, hold also at ff; tt is the power corner
-define_corners ss tt ff
+# Setup and hold close at ss, hold also at ff; tt is the power corner. A block
+# view is written with its own corner loaded alone.
+set corner_tags {ss SS tt TT ff FF}
+if {[info exists ::env(VIEW_CORNER)]} {
+    set corner_tags [list $::env(VIEW_CORNER) [string toupper $::env(VIEW_CORNER)]]
+}
+define_corners {*}[dict keys $corner_tags]
 
-foreach {corner tag} {ss SS tt TT ff FF} {
+foreach {corner tag} $corner_tags {
     foreach vt {RVT LVT SLVT} {
         foreach group {INVBUF SIMPLE AO OA SEQ} {
             read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib*]] 0]

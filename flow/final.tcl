@@ -1,0 +1,32 @@
+# ============================================================================
+# final.tcl  DEF, netlist, parasitics and abstract of the block
+# ============================================================================
+
+source flow/setup.tcl
+
+read_db $::env(PREVIOUS_DB)
+
+set views $::env(VIEW_DIR)
+set top   $::env(DESIGN_TOP)
+
+# ----------------------------------------------------------------------------
+# Layout and netlist
+# ----------------------------------------------------------------------------
+
+# The DEF is written ahead of extraction, which drops the router's patches
+write_def $views/6_final.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R} $views/6_final.v
+write_abstract_lef -bloat_occupied_layers $views/$top.lef
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# The kit has one set of extraction rules, so every corner's file holds the same
+# extraction; the corners differ in their cell libraries alone. Nets at the
+# router's remaining markers are extracted as they are drawn, so that the views
+# exist while those markers stand; the route's reports list them.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
+foreach corner {ss tt ff} {
+    write_spef $views/6_final_$corner.spef
+}
