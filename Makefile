@@ -196,3 +196,4 @@ clean:
 FORCE:
 
 include checks.mk
+include project.mk
