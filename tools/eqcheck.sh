@@ -4,9 +4,10 @@
 # ============================================================================
 
 # Usage: eqcheck.sh NETLIST SYNTH_DIR WORK_DIR [--self-test]
-# SYNTH_DIR holds the stages and hints of the synthesis that the netlist came from.
-# The self-test clears the write mask of one RAM in a copy of the netlist,
-# which the RTL ties high, and must be told apart (exit 1).
+# SYNTH_DIR is the synthesis folder of the run that the netlist came from; its
+# hints folder holds the stages as well. The self-test turns the output buffer
+# of cfg_req_ready into an inverter in a copy of the netlist, which must be
+# told apart (exit 1).
 set -uo pipefail
 
 netlist=$1
@@ -16,8 +17,7 @@ mode=${4:-}
 lib_dir=${KIT_LIB_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM}
 cam_entries=${CAM_ENTRIES:?CAM_ENTRIES is not set}
 threads=${THREADS:-4}
-budget_s=${EQCHECK_BUDGET_S:-1800}
-[ "${4:-}" = "--self-test" ] && budget_s=600
+budget_s=${EQCHECK_BUDGET_S:-900}
 
 fail() {
     echo "FAIL $*"
@@ -26,15 +26,45 @@ fail() {
 }
 
 [ -f "$netlist" ] || fail "no netlist at $netlist"
-[ -d "$synth_dir/stages" ] && [ -d "$synth_dir/hints" ] || fail "no stages or hints in $synth_dir"
+[ -f "$synth_dir/hints/hints.lec" ] || fail "no hints in $synth_dir"
 
-# The checker refuses a path through a symbolic link and inputs in its own
-# folder, so it runs in the real folder with its inputs one level down.
+# Snapshot
+# The flow may rewrite its outputs while this runs, so the netlist and the hints
+# are copied first, together. The checker refuses a path through a symbolic
+# link and inputs in its own folder, so it runs in the real folder with its
+# inputs one level down.
 mkdir -p "$work"
 work=$(readlink -f "$work")
-rm -rf "$work/in"
-mkdir -p "$work/in"
-cp -r "$synth_dir/stages" "$synth_dir/hints" "$work/in/"
+rm -rf "$work/in" "$work/snapshot"
+mkdir -p "$work/in" "$work/snapshot"
+cp "$netlist" "$work/snapshot/netlist.v"
+cp -r "$synth_dir/hints" "$work/in/"
+
+# Job keys that the hints ask for
+while read -r key value; do
+    grep -q "^$key *$value\$" tools/eqcheck_job.yaml || fail "the hints need '$key $value', which the job lacks"
+done < <(sed -n 's/^# the job needs //p' "$work/in/hints/hints.lec")
+
+# Netlist and hints of one synthesis run
+# Hints of another run leave most registers without a partner and the search
+# ends without an answer, so the flip-flops of the netlist are held against
+# the registers that the synthesis kept.
+python3 - "$work/snapshot/netlist.v" "$work/in/hints/ladder.txt" <<'PYTHON' || fail "the netlist and $synth_dir come from different synthesis runs"
+import re, sys
+text = open(sys.argv[1]).read()
+flops = {name.lstrip("\\") for name in re.findall(r"^\s*(?:SDF|DFF|DHL|DLL|ASYNC_DFF)\w*_ASAP7_75t_\w+\s+(\S+)", text, re.M)}
+kept = set()
+for line in open(sys.argv[2]):
+    fields = line.rstrip("\n").split("\t")
+    if len(fields) == 6 and fields[1] == "kept":
+        kept.add(fields[2])
+for label, names in (("only in the netlist", flops - kept), ("only in the hints", kept - flops)):
+    if names:
+        print(f"{len(names)} registers {label}, e.g. {sorted(names)[0]}")
+if flops != kept:
+    sys.exit(1)
+print(f"registers: {len(flops)} in the netlist and the hints")
+PYTHON
 
 # Slow-corner libraries of the three flavours, as synthesis reads them
 libraries=()
@@ -67,12 +97,14 @@ fi
 
 # The stages of synthesis name the RAM without defining it, so each copy gets
 # the box's ports, or the search reads none of them
-for stage in "$work"/in/stages/*.v "$work"/in/hints/*.v; do
-    [ -f "$stage" ] && cat "$work/in/ref.v.boxes" >> "$stage"
+for stage in "$work"/in/hints/*.v; do
+    cat "$work/in/ref.v.boxes" >> "$stage"
 done
 
-# Netlist copy whose scan outputs are inner wires
-python3 - "$netlist" "$work/in/netlist.v" $mode <<'PYTHON' || fail "scan outputs not taken off the netlist"
+# Netlist copy
+# Scan outputs become inner wires. Fill and tap cells of every flavour go, so
+# that the job can refuse any other instance that the checker would drop.
+python3 - "$work/snapshot/netlist.v" "$work/in/netlist.v" $mode <<'PYTHON' || fail "netlist copy not written"
 import re, sys
 text = open(sys.argv[1]).read()
 header = re.search(r"module\s+dpc_unit\s*\((.*?)\);", text, re.S)
@@ -84,10 +116,19 @@ text = text[:header.start(1)] + ",\n    ".join(ports) + text[header.end(1):]
 text, count = re.subn(r"^(\s*)output\s+(\[15:0\])\s+scan_out\s*;", r"\1wire \2 scan_out;", text, count=1, flags=re.M)
 if count != 1:
     sys.exit("no scan_out declaration")
+
+text, count = re.subn(r"^\s*(?:FILLER|TAPCELL|DECAP)\w*_ASAP7_75t_\w+\s+\S+\s*\(\s*\);\n", "", text, flags=re.M)
+if re.search(r"^\s*(?:FILLER|TAPCELL|DECAP)\w*_ASAP7_75t_", text, re.M):
+    sys.exit("a fill or tap cell has connections")
+print(f"netlist: {count} fill and tap cells left out")
+
+# Self-test: one gate changed
 if len(sys.argv) > 3:
-    text, count = re.subn(r"\.wmask_in\(\{[^}]*\}\)", ".wmask_in(64'h0)", text, count=1)
+    text, count = re.subn(r"^(\s*)BUFx\w*?(_ASAP7_75t_\w+\s+\S+\s*\([^;]*\.Y\(cfg_req_ready\))",
+                          r"\1INVx2\2", text, count=1, flags=re.M)
     if count != 1:
-        sys.exit("no RAM write mask to change")
+        sys.exit("no output buffer of cfg_req_ready to change")
+    print("self-test: the output buffer of cfg_req_ready is an inverter")
 open(sys.argv[2], "w").write(text)
 PYTHON
 
@@ -97,15 +138,29 @@ sed -e "s|@LIBERTY@|${quoted%, }|" -e "s|@GOLDEN_X@|$golden_x|" -e "s|@BUDGET@|$
 
 # Only exit 0 is a proof; 2 is no answer, which fails as well
 cd "$work"
+rm -f report.json
+start=$SECONDS
 eqcheck --config job.yaml > run.log 2>&1
 status=$?
-tail -5 run.log
+echo "eqcheck_wall_s $((SECONDS - start))"
+grep "Verdict:" run.log | tail -1 | cut -c1-400
 if [ "$mode" = "--self-test" ]; then
     [ $status -eq 1 ] || fail "the changed netlist gave exit $status, not 1"
     echo "eqcheck_self_test exit 1 PASS"
     exit 0
 fi
-if [ $status -ne 0 ]; then
-    fail "eqcheck exit $status, see $work/run.log"
-fi
+[ $status -eq 0 ] || fail "eqcheck exit $status, see $work/run.log"
+
+# A pass must rest on every instance of the netlist copy; the report names
+# dropped instances among its assumptions, and only when there are some
+dropped=$(python3 -c '
+import json, re
+report = json.load(open("report.json"))
+count = 0 if report["verdict"] == "EQUIVALENT" else "unknown"
+for line in report["assumes"]:
+    found = re.search(r"instances dropped: (\d+) in the golden, (\d+) in the candidate", line)
+    if found:
+        count = int(found.group(1)) + int(found.group(2))
+print(count)')
+[ "$dropped" = "0" ] || fail "the checker dropped $dropped instances, see $work/report.json"
 echo "eqcheck_exit 0 PASS"
