@@ -15,6 +15,7 @@ FINAL_NETLIST       ?= build/flow/6_final.v
 FINAL_SPEF_DIR      ?= build/flow
 EQ_NETLIST          ?= build/flow/6_final.v
 EQ_SYNTH_DIR        ?= build/flow/synth
+EQ_BUDGET_S         ?= 900
 
 export FLOW_HOME
 
@@ -108,7 +109,7 @@ check-scan-shift:
 # ----------------------------------------------------------------------------
 
 eqcheck:
-	@THREADS=$(CHECK_THREADS) tools/eqcheck.sh $(EQ_NETLIST) $(EQ_SYNTH_DIR) $(CHECKS)/eqcheck
+	@THREADS=$(CHECK_THREADS) EQCHECK_BUDGET_S=$(EQ_BUDGET_S) tools/eqcheck.sh $(EQ_NETLIST) $(EQ_SYNTH_DIR) $(CHECKS)/eqcheck
 
 # ----------------------------------------------------------------------------
 # Bad inputs
@@ -142,4 +143,4 @@ checks-cases:
 	    $(CHECK_LAYOUT_CMD) scripts/power_ratio.tcl)
 	THREADS=$(CHECK_THREADS) tools/x_check.sh rtl $(CHECKS)/cases/x_rtl --self-test
 	THREADS=$(CHECK_THREADS) tools/scan_shift.sh $(FINAL_NETLIST) $(CHECKS)/cases/scan_shift --self-test
-	THREADS=$(CHECK_THREADS) tools/eqcheck.sh $(EQ_NETLIST) $(EQ_SYNTH_DIR) $(CHECKS)/cases/eqcheck --self-test
+	THREADS=$(CHECK_THREADS) EQCHECK_BUDGET_S=$(EQ_BUDGET_S) tools/eqcheck.sh $(EQ_NETLIST) $(EQ_SYNTH_DIR) $(CHECKS)/cases/eqcheck --self-test
