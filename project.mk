@@ -2,7 +2,7 @@
 # project.mk  Tests, landing checks and the sign-off run
 # ============================================================================
 
-.PHONY: ci bench tracker-unit model flow-gate signoff signoff-run
+.PHONY: ci bench tracker-unit model flow-gate signoff signoff-run readme-picture
 
 # ----------------------------------------------------------------------------
 # Tests
@@ -39,9 +39,22 @@ flow-gate: $(BUILD)/6_route.odb
 # ----------------------------------------------------------------------------
 
 # Rebuilds every result, then runs the sign-off command and the own scripts
+# Every part runs, and the target fails at the end if any part failed
 signoff: all
-	$(MAKE) signoff-run
-	$(MAKE) checks
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory eqcheck || status=1; \
+	exit $$status
 
 signoff-run:
 	signoff run signoff/dpc_unit.toml -j 8
+
+# ----------------------------------------------------------------------------
+# Records
+# ----------------------------------------------------------------------------
+
+# The README's small layout picture, written from the final DEF
+readme-picture: $(BUILD)/6_final.def
+	STAGE_DEF=$(BUILD)/6_final.def PICTURE=runs/layout.png PICTURE_RESOLUTION=0.3 \
+	    $(VIEWER_CMD) flow/picture.tcl > $(LOGS)/readme_png.log 2>&1

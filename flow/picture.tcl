@@ -17,4 +17,9 @@ foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial]} continue
     foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
 }
-save_image -resolution 0.1 $::env(PICTURE)
+# um per pixel; the README's small picture takes a coarser one
+set resolution 0.1
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(PICTURE)
