@@ -33,7 +33,7 @@ step function signoff run signoff/dpc_unit.toml --only lock,design,bench,coverag
 step tracker_unit make tracker-unit
 
 # The flow at full size through detailed routing, with its own gate
-step flow make route
+step flow make final early-def
 step flow_gate make flow-gate
 
 # Constraints and taps on the placed design
