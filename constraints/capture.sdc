@@ -72,6 +72,18 @@ set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0    $core_outputs
 
 # ----------------------------------------------------------------------------
+# Reset synchronizers
+# ----------------------------------------------------------------------------
+
+set reset_sync_stages [get_pins {u_core_reset.first_stage*/RESETN u_core_reset.second_stage*/RESETN
+                                 u_aux_reset.first_stage*/RESETN u_aux_reset.second_stage*/RESETN}]
+
+# Test mode feeds the reset trees from the reset pins through the bypass, and the
+# synchronizer flops then drive nothing. Their release is not checked against the
+# clock, as in the functional mode, while recovery stays timed as the bound.
+set_false_path -hold -from [get_ports {core_rst_n aux_rst_n}] -to $reset_sync_stages
+
+# ----------------------------------------------------------------------------
 # Clock domain crossings
 # ----------------------------------------------------------------------------
 
