@@ -91,6 +91,7 @@ report_clock_skew -corner ss -digits 1 > $report_dir/cts_skew_before_repair.rpt
 # Sizing goes first here too: at 20 ps short on nine clock gate enables the
 # buffering pass alone added some 9,700 buffers.
 repair_design
+repair_test_nets
 repair_timing -setup -setup_margin 10 -skip_buffering
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5

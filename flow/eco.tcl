@@ -25,9 +25,12 @@ extract_parasitics -for_timing -ext_model_file $rules
 proc violations {} {
     set setup  [sta::worst_slack_cmd max]
     set hold   [sta::worst_slack_cmd min]
+    set test_ports [get_ports {scan_en test_mode}]
+    unset_case_analysis $test_ports
     set limits [sta::max_slew_violation_count]
     incr limits [sta::max_capacitance_violation_count]
     incr limits [sta::max_fanout_violation_count]
+    set_case_analysis 0 $test_ports
     puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d limit violations" \
         [expr {$setup * 1e12}] [expr {$hold * 1e12}] $limits]
     expr {$setup < 0 || $hold < 0 || $limits > 0}
@@ -50,6 +53,7 @@ if {[violations]} {
 
     global_route -start_incremental
     repair_design
+    repair_test_nets
     repair_timing -setup -setup_margin 5
     repair_timing -hold -hold_margin 5
 

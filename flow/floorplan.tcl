@@ -100,11 +100,14 @@ puts [format "floorplan: slice %.2f um wide, CAM region %.2f x %.2f um, way RAMs
 # and the RAM's M4 supply bars fall against its pins. Copies at different
 # offsets from a multiple of 0.432 um (the common pitch of sites, M3 and M5
 # tracks) routed differently: some left hundreds of spacing violations or
-# shorts to the supply bars at every pin. The offsets that routed clean were
-# 0.216 um for RAMs with their pins east (MY) and 0.108 um for those with their
-# pins west (R0). place_macro puts y on the M4 tracks itself.
+# shorts to the supply bars at every pin. With the pins east (MY), 0.216 um
+# routes clean. With the pins west (R0), 0.108 um put an M5 track on the RAM's
+# edge, so the vias onto the 24 nm pins stood half outside them and broke cut and
+# end-of-line spacing against their neighbours. At 0.378 um the track lies 6 nm
+# off the pin centres towards the RAM, much as with MY, and that routed clean.
+# place_macro puts y on the M4 tracks itself.
 proc place_ram {inst x y orientation} {
-    set offset [expr {$orientation eq "MY" ? 0.216 : 0.108}]
+    set offset [expr {$orientation eq "MY" ? 0.216 : 0.378}]
     set x [expr {$offset + 0.432 * round(($x - $offset) / 0.432)}]
     set y [expr {0.270 * round($y / 0.270)}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation

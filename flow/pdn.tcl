@@ -31,12 +31,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 4.32  -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32  -offset 1.08
 
-# M6 and M8 both run east-west, so sparse M7 straps join them
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32  -pitch 21.6  -offset 2.16
+# M6 and M8 both run east-west, so M7 straps join them. The RAMs draw their
+# current through M6 to the nearest M7 strap: at a 21.6 um pitch on M7 to M9 the
+# drop at a RAM passed 2%, and half that pitch keeps it well under.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32  -pitch 10.8  -offset 2.16
 
 # Mesh
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6  -offset 4.32 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6  -offset 4.32 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 10.8  -offset 4.32 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 10.8  -offset 4.32 -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

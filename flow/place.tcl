@@ -79,9 +79,11 @@ detailed_placement
 # a thousand.
 estimate_parasitics -placement
 repair_design
+repair_test_nets
 repair_timing -setup -setup_margin 0 -skip_buffering
 repair_timing -setup -setup_margin 0
 repair_design
+repair_test_nets
 repair_timing -setup -setup_margin 0
 join_cam_groups
 detailed_placement

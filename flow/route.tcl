@@ -35,6 +35,7 @@ global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
+repair_test_nets
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement

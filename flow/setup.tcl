@@ -51,3 +51,40 @@ source $platform_dir/setRC.tcl
 # Clock nets are estimated on M5, where the tree is routed, not on the kit's mix
 set_wire_rc -clock -layer M5
 
+# ----------------------------------------------------------------------------
+# Test nets
+# ----------------------------------------------------------------------------
+
+# The functional constraints hold scan_en and test_mode by case analysis, and the
+# repair passes constant nets by, so the scan_en tree kept its slew misses. The
+# limits bind in every mode: these trees are repaired with the case lifted. The
+# timing repair takes their buffers for idle and shrinks them, so they are kept
+# from it by dont_touch between these repairs.
+proc test_tree {} {
+    set block [ord::get_db_block]
+    set nets  [lmap port {scan_en test_mode} { [$block findBTerm $port] getNet }]
+    set found [dict create]
+    while {[llength $nets]} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [dict exists $found $inst]} continue
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+            dict set found $inst 1
+            foreach pin [$inst getITerms] {
+                if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend nets [$pin getNet] }
+            }
+        }
+    }
+    dict keys $found
+}
+
+proc repair_test_nets {} {
+    foreach inst [test_tree] { $inst setDoNotTouch 0 }
+    set test_ports [get_ports {scan_en test_mode}]
+    unset_case_analysis $test_ports
+    repair_design
+    set_case_analysis 0 $test_ports
+    foreach inst [test_tree] { $inst setDoNotTouch 1 }
+}
