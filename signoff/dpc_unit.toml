@@ -88,6 +88,23 @@ from   = ["aux_rst_n"]
 to     = ["u_aux_reset.first_stage", "u_aux_reset.second_stage"]
 reason = "asynchronous assertion, release through the aux reset synchronizer"
 
+# In the test modes test_mode passes both reset pins straight to the reset
+# trees, so the raw resets reach ordinary flops there by design
+[[crossing]]
+scheme = "other"
+modes  = ["capture", "shift"]
+from   = ["core_rst_n", "aux_rst_n"]
+reason = "test mode bypasses the reset synchronizers so that the tester controls reset"
+
+# The core reset synchronizer asserts asynchronously, and its output gates the
+# link handshakes so that they fall with the reset itself. Synthesis shares
+# that gate with the slices' own accept logic, so the assertion reaches those
+# flops as it reaches the pins; the release stays synchronous.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+reason = "asynchronous assertion of the synchronized core reset on the link handshakes; release is synchronous"
+
 # ============================================================================
 # Scan
 # ============================================================================
