@@ -26,10 +26,10 @@ model:
 ci:
 	scripts/ci.sh
 
-# Holds the routed layout to the landing rules; misses listed in
+# Holds the routed layout after its ECO to the landing rules; misses listed in
 # signoff/pending pass
-flow-gate: $(BUILD)/6_route.odb
-	PREVIOUS_DB=$(BUILD)/6_route.odb REPORT_DIR=$(REPORTS) \
+flow-gate: $(BUILD)/7_eco.odb
+	PREVIOUS_DB=$(BUILD)/7_eco.odb REPORT_DIR=$(REPORTS) \
 	    $(LAYOUT_CMD) flow/gate.tcl > $(LOGS)/gate.log 2>&1
 	python3 scripts/flow_gate.py $(LOGS)/gate.log $(REPORTS)/gate_check_setup.rpt \
 	    $(REPORTS)/route_drc.rpt signoff/pending

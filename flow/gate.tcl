@@ -5,6 +5,10 @@
 source flow/setup.tcl
 
 read_db $::env(PREVIOUS_DB)
+
+# Parasitics come before the constraints, whose port budgets are taken from
+# the clock arrivals at read time
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
@@ -95,6 +99,9 @@ puts "GATE unrouted_nets $unrouted"
 # Slack with extracted parasitics
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 puts "GATE setup_slack_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
 puts "GATE hold_slack_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+
+# Worst paths, for the record
+report_checks -path_delay min -group_path_count 3 -format end
+report_checks -path_delay max -group_path_count 3 -format end
