@@ -1,0 +1,19 @@
+===========
+Run records
+===========
+
+Each run that decided something has a record in this folder. The table gives
+the main figures of each; setup and hold are worst slack at the corner named,
+with the Grade 1 derates.
+
+===  ======================================  =============  ==========  ==========  ============  ========  ===========  =========
+Run  Stage reached                           WNS setup      TNS         Hold        Overflow      DRC       Cells        Die um2
+===  ======================================  =============  ==========  ==========  ============  ========  ===========  =========
+01   synthesis, 32 CAM entries               --             --          --          --            --        133,333      --
+02   placement, ideal clocks                 +27.0 ps SS    0           +6.3 ps     --            --        204,499      40,465
+03   route and ECO                           +43.6 ps SS    0           +4.8 ps FF  1 gcell edge  7         118,051      31,590
+05   sign-off on the run 03 layout           +45.3 ps SS    0           +6.1 ps FF  --            3 deck    --           31,176
+06   sign-off on the final layout            +30.2 ps SS    0           +2.5 ps FF  0             0         122,389      31,600
+===  ======================================  =============  ==========  ==========  ============  ========  ===========  =========
+
+Run 04 is the mutation check of the bench and has no layout figures.
