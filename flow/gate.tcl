@@ -7,8 +7,10 @@ source flow/setup.tcl
 read_db $::env(PREVIOUS_DB)
 
 # Parasitics come before the constraints, whose port budgets are taken from
-# the clock arrivals at read time
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# the clock arrivals at read time. Without -for_timing the extraction only
+# fills the database, and the timer then sees pin loads alone: hold at the
+# port inputs read 43 ps low that way.
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
