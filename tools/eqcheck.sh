@@ -17,7 +17,7 @@ mode=${4:-}
 lib_dir=${KIT_LIB_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM}
 cam_entries=${CAM_ENTRIES:?CAM_ENTRIES is not set}
 threads=${THREADS:-4}
-budget_s=${EQCHECK_BUDGET_S:-900}
+budget_s=${EQUIVALENCE_BUDGET_S:-900}
 
 fail() {
     echo "FAIL $*"

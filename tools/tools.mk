@@ -31,3 +31,10 @@ VIEWER_CMD        = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exi
 
 # Tracker unit bench in the four-state simulator
 TRACKER_UNIT     := tools/tracker_unit.sh
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# Proof of the flow's last netlist against the RTL, within EQUIVALENCE_BUDGET_S
+EQUIVALENCE_CMD  := tools/eqcheck.sh
