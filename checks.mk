@@ -20,7 +20,7 @@ EQ_BUDGET_S         ?= 900
 export FLOW_HOME
 
 .PHONY: checks check-floorplan check-clock-slew check-clock-skew check-clock-layers check-vt-share \
-        check-power-ratio check-x-rtl check-x-netlist check-scan-shift eqcheck checks-cases
+        check-power-ratio check-x-rtl check-x-netlist check-scan-shift equivalence checks-cases
 
 # Every check runs, and the target fails at the end if any of them failed
 CHECK_TARGETS := check-clock-slew check-clock-skew check-clock-layers check-vt-share \
@@ -108,8 +108,8 @@ check-scan-shift:
 # Equivalence of the flow's last netlist with the RTL
 # ----------------------------------------------------------------------------
 
-eqcheck:
-	@THREADS=$(CHECK_THREADS) EQCHECK_BUDGET_S=$(EQ_BUDGET_S) tools/eqcheck.sh $(EQ_NETLIST) $(EQ_SYNTH_DIR) $(CHECKS)/eqcheck
+equivalence:
+	@THREADS=$(CHECK_THREADS) EQUIVALENCE_BUDGET_S=$(EQ_BUDGET_S) $(EQUIVALENCE_CMD) $(EQ_NETLIST) $(EQ_SYNTH_DIR) $(CHECKS)/equivalence
 
 # ----------------------------------------------------------------------------
 # Bad inputs
@@ -143,4 +143,4 @@ checks-cases:
 	    $(CHECK_LAYOUT_CMD) scripts/power_ratio.tcl)
 	THREADS=$(CHECK_THREADS) tools/x_check.sh rtl $(CHECKS)/cases/x_rtl --self-test
 	THREADS=$(CHECK_THREADS) tools/scan_shift.sh $(FINAL_NETLIST) $(CHECKS)/cases/scan_shift --self-test
-	THREADS=$(CHECK_THREADS) EQCHECK_BUDGET_S=$(EQ_BUDGET_S) tools/eqcheck.sh $(EQ_NETLIST) $(EQ_SYNTH_DIR) $(CHECKS)/cases/eqcheck --self-test
+	THREADS=$(CHECK_THREADS) EQUIVALENCE_BUDGET_S=$(EQ_BUDGET_S) $(EQUIVALENCE_CMD) $(EQ_NETLIST) $(EQ_SYNTH_DIR) $(CHECKS)/cases/equivalence --self-test

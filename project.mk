@@ -44,7 +44,7 @@ signoff: all
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory eqcheck || status=1; \
+	$(MAKE) --no-print-directory equivalence || status=1; \
 	exit $$status
 
 signoff-run:

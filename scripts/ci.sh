@@ -43,7 +43,7 @@ step early signoff run signoff/dpc_unit.toml --early build/flow/4_place.def -j 8
 step floorplan make check-floorplan
 
 # The last netlist of the flow against the RTL
-step equivalence make eqcheck
+step equivalence make equivalence
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
