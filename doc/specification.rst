@@ -613,9 +613,11 @@ after the first global placement. In the RTL ``scan_in`` is unread and
 -----------
 
 The outline is a rectangle of about 1.6:1, long side east-west, sized for 62%
-utilization at the first placement. The derivation is below. It is repeated
-with the first synthesis count, and the outline joins the locked limits at RTL
-freeze.
+utilization at the first placement. The planning estimate is below. The
+outline was derived again from the synthesis of the frozen RTL (commit
+e231d79) and is fixed from then on, because it is the block's contract with
+chip integration and a locked limit. The floorplan script holds it as fixed
+numbers, so a later synthesis does not move it.
 
 ======================================  ==============================================
 Quantity                                Value
@@ -626,6 +628,24 @@ area at 62% utilization                 (13,600 + 3,370) / 0.62 = 27,370 um2
 height at 1.6:1                         sqrt(27,370 / 1.6) = 131 um
 outline                                 about 210 x 130 um (1.62:1, 27,300 um2)
 slice width                             210 / 4 = 52.5 um
+======================================  ==============================================
+
+The fixed outline comes from the synthesized area of the frozen RTL, with the
+scan flip-flops counted at their final size. The core keeps a whole number of
+row pairs (0.54 um) and of the 0.432 um pitch shared by sites and the M3 and M5
+tracks, and a margin of 1.08 um lies between core and die on every side.
+
+======================================  ==============================================
+Quantity                                Value at RTL freeze
+======================================  ==============================================
+standard cells, scan growth             13,919.2 + 1,762.8 = 15,682.0 um2
+macros                                  3,370.8 um2
+core area at 62% utilization            (15,682.0 + 3,370.8) / 0.62 = 30,730 um2
+core height at 1.6:1                    sqrt(30,730 / 1.6) = 138.59, so 257 x 0.54 = 138.780 um
+core width                              1.6 x 138.780 = 222.05, so 514 x 0.432 = 222.048 um
+die                                     224.208 x 140.940 um (1.59:1, 31,600 um2)
+starting utilization                    19,052.8 / 30,816 = 61.8%
+slice width                             222.048 / 4 = 55.51 um
 ======================================  ==============================================
 
 The CAM at 32 entries is about 1,000 um2 of cells per slice: 2,048 scan

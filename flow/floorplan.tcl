@@ -14,12 +14,26 @@ proc um {dbu} { ord::dbu_to_microns $dbu }
 proc dbu {um} { ord::microns_to_dbu $um }
 
 # ----------------------------------------------------------------------------
-# Outline from the synthesized area
+# Outline
+# ----------------------------------------------------------------------------
+
+# The outline is fixed at RTL freeze and agreed with chip integration, so it
+# does not follow a later synthesis. The specification derives it from the
+# synthesized area at 62% starting utilization and an aspect of 1.6.
+set row_height   0.270
+set site_width   0.054
+set margin       1.08
+set core_width   222.048
+set core_height  138.780
+set die_width    [expr {$core_width + 2 * $margin}]
+set die_height   [expr {$core_height + 2 * $margin}]
+
+# ----------------------------------------------------------------------------
+# Synthesized area
 # ----------------------------------------------------------------------------
 
 # Scan flops replace their twins after this step, so their extra area counts now
 set utilization  0.62
-set aspect       1.6
 set cell_area    0.0
 set scan_growth  0.0
 set macro_area   0.0
@@ -43,19 +57,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-set row_height  0.270
-set site_width  0.054
-set core_area   [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
-set core_height [expr {2 * $row_height * ceil(sqrt($core_area / $aspect) / (2 * $row_height))}]
-set core_width  [expr {4 * 2 * $site_width * ceil($aspect * $core_height / (4 * 2 * $site_width))}]
-set margin      1.08
-set die_width   [expr {$core_width + 2 * $margin}]
-set die_height  [expr {$core_height + 2 * $margin}]
-
 puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, macros %.1f um2, CAM %.1f um2" \
     $cell_area $scan_growth $macro_area $cam_area]
-puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um (%.0f um2)" \
-    $core_width $core_height $die_width $die_height [expr {$die_width * $die_height}]]
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um (%.0f um2), starting utilization %.1f%%" \
+    $core_width $core_height $die_width $die_height [expr {$die_width * $die_height}] \
+    [expr {100 * ($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \
