@@ -54,7 +54,7 @@ signoff-run:
 # Records
 # ----------------------------------------------------------------------------
 
-# The README's small layout picture, written from the final DEF
+# The README's layout picture, written from the final DEF: slices, RAMs, CAM
+# regions and pin edges, without the supply grid and routing
 readme-picture: $(BUILD)/6_final.def
-	STAGE_DEF=$(BUILD)/6_final.def PICTURE=runs/layout.png PICTURE_RESOLUTION=0.3 \
-	    $(VIEWER_CMD) flow/picture.tcl > $(LOGS)/readme_png.log 2>&1
+	python3 flow/floorplan_picture.py $< runs/layout.png > $(LOGS)/readme_png.log 2>&1
