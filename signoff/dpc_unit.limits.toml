@@ -86,3 +86,8 @@ max = 800
 [[goal]]
 figure = "bench_max_cpl_latency_cycles"   # ingress completion, port input to fabric output, no contention
 max = 10
+
+# Outline fixed at RTL freeze: 224.208 x 140.940 um (1.59:1) at the 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 31600
