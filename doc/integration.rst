@@ -6,155 +6,462 @@ DPC Unit Integration Notes
 =======
 
 ``dpc_unit`` is the downstream-port containment and completion-synthesis block
-of the switch. Two instances serve the eight x4 downstream ports, four each.
-Instance 0 is proposed for downstream ports 0 to 3 and instance 1 for ports 4
-to 7, so that the block's port ``P`` is switch port ``4 x instance + P``. Each
-instance is one flat hard block on ASAP7, about 210 x 130 um, with twelve SRAM
-macros inside. Its behaviour at the pins is specified in the DPC Unit Interface
-Specification, and its structure, budgets and floorplan in the DPC Unit
-Specification.
+of the switch. The chip places two instances of it, and each serves four of the
+eight x4 downstream ports. The behaviour at the pins is specified in the DPC
+Unit Interface Specification, and the structure, budgets and floorplan in the
+DPC Unit Specification.
 
-The two instances share nothing but their clocks, resets and supplies. Each
-one completes its own configuration requests and drives its own synthesized
-completion streams.
+The instances map to the switch ports as shown below, so that port ``P`` of
+instance ``I`` is switch port 4 x I + P.
 
-2 Pins and edges
-================
+==========  ===================  ===============
+Instance    Block ports ``P``    Switch ports
+==========  ===================  ===============
+0           0 to 3               0 to 3
+1           0 to 3               4 to 7
+==========  ===================  ===============
 
-The pins are grouped on three edges, as listed below. The north and south pins
-are on M5 and the west pins on M4. The hand-off LEF gives their exact
-positions.
+No signal runs between the two instances. Each completes the configuration
+requests of its four ports and drives their synthesized completion streams.
+Placing instance 0 west of instance 1 keeps the eight ports in order along the
+south edges.
 
-=======  ==================================================================  =====
-Edge     Pins, in order                                                      Count
-=======  ==================================================================  =====
-south    west to east, for P = 0 to 3: ``portP_eg_`` (``valid``, ``ready``,  468
-         ``np_ready``, ``desc``), then ``portP_in_`` (``valid``, ``ready``,
-         ``desc``), each port under its own 52 um slice
-north    west to east: the ``fabric0_`` and ``fabric1_`` groups, then        1122
-         ``cfg_req_``, ``cfg_cpl_``, ``core_clk`` and ``core_rst_n`` at the
-         centre, then the ``fabric2_`` and ``fabric3_`` groups. Each
-         group holds ``fabricP_eg_``, ``fabricP_in_`` and
-         ``fabricP_cpl_`` in that order
-west     north to south: ``aux_clk``, ``aux_rst_n``, ``aux_link_up``,        48
-         ``aux_err_trigger``, ``aux_contained``, ``test_mode``,
-         ``scan_en``, ``scan_in``, ``scan_out``
-east     none                                                                0
-=======  ==================================================================  =====
+Each instance is one flat hard block with twelve SRAM macros inside. The
+outline is fixed at 224.208 x 140.940 um (31,600 um2, aspect 1.59), which is
+the die area of the final DEF and the size in the abstract of run 06 of the run
+records. The core lies 1.08 um inside the outline on all sides and measures
+222.048 x 138.780 um.
 
-The north edge is the densest, with a pin every 0.19 um on average. The port
-links and fabric links are registered inside the block on data and ready, so
-the chip sees a register at every pin. The functional budgets at the pins are
-380 ps on port links, 475 ps on fabric links and completion streams, 520 ps on
-configuration, and 4 ns on the aux pins against ``aux_clk``. Every input is
-characterized with a ``BUFx2_ASAP7_75t_R`` driver and every output with a
-10 fF load. The chip must meet these budgets from its side.
+The abstract states no symmetry, and the block is placed in R0 only. The signal
+pins sit on the M4 and M5 tracks of the kit (0.048 um pitch, 0.012 um offset)
+counted from the block origin. The origin must therefore lie on a multiple of
+0.048 um in x and in y for the pins to fall on the tracks of the chip.
 
-3 Clocks
-========
+2 Pins
+======
 
-The block takes the clocks below. Both clock pins run at 100 MHz from the
-tester clock in the test modes.
+2.1 Pin map
+-----------
 
-=============  ============  ============================================  ===============
-Clock          Frequency     Source at chip level                          Pin
-=============  ============  ============================================  ===============
-``core_clk``   1.05 GHz      switch core clock, the same clock as the       north centre
-                             fabric's and the port link layers'
-``aux_clk``    100 MHz       always-on aux clock that runs the ports'       west
-                             link-state and error logic
-=============  ============  ============================================  ===============
+The block has 1,638 signal pins and two supply pins. The counts below were
+taken from the abstract of run 06 by a query over its pin shapes, and the DEF
+of the same run gives the same count on each edge. The groups are listed in
+order along each edge, with the span of their pin centres along that edge (x
+for the north and south edges, y for the west edge, in um from the origin).
 
-The two clocks are asynchronous and are never timed against each other. All
-crossings are inside the block. ``core_clk`` drives a tree of its own inside
-the block, so the chip's tree ends at the pin and balances against the
-insertion delay that the hand-off Liberty gives. Both instances take
-``core_clk`` from the same branch of the chip's tree, since they share the
-fabric.
+=====  ===============================================================  =====  ==================
+Edge   Group, in order along the edge                                   Pins   Span (um)
+=====  ===============================================================  =====  ==================
+south  ``port0_eg_``, ``port0_in_``                                     117    8.940 to 39.180
+south  ``port1_eg_``, ``port1_in_``                                     117    65.964 to 92.748
+south  ``port2_eg_``, ``port2_in_``                                     117    133.452 to 158.796
+south  ``port3_eg_``, ``port3_in_``                                     117    170.700 to 221.100
+north  ``fabric0_eg_``, ``fabric0_in_``, ``fabric0_cpl_``               247    3.948 to 56.556
+north  ``fabric1_eg_``, ``fabric1_in_``, ``fabric1_cpl_``               247    56.652 to 103.980
+north  ``cfg_req_``, ``cfg_cpl_``, ``core_rst_n``, ``core_clk``         134    104.172 to 120.012
+north  ``fabric2_eg_``, ``fabric2_in_``, ``fabric2_cpl_``               247    120.108 to 167.532
+north  ``fabric3_eg_``, ``fabric3_in_``, ``fabric3_cpl_``               247    167.628 to 216.876
+west   ``scan_in[0]``, ``scan_in[10]`` to ``scan_in[12]``               4      138.828 to 138.540
+west   ``scan_en``                                                      1      100.236
+west   ``test_mode``                                                    1      59.340
+west   ``aux_rst_n``, ``aux_clk``, ``aux_err_trigger``,                 14     59.244 to 57.420
+       ``aux_link_up``, ``aux_contained``
+west   ``scan_out[0]`` to ``scan_out[15]``                              16     43.212 to 40.908
+west   ``scan_in[1]`` to ``scan_in[9]``, ``scan_in[13]`` to              12     3.084 to 2.028
+       ``scan_in[15]``
+east   none                                                             0
+=====  ===============================================================  =====  ==================
 
-4 Resets
-========
+The south edge carries 468 pins, the north edge 1,122 and the west edge 48. A
+port group holds 59 egress pins (``valid``, ``ready``, ``np_ready`` and 56
+descriptor bits) and 58 ingress pins. A fabric group holds 59 egress pins, 58
+ingress pins and 130 completion pins (128 header bits with ``valid`` and
+``ready``). The two configuration streams have 66 pins each.
 
-``core_rst_n`` and ``aux_rst_n`` are asynchronous, active-low inputs. Their
-effects and minimum lengths (16 ``core_clk`` cycles and 4 ``aux_clk`` cycles,
-with the clock running) are specified in the DPC Unit Interface Specification,
-section 8. The resets have no required order. Each may be applied alone at any
-time, and the block handles the other domain's state. At power-up both are
-held low until both clocks are stable and then released in either order.
+The port groups lie under their slices, which stand west to east in port order,
+slice ``P`` spanning x = 1.08 + 55.512 P to 1.08 + 55.512 (P + 1) um. The
+fabric groups lie over the same slices on the north edge, where the middle 16
+um (x = 104.1 to 120.1 um) is kept for configuration, ``core_rst_n`` and
+``core_clk``. Within a group the pins are interleaved in the order that the pin
+placer chose for short wires to the link stages, not in bit order. The abstract
+gives the position of each pin.
 
-A transfer on the first two ``core_clk`` edges after ``core_rst_n`` falls is
-lost with the block's state, and the ready outputs rise no earlier than the
-fourth edge after it rises. The fabric and the port links must treat every
-transfer in flight at a core reset as lost. Outstanding requests receive no
-completion, and the requesters' completion timeouts end them.
+2.2 Pin shapes and layers
+-------------------------
 
-5 Test mode and scan
+Signals use M1 to M7, and M8 and M9 carry power. The pin shapes are listed
+below.
+
+===========================  =====  ======================  ===========================
+Pins                         Layer  Shape (um)              Closest pin pitch (um)
+===========================  =====  ======================  ===========================
+north and south edges        M5     0.024 wide, 0.084 deep  0.096 (two tracks)
+west edge                    M4     0.024 wide, 0.084 deep  0.096 (two tracks)
+``core_clk``                 M5     0.024 wide, 0.4 deep    0.048 (one track)
+===========================  =====  ======================  ===========================
+
+The busiest edge is the north edge, with a pin every 0.19 um on average.
+``core_clk`` has ``cfg_req_data[37]`` and ``cfg_req_data[36]`` on the adjacent
+M5 tracks. Both are reserved bits that the request format holds at 0 (DPC Unit
+Interface Specification, section 5.1). Tying them low in the chip keeps
+switching wires off the tracks beside the clock pin.
+
+3 Abstract and power
 ====================
 
-In the test modes ``test_mode`` is held high. It takes both reset pins straight
-through the reset synchronizers, so the tester controls the resets directly.
-``scan_en`` is high for shift and low for capture, and it also passes the clock
-through every clock gate during shift. The block buffers ``scan_en``
-internally.
+3.1 Obstructions
+----------------
 
-The block has 16 scan chains between ``scan_in[n]`` and ``scan_out[n]``.
-Chains 0 to 14 hold the core-domain flip-flops and are balanced. Chain 15
-holds the aux-domain flip-flops alone and is much shorter. The chain lengths
-and order come with the netlist. The test-mode budgets are 4 ns on every pin
-against the 10 ns clocks.
+The abstract of run 06 obstructs M1 to M9 over the whole outline, from (0, 0)
+to (224.208, 140.940), and the six threshold-voltage implant layers (LVTN,
+LVTP, RVTN, RVTP, SLVTN, SLVTP) over the same box. No cut layer is obstructed,
+and the Pad layer above M9 is free. No chip signal can cross the block, and
+each pin is reached from outside the outline on the layer of the pin. The soft
+placement blockages inside the layout (twelve strips beside the RAM pin edges)
+are not part of the abstract.
+
+The abstract carries no antenna figures (gate or diffusion area at the pins),
+so an antenna check of the chip cannot judge the wires that end at the block.
+Inside the block each input reaches the logic through a buffer (the port buffer
+check of the sign-off run of run 06).
+
+3.2 Supply pins and grid
+------------------------
+
+The block has one supply (VDD, 0.70 V at TT) and one ground (VSS). The supply
+pins in the abstract of run 06 are listed below.
+
+=====  =====  ===================================  ==========  ==========================================
+Net    Layer  Shapes                               Size (um)   Position (um)
+=====  =====  ===================================  ==========  ==========================================
+VDD    M9     20 straps, full height               1.6 wide    x from 7.8 + 10.8 k, k = 0 to 19
+VSS    M9     21 straps, full height               1.6 wide    x from 4.6 + 10.8 k, k = 0 to 20
+VDD    M8     13 strap ends on each of the west    1.6 tall    y from 7.8 + 10.8 k, k = 0 to 12
+              and east edges, 0.04 um deep
+VSS    M8     13 strap ends on each of the west    1.6 tall    y from 4.6 + 10.8 k, k = 0 to 12
+              and east edges, 0.04 um deep
+=====  =====  ===================================  ==========  ==========================================
+
+Because M9 is obstructed around the straps, the chip grid reaches them from the
+Pad layer through V9, or at their ends on the north and south edges. M8 can be
+joined only at the east and west edges.
+
+The grid behind the pins has the straps below, as the power grid script sets
+them. Each net has one strap per pitch, and the VDD and VSS straps of one pitch
+are the given spacing apart.
+
+===========================  ===========  ==========  ============  ==========
+Layer                        Direction    Width (um)  Spacing (um)  Pitch (um)
+===========================  ===========  ==========  ============  ==========
+M1, M2 rails along the rows  east-west    0.018       none          0.54
+M5                           north-south  0.12        0.072         4.32
+M5 over each RAM             north-south  0.12        0.072         2.16
+M6                           east-west    0.288       0.096         4.32
+M7                           north-south  0.544       0.32          10.8
+M8                           east-west    1.6         1.6           10.8
+M9, supply pins              north-south  1.6         1.6           10.8
+===========================  ===========  ==========  ============  ==========
+
+The M5 straps over each RAM take its M4 supply bars up to the M6 straps. The M7
+straps join M6 to M8, since both of those run east-west.
+
+3.3 IR drop
+-----------
+
+Static IR drop is limited to 2% of 0.70 V per rail (14 mV) at TT, counted from
+the M9 supply pins to the cells. That limit belongs to the block alone. The
+drop of the chip grid from the bumps to these pins comes on top of it and is
+budgeted by the chip.
+
+The sign-off IR report of run 06 gives the drops below. That analysis held the
+whole length of every M9 strap at the supply, and loaded the grid with the
+power of the workload run at TT, 118.7 mW per instance.
+
+=====  ==========  ===============  =====
+Rail   Worst drop  Share of 0.70 V  Limit
+=====  ==========  ===============  =====
+VDD    7.36 mV     1.05%            2%
+VSS    7.23 mV     1.03%            2%
+=====  ==========  ===============  =====
+
+Both figures are estimates, because the RAM power in that run rests on the
+typical-only RAM model. Each RAM was loaded with its power from that model
+under the workload plus a fixed 4 mW, 81.4 mW for the twelve, where the DPC
+Unit Specification (section 7.3) sets 40 mW. The figures are therefore on the
+high side. A chip grid that reaches the M9 straps only at their ends adds the
+drop along the straps themselves, which these figures do not contain. No
+analysis of that case was run.
+
+4 Clocks
+========
+
+The block takes the two clocks below. In the test modes the tester drives both
+pins at 100 MHz, asynchronous to each other.
+
+=============  ==================  ==============================================  ==========================
+Clock          Frequency           Source at chip level                            Pin
+=============  ==================  ==============================================  ==========================
+``core_clk``   1.05 GHz (952 ps)   switch core clock, the clock of the fabric and  north, x = 112.092 um, M5
+                                   the port link layers
+``aux_clk``    100 MHz             always-on aux clock of the link-state and       west, y = 58.572 um, M4
+                                   error logic of the ports
+=============  ==================  ==============================================  ==========================
+
+The two clocks are asynchronous and are not timed against each other. All
+crossings between them lie inside the block. Each clock drives a tree inside
+the block, and the chip tree ends at the pin.
+
+The insertion delays below belong to the final layout of run 06. The mean is
+the clock arrival of the sign-off report of run 06, the midpoint of early and
+late arrival over the registers of the clock, and the port budgets count from
+it. The earliest and latest sink arrivals were measured on the same layout in a
+timing session of one corner, with extracted parasitics, the Grade 1 derates
+and the ``BUFx2_ASAP7_75t_R`` driver of the constraints at the clock pin. The
+last column gives the minimum and maximum clock tree path of the hand-off
+Liberty view for a 40 ps edge at the pin.
+
+=============  ======  =========  =============  ===========  ======================
+Clock          Corner  Mean (ps)  Earliest (ps)  Latest (ps)  Liberty min, max (ps)
+=============  ======  =========  =============  ===========  ======================
+``core_clk``   SS      345.5      292.6          401.4        300.6, 350.1
+``core_clk``   FF      201.8      170.4          235.4        177.4, 209.3
+``aux_clk``    SS      142.5      127.1          159.8        127.8, 135.4
+``aux_clk``    FF      86.9       78.1           97.2         80.8, 86.0
+=============  ======  =========  =============  ===========  ======================
+
+The earliest and latest sinks are flip-flops at both corners, and none of these
+figures rests on the RAM model. The Liberty values carry no derate. They equal
+the earliest and latest arrivals that a session of the same layout gave with
+the derates removed and a 40 ps edge at the pin.
+
+The chip tree must allow for the following:
+
+* The port budgets of section 6.1 count from the mean arrival. The chip tree
+  therefore clocks the registers of the fabric and of the port link layers at
+  the time of that mean, which makes the tree end at ``core_clk`` one mean
+  insertion delay (345.5 ps at SS, 201.8 ps at FF) before its other sinks. Any
+  difference between the two comes out of the budgets. The registers behind the
+  pins lie within 12.8 ps of the mean at SS (port skew check of the sign-off
+  run of run 06).
+* The spread between earliest and latest sink is inside the block and is
+  covered by its sign-off. The Liberty view gives it without derates, and the
+  chip timing applies the chip derates to the clock tree path of the view.
+* The clock slew check of run 06 (worst 40.0 ps at SS against the 45 ps limit)
+  was made with the ``BUFx2_ASAP7_75t_R`` driver at each clock pin, which gives
+  an edge of 30.9 ps at ``core_clk`` and 29.1 ps at ``aux_clk`` at SS. The chip
+  tree must deliver an edge no slower than that. A 40 ps edge delays the tree
+  by about 10 ps at SS over an ideal one (Liberty view).
+* The clock pins load the chip tree with 3.40 fF (``core_clk``) and 3.13 fF
+  (``aux_clk``) at SS, as the Liberty view gives them.
+* Both instances take ``core_clk`` from one branch of the chip tree, since they
+  share the fabric. No path runs between them, and the skew between their pins
+  matters only through the registers that each one talks to.
+* ``aux_clk`` has budgets of 4 ns at the pins, which leaves its balance against
+  the aux registers of the ports loose.
+
+5 Resets
+========
+
+``core_rst_n`` and ``aux_rst_n`` are active low. Each asserts asynchronously
+and is released through a two-flip-flop synchronizer on the clock of its
+domain. Their effects are specified in the DPC Unit Interface Specification,
+section 8, and their minimum lengths, which hold with the clock running, are
+listed below.
+
+==============  ============  ===========  ======================
+Reset           Clock         Minimum low  At the functional rate
+==============  ============  ===========  ======================
+``core_rst_n``  ``core_clk``  16 cycles    15.2 ns
+``aux_rst_n``   ``aux_clk``   4 cycles     40 ns
+==============  ============  ===========  ======================
+
+The chip drives the resets without a timing relation to the clocks, since the
+block synchronizes the release. Any low level at a reset pin starts a reset.
+The reset nets must therefore be free of glitches, and a low pulse shorter
+than the minimum can leave a domain partly reset. The resets have no required
+order. Each may be applied alone at any time, to one instance or to both. At
+power-up both are held low until both clocks are stable and are then released
+in either order. The functional constraints bound all paths from a reset pin
+inside the block to 952 ps.
+
+All ready and valid outputs fall as soon as ``core_rst_n`` is asserted, and the
+ready outputs rise no earlier than the fourth ``core_clk`` edge after the
+release (DPC Unit Specification, section 6.2). The fabric and the port link
+layers treat all transfers in flight at a core reset as lost. Outstanding
+requests receive no completion, and the completion timeouts of the requesters
+end them.
 
 6 Obligations of the fabric and the ports
 =========================================
 
-The block's function depends on the following rules at chip level. Where the
-DPC Unit Interface Specification states a rule, its section is named.
+6.1 Timing at the pins
+----------------------
 
-* Every stream follows the valid/ready rules of section 2.2.
-* The fabric starts no new NP descriptor on ``fabricP_eg_`` while
-  ``fabricP_eg_np_ready`` is low (section 2.2).
-* The port lowers ``portP_eg_np_ready`` while it still has room for two NP
-  descriptors (section 2.2).
-* The fabric keeps the acceptance order of ``fabricP_in_`` and
-  ``fabricP_cpl_`` for completions of one request (section 7).
-* ``fabricP_in_`` carries every class in arrival order under one ready
-  (section 7). The fabric must not hold that ready low for an NP whose
-  destination lacks NP credit, because posted requests behind it would then
-  wait on it. It must take such an NP into its own buffering.
+The block was closed with the budgets below for the logic outside it, which are
+the input and output delays of the functional constraints. The outside share of
+a cycle counts from the mean arrival of section 4. The rest of the period, less
+the 30 ps setup uncertainty, is used inside the block. The minimum delay
+outside is 0 ps in both directions. A neighbouring register must therefore not
+be clocked earlier than the mean by more than its clock-to-output and wire
+delay.
+
+=============================================  ============  ===================
+Pins                                           Clock         Outside share
+=============================================  ============  ===================
+``portP_eg_``, ``portP_in_``                   ``core_clk``  380 ps
+``fabricP_eg_``, ``fabricP_in_``,              ``core_clk``  475 ps
+``fabricP_cpl_``
+``cfg_req_``, ``cfg_cpl_``                     ``core_clk``  520 ps
+``aux_link_up``, ``aux_err_trigger``,          ``aux_clk``   4 ns
+``aux_contained``
+``scan_in``, ``scan_out``, chains 0 to 14      ``core_clk``  476 ps
+``scan_in[15]``, ``scan_out[15]``              ``aux_clk``   4 ns
+=============================================  ============  ===================
+
+Each input was timed with a ``BUFx2_ASAP7_75t_R`` driving it and each output
+with a load of 10 fF. The chip drives each input at least that strongly and
+loads no output with more, or buffers at the pin. All streams are registered at
+the pins. Apart from the reset assertion, no path runs from an input pin to an
+output pin in the functional mode.
+
+6.2 Streams
+-----------
+
+The function of the block depends on the rules below at chip level. The
+sections named are those of the DPC Unit Interface Specification.
+
+* Every stream follows the valid/ready rules of section 2.2. A sender holds
+  ``valid`` and its data stable until the transfer, and a receiver may move
+  ``ready`` at any time.
 * At a trigger ``portP_eg_valid`` can fall without a transfer (section 6.2).
-  The port's link layer must then drop the offered descriptor.
+  The link layer of the port then drops the offered descriptor as if it had
+  never been offered.
+* The fabric starts no new non-posted descriptor on ``fabricP_eg_`` while
+  ``fabricP_eg_np_ready`` is low. One already offered is still accepted
+  (section 2.2).
+* The port lowers ``portP_eg_np_ready`` while it still has room for two
+  non-posted descriptors (section 2.2).
+* ``fabricP_in_`` carries all classes in arrival order under one ready (section
+  7). The fabric must not hold that ready low for a non-posted request whose
+  destination lacks credit, because the posted requests behind it would then
+  wait. Such a request is taken into the buffers of the fabric.
+* The fabric keeps the acceptance order of ``fabricP_in_`` and ``fabricP_cpl_``
+  for completions of one request (section 7).
+* The drain of a full tracker within 800 cycles holds while the fabric keeps
+  ``fabricP_in_ready`` and ``fabricP_cpl_ready`` high (section 6.2). A stall of
+  either stream lengthens the containment by the stall.
 * A requester reuses a timed-out tag only after any completion for it that
-  waits in ``fabricP_in_`` or ``fabricP_cpl_`` has been delivered. The block
-  cannot tell a late answer from an answer to the reuse (DPC Unit Protocol
-  Models, decisions taken in the models).
-* The port holds ``aux_link_up`` low while its link is down or disabled, and
-  raises ``aux_err_trigger`` on an uncorrectable error (section 6.1).
-* The fabric routes each configuration request to the instance that owns
-  its port, with the port number 0 to 3 within that instance (section 5.1).
-* The 800-cycle drain of a full tracker holds while the fabric keeps
-  ``fabricP_in_ready`` and ``fabricP_cpl_ready`` high (section 6.2). A fabric
-  that stalls either stream lengthens the containment by the stall.
+  waits in ``fabricP_in_`` or ``fabricP_cpl_`` has been delivered (section 7).
+  The block cannot tell a late answer from an answer to the reuse.
+
+6.3 Link and trigger pins
+-------------------------
+
+The aux pins of each port carry levels on ``aux_clk``, and the block samples
+them on each rising edge. A level must therefore hold for at least one
+``aux_clk`` cycle (10 ns) to be seen.
+
+* ``aux_link_up[P]`` is high while the data link layer of port ``P`` is up, and
+  the port holds it low while the link is down or disabled. A fall is a
+  containment trigger, and a slice in LINKDOWN goes to RUN when the level is
+  seen high (section 6.1). While ``aux_rst_n`` is low the core keeps the level
+  it last saw, and a link found down after the aux reset counts as a fall
+  (section 8).
+* ``aux_err_trigger[P]`` rises on an uncorrectable error seen by port ``P``. A
+  rise triggers containment while the DPC Trigger Enable field of the port is
+  not 00 (section 6.1).
+* ``aux_contained[P]`` is the DPC Trigger Status of port ``P``. While it is
+  high the port holds its link in Disabled, as PCIe requires of a contained
+  port (DPC Unit Protocol Models, decisions taken in the models). After a
+  release the link trains again and ``aux_link_up[P]`` rises.
+
+6.4 Configuration and the two instances
+---------------------------------------
+
+* The fabric routes each configuration request to the instance that owns its
+  port, with the port field (bits 62 to 61) set to the port within that
+  instance (section 5.1). Each instance completes its requests one at a time
+  and in order.
 * Software programs the Port ID register of each port before the first
-  containment, because it is the completer ID of synthesized completions
+  containment, because it is the completer ID of the synthesized completions
   (section 5.2).
+* The port field of a synthesized header (bits 1 to 0) is the port within the
+  instance (section 4). The fabric knows the instance from the stream that the
+  header arrives on.
 
-7 Power and IR drop
-===================
+7 Test mode and scan
+====================
 
-The block has one core supply and ground. Its supply pins are the M9 straps of
-its M8/M9 mesh. The chip grid connects to every one of them.
+7.1 Test protocol
+-----------------
 
-Static IR drop is limited to 2% per rail at TT (0.70 V), 14 mV, counted from
-the bumps to the cells. The block's drop from its M9 pins and the chip's drop
-from the bumps to those pins add. The block takes half of the budget, 7 mV per
-rail, and the chip grid must hold its part to the other 7 mV at the block's
-pins. The block's sign-off checks its drop alone, from ideal sources at its
-pins, against the 2% limit. The figure to compare with its share is in its IR
-report.
+In the test modes (DPC Unit Specification, section 6.3) ``test_mode`` is held
+high, both clock pins run at 100 MHz from the tester, and ``scan_en`` is high
+for shift and low for capture. ``scan_en`` also opens all clock gates through
+their test enables during shift. Each pin has a budget of 4 ns against the 10
+ns clocks in these modes.
 
-The macro powers in the IR analysis are 4 mW for each tracker RAM and 2 mW for
-each queue RAM, 40 mW per instance. Sign-off assigns power per macro master,
-and both kinds share one master, so it counts 4 mW for all twelve (48 mW). The
-reported drop is therefore slightly pessimistic.
+``scan_en`` and ``test_mode`` are held by case analysis in all three modes, and
+no timing report of sign-off covers their trees. Their delays, and those of the
+reset pins in the test modes, were measured on the final layout of run 06 at
+SS, in a timing session of the shift mode with the case analysis lifted and
+with the derates and the pin driver of the constraints. The settling time is
+the latest arrival at a load plus the setup time of that load, counted from the
+change at the pin. It leaves out the insertion delay of the capturing clock,
+which only adds margin.
+
+==============  ================================  =========  =========  ========
+Signal          Tree and loads                    Latest     Setup      Settling
+==============  ================================  =========  =========  ========
+``scan_en``     2,817 buffers to 24,181 scan      839.9 ps   66.8 ps    906.7 ps
+                flip-flops and 2,016 clock gates
+``test_mode``   7 buffers to the two bypass       825.7 ps   23.4 ps    849.1 ps
+                gates of the reset synchronizers
+                (144.8 ps), then the reset trees
+``core_rst_n``  reset tree through the bypass     652.8 ps   23.4 ps    676.2 ps
+``aux_rst_n``   reset tree through the bypass     219.6 ps   27.6 ps    247.2 ps
+==============  ================================  =========  =========  ========
+
+From these figures each of the four signals changes only between 0.5 ns and 4
+ns after a rising edge of its clock at the pin (``aux_clk`` for ``aux_rst_n``,
+``core_clk`` for the others). The upper bound is the test budget of the pins,
+after which the slowest signal still settles 5.1 ns before the next edge. The
+lower bound covers the latest register clock arrival (401.4 ps at SS, section
+4) less the earliest arrival of any of the four at a load (4.5 ps for
+``test_mode`` at SS), so that no change reaches a register before the clock
+edge that it follows. ``test_mode`` is set before the first shift edge and held
+for the whole test.
+
+7.2 Resets around capture
+-------------------------
+
+In the test modes ``test_mode`` passes both reset pins through the bypass of
+their synchronizers, and the tester controls the resets directly. The release
+at the synchronizer flip-flops is then timed against the following edge
+(recovery) but not against the edge before it (removal), as the exception in
+the shift and capture constraints states. The reset pins are therefore held
+static around each capture, unchanged from the last shift edge before the
+capture pulse to the first shift edge after it. A pattern that changes a reset
+does so during shift, inside the window of section 7.1.
+
+7.3 Scan chains
+---------------
+
+The block has 16 scan chains from ``scan_in[n]`` to ``scan_out[n]``, with the
+lengths below from the scan shift simulation of run 06, which shifted through
+every chain without an error.
+
+==========  ============  ===========================
+Chains      Clock         Flip-flops per chain
+==========  ============  ===========================
+0 to 13     ``core_clk``  1,611
+14          ``core_clk``  1,604
+15          ``aux_clk``   23
+==========  ============  ===========================
+
+The 24,181 scan flip-flops take 1,611 shift cycles to load, 16.1 us at 100 MHz.
+No chain crosses between the clocks. The chain order comes with the final
+netlist, and the positions of the scan pins are given in section 2.1.
 
 8 Hand-off views
 ================
