@@ -29,6 +29,27 @@ global_placement -incremental -timing_driven -routability_driven -density 0.70 \
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# Register outputs sized for the slew limit
+# Synthesis maps every register at the smallest drive, whose output passes the
+# 75 ps limit at the slow corner from about 4 fF. The design repair buffered
+# behind such outputs rather than sizing the register, for five times the area
+# of the next drive strength, so the registers that miss the limit are sized
+# up first.
+set slew_limit [sta::max_slew_check_limit]
+set sized 0
+foreach pin [get_pins -hierarchical */QN] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![regexp {^SDFHx([0-9])_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> drive flavour]} continue
+    if {[get_property $pin slew_max] <= 0.9 * $slew_limit} continue
+    foreach larger {2 3 4} {
+        if {$larger <= $drive} continue
+        $inst swapMaster [[ord::get_db] findMaster SDFHx${larger}_ASAP7_75t_$flavour]
+        if {[get_property $pin slew_max] <= 0.9 * $slew_limit} break
+    }
+    incr sized
+}
+puts "place: $sized registers sized up for the slew limit"
 repair_design
 
 # Repair buffers join no group. A buffer that serves only one CAM and already
