@@ -140,9 +140,14 @@ $(BUILD)/6_route.odb: $(BUILD)/route.key $(BUILD)/5_cts.odb
 	PREVIOUS_DB=$(BUILD)/5_cts.odb GROUTE_DB=$(BUILD)/6_groute.odb STAGE_DB=$@ REPORT_DIR=$(REPORTS) \
 	    $(LAYOUT_CMD) flow/route.tcl > $(LOGS)/6_route.log 2>&1
 
+# One repair session a mode, each from the database that the one before wrote
 $(BUILD)/7_eco.odb: $(BUILD)/eco.key $(BUILD)/6_route.odb
-	PREVIOUS_DB=$(BUILD)/6_route.odb STAGE_DB=$@ REPORT_DIR=$(REPORTS) \
-	    $(LAYOUT_CMD) flow/eco.tcl > $(LOGS)/7_eco.log 2>&1
+	ECO_MODE=func PREVIOUS_DB=$(BUILD)/6_route.odb STAGE_DB=$(BUILD)/7_eco_func.odb REPORT_DIR=$(REPORTS) \
+	    $(LAYOUT_CMD) flow/eco.tcl > $(LOGS)/7_eco_func.log 2>&1
+	ECO_MODE=shift PREVIOUS_DB=$(BUILD)/7_eco_func.odb STAGE_DB=$(BUILD)/7_eco_shift.odb REPORT_DIR=$(REPORTS) \
+	    $(LAYOUT_CMD) flow/eco.tcl > $(LOGS)/7_eco_shift.log 2>&1
+	ECO_MODE=capture PREVIOUS_DB=$(BUILD)/7_eco_shift.odb STAGE_DB=$@ REPORT_DIR=$(REPORTS) \
+	    $(LAYOUT_CMD) flow/eco.tcl > $(LOGS)/7_eco_capture.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Final views

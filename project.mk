@@ -2,7 +2,7 @@
 # project.mk  Tests, landing checks and the sign-off run
 # ============================================================================
 
-.PHONY: ci bench tracker-unit model flow-gate signoff signoff-run readme-picture
+.PHONY: ci bench tracker-unit model flow-gate cell-kinds signoff signoff-run readme-picture
 
 # ----------------------------------------------------------------------------
 # Tests
@@ -32,7 +32,13 @@ flow-gate: $(BUILD)/7_eco.odb
 	PREVIOUS_DB=$(BUILD)/7_eco.odb REPORT_DIR=$(REPORTS) \
 	    $(LAYOUT_CMD) flow/gate.tcl > $(LOGS)/gate.log 2>&1
 	python3 scripts/flow_gate.py $(LOGS)/gate.log $(REPORTS)/gate_check_setup.rpt \
-	    $(REPORTS)/route_drc.rpt signoff/pending
+	    $(REPORTS)/eco_capture_drc_final.rpt signoff/pending
+
+# Cells of the final layout by origin, for the run records
+cell-kinds: $(BUILD)/7_eco.odb
+	PREVIOUS_DB=$(BUILD)/7_eco.odb $(LAYOUT_CMD) flow/cell_kinds.tcl > $(LOGS)/cell_kinds.log 2>&1
+	grep '^CELLS' $(LOGS)/cell_kinds.log > $(REPORTS)/cell_kinds.txt
+	cat $(REPORTS)/cell_kinds.txt
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -4,9 +4,18 @@
 
 source flow/setup.tcl
 
+# One session a mode: the functional round first, then shift and capture,
+# whose reset and scan paths the earlier repairs never see
+set mode $::env(ECO_MODE)
+set ::test_case_values [dict get {
+    func    {scan_en 0 test_mode 0}
+    shift   {scan_en 1 test_mode 1}
+    capture {scan_en 0 test_mode 1}
+} $mode]
+
 read_db $::env(PREVIOUS_DB)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
 set report_dir $::env(REPORT_DIR)
@@ -22,18 +31,21 @@ hold_trunk_layers
 
 extract_parasitics -for_timing -ext_model_file $rules
 
+# Hold below the repair margin starts a round too, so that a test mode's
+# thin reset path gets the same margin as the functional paths
+set hold_margin 5
+
 proc violations {} {
     set setup  [sta::worst_slack_cmd max]
     set hold   [sta::worst_slack_cmd min]
-    set test_ports [get_ports {scan_en test_mode}]
-    unset_case_analysis $test_ports
+    unset_case_analysis [get_ports {scan_en test_mode}]
     set limits [sta::max_slew_violation_count]
     incr limits [sta::max_capacitance_violation_count]
     incr limits [sta::max_fanout_violation_count]
-    set_case_analysis 0 $test_ports
-    puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d limit violations" \
-        [expr {$setup * 1e12}] [expr {$hold * 1e12}] $limits]
-    expr {$setup < 0 || $hold < 0 || $limits > 0}
+    hold_test_ports
+    puts [format "eco: %s mode, worst setup %.1f ps, worst hold %.1f ps, %d limit violations" \
+        $::mode [expr {$setup * 1e12}] [expr {$hold * 1e12}] $limits]
+    expr {$setup < 0 || $hold * 1e12 < $::hold_margin || $limits > 0}
 }
 
 # ----------------------------------------------------------------------------
@@ -55,7 +67,7 @@ if {[violations]} {
     repair_design
     repair_test_nets
     repair_timing -setup -setup_margin 5
-    repair_timing -hold -hold_margin 5
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 
     set touched {}
     foreach inst [$block getInsts] {
@@ -84,7 +96,7 @@ if {[violations]} {
     global_route -end_incremental
 
     detailed_route \
-        -output_drc              $report_dir/eco_drc.rpt \
+        -output_drc              $report_dir/eco_${mode}_drc.rpt \
         -bottom_routing_layer    M1 \
         -top_routing_layer       M7 \
         -via_in_pin_bottom_layer M4 \
@@ -119,20 +131,20 @@ proc violation_count {report} {
     return $count
 }
 
-detailed_route -check_only -output_drc $report_dir/eco_drc_before.rpt
-set before [violation_count $report_dir/eco_drc_before.rpt]
+detailed_route -check_only -output_drc $report_dir/eco_${mode}_drc_before.rpt
+set before [violation_count $report_dir/eco_${mode}_drc_before.rpt]
 if {$before} {
     begin_trial
     detailed_route \
-        -output_drc              $report_dir/eco_drc.rpt \
+        -output_drc              $report_dir/eco_${mode}_drc.rpt \
         -bottom_routing_layer    M1 \
         -top_routing_layer       M7 \
         -via_in_pin_bottom_layer M4 \
         -via_in_pin_top_layer    M4 \
         -verbose                 1
     finish_route
-    detailed_route -check_only -output_drc $report_dir/eco_drc_after.rpt
-    set after [violation_count $report_dir/eco_drc_after.rpt]
+    detailed_route -check_only -output_drc $report_dir/eco_${mode}_drc_after.rpt
+    set after [violation_count $report_dir/eco_${mode}_drc_after.rpt]
     if {$after < $before} {
         end_trial -keep
     } else {
@@ -147,21 +159,21 @@ write_db $::env(STAGE_DB)
 # Reports
 # ----------------------------------------------------------------------------
 
-detailed_route -check_only -output_drc $report_dir/eco_drc_final.rpt
+detailed_route -check_only -output_drc $report_dir/eco_${mode}_drc_final.rpt
 extract_parasitics -for_timing -ext_model_file $rules
 
 report_checks -corner ss -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
-    > $report_dir/eco_setup_ss.rpt
+    > $report_dir/eco_${mode}_setup_ss.rpt
 report_checks -corner ss -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 \
-    > $report_dir/eco_hold_ss.rpt
+    > $report_dir/eco_${mode}_hold_ss.rpt
 report_checks -corner ff -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 \
-    > $report_dir/eco_hold_ff.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical.rpt
+    > $report_dir/eco_${mode}_hold_ff.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_${mode}_electrical.rpt
 
-report_worst_slack -max -digits 1 >  $report_dir/eco_summary.txt
-report_tns         -max -digits 1 >> $report_dir/eco_summary.txt
-report_worst_slack -min -digits 1 >> $report_dir/eco_summary.txt
-report_design_area                >> $report_dir/eco_summary.txt
+report_worst_slack -max -digits 1 >  $report_dir/eco_${mode}_summary.txt
+report_tns         -max -digits 1 >> $report_dir/eco_${mode}_summary.txt
+report_worst_slack -min -digits 1 >> $report_dir/eco_${mode}_summary.txt
+report_design_area                >> $report_dir/eco_${mode}_summary.txt
 foreach corner {ss tt ff} {
-    report_clock_skew -corner $corner -digits 1 >> $report_dir/eco_summary.txt
+    report_clock_skew -corner $corner -digits 1 >> $report_dir/eco_${mode}_summary.txt
 }

@@ -37,7 +37,7 @@ global_route -start_incremental
 repair_design
 repair_test_nets
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 -hold_missed_only
 detailed_placement
 global_route -end_incremental
 

@@ -80,11 +80,18 @@ proc test_tree {} {
     dict keys $found
 }
 
+set ::test_case_values {scan_en 0 test_mode 0}
+
+proc hold_test_ports {} {
+    foreach {port value} $::test_case_values {
+        set_case_analysis $value [get_ports $port]
+    }
+}
+
 proc repair_test_nets {} {
     foreach inst [test_tree] { $inst setDoNotTouch 0 }
-    set test_ports [get_ports {scan_en test_mode}]
-    unset_case_analysis $test_ports
+    unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design
-    set_case_analysis 0 $test_ports
+    hold_test_ports
     foreach inst [test_tree] { $inst setDoNotTouch 1 }
 }
