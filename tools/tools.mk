@@ -32,6 +32,9 @@ VIEWER_CMD        = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exi
 # Tracker unit bench in the four-state simulator
 TRACKER_UNIT     := tools/tracker_unit.sh
 
+# Bench runs on a netlist with a value dump, for power
+BENCH_ACTIVITY   := tools/bench_activity.sh
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
