@@ -202,3 +202,4 @@ FORCE:
 
 include checks.mk
 include project.mk
+include handoff.mk

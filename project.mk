@@ -51,6 +51,8 @@ signoff: all
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory equivalence || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory handoff-readback || status=1; \
 	exit $$status
 
 signoff-run:
