@@ -101,11 +101,15 @@ $(HANDOFF_REPORTS)/ir/ir_$(POWER_CORNER).rpt: flow/handoff_ir.tcl $(POWER_INPUTS
 # closing line is the check's own verdict, which the hand-off judges.
 CLOCK_CHECKS := clock_slew clock_skew clock_layers
 
+clock_slew_sessions   := every mode at SS, TT and FF
+clock_skew_sessions   := func mode at SS, TT and FF
+clock_layers_sessions := routed wires, no corner or mode
+
 $(HANDOFF_REPORTS)/clock/%.rpt: $(HANDOFF_DB) $(FINAL_SPEFS) $(CONSTRAINTS) $(HANDOFF_REPORTS)/timing/func_ss.rpt
 	@mkdir -p $(@D) $(HANDOFF_CHECKS)
 	$(MAKE) --no-print-directory check-$(subst _,-,$*) CHECKS=$(HANDOFF_CHECKS) FINAL_DB=$(HANDOFF_DB) \
 	    FINAL_SPEF_DIR=$(BUILD) > $(HANDOFF_SCRATCH)/$*.out 2>&1 || true
-	{ echo "# dpc_unit $(subst _, ,$*) check on $(HANDOFF_DB), one section a session"; \
+	{ echo "# dpc_unit $(subst _, ,$*) check on $(HANDOFF_DB), $($*_sessions), a section a session"; \
 	  sed -n 2p $(HANDOFF_REPORTS)/timing/func_ss.rpt; \
 	  for log in $(HANDOFF_CHECKS)/$*/*.log; do \
 	      echo; echo "# session $$(basename $$log .log)"; sed 's/^/  /' $$log; \
@@ -128,7 +132,7 @@ $(HANDOFF_REPORTS)/liberty_ports_ss.rpt: $(HANDOFF_SCRATCH)/ports_ss.txt $(HANDO
 	@mkdir -p $(@D)
 	HANDOFF_DIR=$(HANDOFF) HANDOFF_SCRATCH=$(HANDOFF_SCRATCH) HANDOFF_LAYOUT_PORTS=$< HANDOFF_REPORT=$@ \
 	    $(LAYOUT_CMD) flow/handoff_liberty.tcl > $(HANDOFF_SCRATCH)/liberty_ports_ss.log 2>&1 \
-	    || grep -q '^liberty_ports FAIL' $@
+	    || grep -q '^liberty_ports .* FAIL$$' $@
 
 # ----------------------------------------------------------------------------
 # Hand-off
@@ -165,12 +169,11 @@ handoff:
 	  echo "layout key      $$(cut -c1-16 $(BUILD)/final.key)"; \
 	  echo "final database  $(HANDOFF_DB)"; \
 	  sed -n 2p $(HANDOFF_REPORTS)/timing/func_ss.rpt | sed 's/^# grade: /grade           /'; \
-	  printf 'conditions     '; \
 	  for corner in $(CORNERS); do \
-	      printf ' %s %s V %s C,' $$corner \
+	      printf 'corner %s       %s V, %s C\n' $$corner \
 	          $$(sed -n 's/^ *nom_voltage *: *\([0-9.]*\);.*/\1/p' $(HANDOFF)/$(DESIGN_TOP)_$$corner.lib) \
 	          $$(sed -n 's/^ *nom_temperature *: *\([-0-9.]*\);.*/\1/p' $(HANDOFF)/$(DESIGN_TOP)_$$corner.lib); \
-	  done; echo; \
+	  done; \
 	  echo; \
 	  echo "Views and reports (bytes):"; \
 	  ( cd $(HANDOFF) && find . -type f ! -name README | sort | xargs ls -l | awk '{ printf "  %-40s %12d\n", $$9, $$5 }' ); \

@@ -183,8 +183,9 @@ foreach total $totals {
 }
 lappend lines ""
 set failed [expr {[dict get $failures input] + [dict get $failures output]}]
-lappend lines [format "liberty_ports %s, %d inputs and %d outputs differ by more than %.0f ps or fail only in the Liberty view" \
-    [expr {$failed ? "FAIL" : "PASS"}] [dict get $failures input] [dict get $failures output] $tolerance_ps]
+lappend lines [format "Ports that differ by more than %.0f ps or fail only in the Liberty view:" $tolerance_ps]
+lappend lines [format "liberty_ports inputs %d outputs %d %s" \
+    [dict get $failures input] [dict get $failures output] [expr {$failed ? "FAIL" : "PASS"}]]
 
 set channel [open $::env(HANDOFF_REPORT) w]
 puts $channel [join $lines "\n"]

@@ -10,7 +10,7 @@ set lef_dir $::env(PLATFORM_DIR)/lef
 set failed  0
 
 proc verdict {item ok detail} {
-    puts [format "readback %-16s %s  %s" $item [expr {$ok ? "PASS" : "FAIL"}] $detail]
+    puts [format "readback %-22s %s  %s" $item [expr {$ok ? "PASS" : "FAIL"}] $detail]
     if {!$ok} { set ::failed 1 }
 }
 
@@ -94,9 +94,11 @@ if {$part eq "lef"} {
     set corner $::env(READBACK_CORNER)
     set file   $views/${top}_$corner.lib
     set messages [read_view [list read_liberty $file]]
-    set errors   [lsearch -all -inline -regexp $messages {(?i)error}]
-    verdict liberty_$corner [expr {![llength $errors]}] \
-        "[llength $errors] errors, [llength $messages] messages [join $messages {; }]"
+
+    # Only errors fail a Liberty view: its warnings, such as outputs that the
+    # format fixes and that so have no arc, are listed with the verdict
+    set errors [lsearch -all -inline -regexp $messages {(?i)error}]
+    verdict liberty_$corner [expr {![llength $errors]}] [describe $messages]
 
     set cell [get_lib_cells -quiet ${top}_$corner/$top]
     if {![llength $cell]} {
@@ -122,7 +124,7 @@ if {$part eq "lef"} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} { incr physical }
     }
-    verdict netlist [expr {![llength $messages]}] \
+    verdict netlist_$mode [expr {![llength $messages]}] \
         "[describe $messages], [llength [get_cells *]] instances of which $physical are fill or tap cells without a timing view"
 
     foreach corner {ss tt ff} {
@@ -143,7 +145,7 @@ if {$part eq "lef"} {
                 lappend loaded $name
             }
         }
-        verdict spef_$corner [expr {![llength $messages] && ![llength $loaded]}] \
+        verdict spef_${corner}_$mode [expr {![llength $messages] && ![llength $loaded]}] \
             "[describe $messages], $unannotated drivers without parasitics, [llength $loaded] of them with loads [join $loaded {, }]"
     }
 
@@ -185,20 +187,20 @@ if {$part eq "lef"} {
         }
     }
     verdict check_setup_$mode [expr {![llength $findings]}] \
-        "[llength $findings] findings [join $findings {; }], $accepted unconstrained endpoints that are unread inputs"
+        "[expr {[llength $findings] ? "[llength $findings] findings: [join $findings {; }]" : "no findings"}], $accepted unconstrained endpoints that are unread inputs"
 
     # Ports of the netlist against the pins of the abstract and the timing views
     set ports [lmap port [concat [all_inputs] [all_outputs]] { get_full_name $port }]
     foreach view {lef lib_ss lib_tt lib_ff} {
         set list $scratch/readback_pins_$view.txt
         if {![file readable $list]} {
-            verdict pins_$view 0 "no pin list of the $view read back"
+            verdict pins_${view}_$mode 0 "no pin list of the $view read back"
             continue
         }
         set names [read_names $list]
         set only_netlist [lmap name $ports { expr {$name in $names ? [continue] : $name} }]
         set only_view    [lmap name $names { expr {$name in $ports ? [continue] : $name} }]
-        verdict pins_$view [expr {![llength $only_netlist] && ![llength $only_view]}] \
+        verdict pins_${view}_$mode [expr {![llength $only_netlist] && ![llength $only_view]}] \
             "[llength $ports] ports, [llength $only_netlist] missing from the view, [llength $only_view] not in the netlist"
     }
 } else {
