@@ -488,3 +488,59 @@ typical timing view. Its instances are derated by 1.177 late and 0.90 early,
 and every figure through a RAM pin is an estimate. No RAM path reaches a pin,
 because the pins are registered, so the estimate affects only the block's
 internal timing.
+
+9 Making and reading back the hand-off views
+============================================
+
+``make handoff`` copies the views of section 8 from one build into
+``build/handoff``, writes the timing, power, IR and clock reports with the
+grade settings in their headers, and adds a README that names the build and
+the grade settings. ``make handoff-readback`` then reads the views back as the
+chip reads them. The facts below bear on their use.
+
+* Each Liberty view is written by ``flow/views.tcl`` in a session that loads
+  its own corner alone, with that corner's parasitics. With several corners
+  loaded, a view would take the slow clock-to-output and hide hold at the chip.
+* The Liberty views are written from the functional constraints without their
+  ``set_driving_cell`` lines, so that no arc counts the delay of a boundary
+  driver. The chip's own drivers and loads set the slews at the pins.
+* The SDC files are written per mode from the final database. Their port
+  budgets hang on one register clock pin (``-reference_pin``) that stands for
+  the mean arrival of section 4.
+* The RAM macro has a typical timing view only, derated by 1.177 late and 0.90
+  early at every corner. Every timing figure through a RAM is therefore an
+  estimate, in the views and in the reports alike.
+* The 228 fixed bits of the completion headers have no timing arc, and the
+  model leaves out the bounds on the crossings into the synchronizers, which
+  lie inside the block.
+
+The SS Liberty view was timed at the budgets of section 6.1, counted from the
+same register clock arrival as in the layout, and compared with the layout at
+every timed pin of the functional mode. The table gives the budget and the
+worst setup slack of each group, all in ps.
+
+==============  ======  ================  ================  ================
+Pins            Budget  Inputs, layout    Outputs, layout   Outputs, Liberty
+                        and Liberty
+==============  ======  ================  ================  ================
+port side       380     101.0 / 101.6     54.0              120.3
+fabric links    475     27.1 / 27.8       98.9              135.4
+completions     475     46.2 / 46.8       82.8              121.2
+configuration   520     68.3 / 69.0       133.2             161.4
+triggers        4000    5761.8 / 5762.5   5718.0            5740.6
+==============  ======  ================  ================  ================
+
+The setup arcs of the inputs carry the grade derates and agree with the
+layout within 0.7 ps. The clock-to-output arcs carry none. They equal the
+layout's arrivals with the derates removed within 0.6 ps, and are up to 86 ps
+shorter than the derated arrivals, so that the view reads up to 66 ps more
+slack at an output budget than the layout does. Until the views are written
+with the derates in their output arcs, the chip timing must apply the late
+derate of 1.1235 to the clock-to-output arcs of the view.
+
+The readback loads the abstract and each Liberty view alone, and the netlist
+with the parasitics of all three corners and one mode's constraints in each
+session. Every constraint of the three modes matches an object of the netlist,
+and ``check_setup`` reports only the 20 configuration inputs that nothing
+reads. The netlist holds 39,611 fill cells of the LVT and SLVT flavours, which
+have no timing view and can be left out at the chip. The GDS is not read back.
