@@ -71,6 +71,9 @@ link_design chip
 create_clock -name core_clk -period 952   [get_ports core_clk]
 create_clock -name aux_clk  -period 10000 [get_ports aux_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
+
+# Under an ideal clock the timer moves the block's clock pin back by the
+# view's insertion delay; propagated, the pin sees the edge when the port does
 set_propagated_clock [all_clocks]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
