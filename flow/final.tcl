@@ -15,7 +15,17 @@ set top   $::env(DESIGN_TOP)
 
 # The DEF is written ahead of extraction, which drops the router's patches
 write_def $views/6_final.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R} $views/6_final.v
+
+# Taps, fillers and decaps of every threshold flavour stay out of the netlist
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical_only $views/6_final.v
 write_abstract_lef -bloat_occupied_layers $views/$top.lef
 
 # ----------------------------------------------------------------------------
