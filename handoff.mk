@@ -128,7 +128,7 @@ $(HANDOFF_SCRATCH)/ports_ss.txt: $(HANDOFF_DB) $(FINAL_SPEFS) $(CONSTRAINTS) $(H
 
 # A failing comparison keeps its report: the script's failure is accepted when
 # the report holds its verdict, which the hand-off judges with the others
-$(HANDOFF_REPORTS)/liberty_ports_ss.rpt: $(HANDOFF_SCRATCH)/ports_ss.txt $(HANDOFF_VIEWS) flow/handoff_liberty.tcl
+$(HANDOFF_REPORTS)/liberty_ports_ss.rpt: $(HANDOFF_SCRATCH)/ports_ss.txt $(HANDOFF_VIEWS) flow/handoff_liberty.tcl constraints/grade.sdc
 	@mkdir -p $(@D)
 	HANDOFF_DIR=$(HANDOFF) HANDOFF_SCRATCH=$(HANDOFF_SCRATCH) HANDOFF_LAYOUT_PORTS=$< HANDOFF_REPORT=$@ \
 	    $(LAYOUT_CMD) flow/handoff_liberty.tcl > $(HANDOFF_SCRATCH)/liberty_ports_ss.log 2>&1 \

@@ -482,8 +482,11 @@ SDC              constraints by mode: ``func``, ``shift`` and ``capture``,
 reports          timing, power and IR, with the grade settings stated
 ===============  ============================================================
 
-The Liberty views and timing reports include the Grade 1 derates: 1.1235 on
-late cell delays and 5% on early cells and on nets. The SRAM macro has only a
+The timing reports include the Grade 1 derates: 1.1235 on late cell delays
+and 5% on early cells and on nets. The Liberty views hold them in their setup
+and hold arcs. Their clock-to-output arcs are delay arcs, which the chip's own
+Grade 1 cell derates scale as they scale every other cell, so these arcs are
+written without a derate. The SRAM macro has only a
 typical timing view. Its instances are derated by 1.177 late and 0.90 early,
 and every figure through a RAM pin is an estimate. No RAM path reaches a pin,
 because the pins are registered, so the estimate affects only the block's
@@ -523,24 +526,24 @@ worst setup slack of each group, all in ps.
 Pins            Budget  Inputs, layout    Outputs, layout   Outputs, Liberty
                         and Liberty
 ==============  ======  ================  ================  ================
-port side       380     101.0 / 101.6     54.0              120.3
-fabric links    475     27.1 / 27.8       98.9              135.4
-completions     475     46.2 / 46.8       82.8              121.2
-configuration   520     68.3 / 69.0       133.2             161.4
-triggers        4000    5761.8 / 5762.5   5718.0            5740.6
+port side       380     101.0 / 101.6     54.0              31.5
+fabric links    475     27.1 / 27.8       98.9              60.2
+completions     475     46.2 / 46.8       82.8              44.2
+configuration   520     68.3 / 69.0       133.2             95.0
+triggers        4000    5761.8 / 5762.5   5718.0            5697.7
 ==============  ======  ================  ================  ================
 
-The setup arcs of the inputs carry the grade derates and agree with the
-layout within 0.7 ps. The clock-to-output arcs carry none. They equal the
-layout's arrivals with the derates removed within 0.6 ps, and are up to 86 ps
-shorter than the derated arrivals, so that the view reads up to 66 ps more
-slack at an output budget than the layout does. Until the views are written
-with the derates in their output arcs, the chip timing must apply the late
-derate of 1.1235 to the clock-to-output arcs of the view.
+The comparison sets the chip's Grade 1 cell derates, as the chip does. The
+setup arcs of the inputs agree with the layout within 0.7 ps. The derated
+clock-to-output arcs agree with the layout's arrivals within 4 ps. At the
+outputs the view reads up to 68 ps less slack than the layout, because the
+chip's timer cannot take back the pessimism of the clock tree that an output
+arc shares with the budget's reference register. The view is therefore
+conservative at every output.
 
 The readback loads the abstract and each Liberty view alone, and the netlist
 with the parasitics of all three corners and one mode's constraints in each
 session. Every constraint of the three modes matches an object of the netlist,
 and ``check_setup`` reports only the 20 configuration inputs that nothing
-reads. The netlist holds 39,611 fill cells of the LVT and SLVT flavours, which
-have no timing view and can be left out at the chip. The GDS is not read back.
+reads. The netlist holds no fill, decap or tap cell. The GDS is not read
+back.

@@ -76,6 +76,17 @@ set_clock_uncertainty -setup 30 [all_clocks]
 # view's insertion delay; propagated, the pin sees the edge when the port does
 set_propagated_clock [all_clocks]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+
+# The chip's own Grade 1 cell derates apply to the block's delay arcs as to any
+# cell, so they are set here as the chip sets them. The view's setup and hold
+# arcs hold the block's derates already, and cell derates leave checks alone.
+set channel [open constraints/grade.sdc]
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^set_timing_derate .*-cell_delay} $line] && ![string match {*get_cells*} $line]} {
+        eval $line
+    }
+}
+close $channel
 set_load 10 [all_outputs]
 
 # Each budget counts from the same register clock arrival as in the layout,
@@ -130,12 +141,24 @@ foreach {group clock budget patterns} $groups {
         }
         lappend rows [list $group {*}[lindex [lsort -real -index 2 $side] 0]]
 
+        # An output's arc holds the launch clock's tree, and the chip's timer
+        # can't take back the pessimism of the tree that the arc shares with the
+        # budget's reference register. Its slack may read lower by that much,
+        # so outputs are held to their arrival, and their slack may not read
+        # higher than the layout's.
         set largest 0.0
         foreach entry $side {
             lassign $entry name direction layout model
             set difference [expr {$model - $layout}]
             if {abs($difference) > abs($largest)} { set largest $difference }
-            if {abs($difference) > $tolerance_ps || ($layout >= 0 && $model < 0)} {
+            if {$direction eq "input"} {
+                set wrong [expr {abs($difference) > $tolerance_ps}]
+            } else {
+                set derated [lindex [dict get $layout_arrival $name] 0]
+                set arrival [latest_arrival [get_ports $name]]
+                set wrong [expr {abs($arrival - $derated) > $tolerance_ps || $difference > $tolerance_ps}]
+            }
+            if {$wrong || ($layout >= 0 && $model < 0)} {
                 puts [format "FAIL %s layout %.1f ps, Liberty %.1f ps" $name $layout $model]
                 dict incr failures $direction
             }
@@ -153,7 +176,7 @@ foreach {group clock budget patterns} $groups {
 
 set lines {}
 lappend lines "# dpc_unit Liberty view against layout and port budgets, mode func, corner SS"
-lappend lines "# Liberty ${top}_ss.lib timed alone, with no derate of its own; layout timed with the grade derates in force"
+lappend lines "# Liberty ${top}_ss.lib timed under the chip's Grade 1 cell derates; layout timed with the grade derates in force"
 lappend lines ""
 lappend lines "Each budget counts from the register clock arrival that the layout's constraints use (ps):"
 lappend lines [format "  %-9s %8s %8s  %s" clock late early register]
@@ -169,7 +192,7 @@ foreach row $rows {
     lappend lines [format "  %-14s %-22s %-6s %9.1f %9.1f %9.1f" $group $name $direction $layout $model [expr {$model - $layout}]]
 }
 lappend lines ""
-lappend lines "Arrival at those outputs from the clock edge, with and without derates in the layout (ps):"
+lappend lines "Arrival at those outputs from the clock edge, with and without derates in the layout, and through the derated view (ps):"
 lappend lines [format "  %-22s %9s %9s %9s" pin layout "no derate" Liberty]
 foreach row $rows {
     lassign $row group name direction
@@ -186,7 +209,7 @@ foreach total $totals {
 }
 lappend lines ""
 set failed [expr {[dict get $failures input] + [dict get $failures output]}]
-lappend lines [format "Ports that differ by more than %.0f ps or fail only in the Liberty view:" $tolerance_ps]
+lappend lines [format "Inputs whose slack, or outputs whose arrival, differs by more than %.0f ps, outputs whose slack reads higher, or ports that fail only in the Liberty view:" $tolerance_ps]
 lappend lines [format "liberty_ports inputs %d outputs %d %s" \
     [dict get $failures input] [dict get $failures output] [expr {$failed ? "FAIL" : "PASS"}]]
 
