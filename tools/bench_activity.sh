@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# bench_activity.sh  Bench runs on a netlist with a VCD dump, in Poppy
+# bench_activity.sh  Netlist bench runs with a VCD dump in Poppy
 # ============================================================================
 
 # Usage: bench_activity.sh NETLIST WORK_DIR RUN...

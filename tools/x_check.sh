@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# x_check.sh  Four-state reset check of the RTL or a netlist in Poppy
+# x_check.sh  Four-state reset check of RTL or netlist in Poppy
 # ============================================================================
 
 # Usage: x_check.sh rtl|NETLIST WORK_DIR [--self-test]
