@@ -5,18 +5,19 @@ DPC Unit Design Review
 1 Review
 ========
 
-The plan was reviewed before design work by reviewers who had no part in it
-and were given only the requirements and the plan. They worked concrete cases
-through it step by step, recomputed its budgets, and reported only faults that
-they could show with a failing case. The plan was then fixed. Findings R1 to
-R15 come from that review. Findings R16 to R21 come from a second reading of
-the plan, which worked six further cases through it.
+The plan was reviewed before design work, independently of its writing and
+from the requirements and the plan alone. Concrete cases were worked through
+it step by step, its budgets were recomputed, and only faults that a failing
+case could show were reported. The plan was then fixed. Findings R1 to R15
+come from that review. Findings R16 to R21 come from a second reading of the
+plan, which worked six further cases through it.
 
 A finding is serious when its case loses or duplicates a terminating
 completion, corrupts data, deadlocks a port, contains a healthy port or misses
 a target. It is minor when a check is looser than the target or a margin is
 unproven. The fixes are stated in the DPC Unit Specification and the DPC Unit
-Interface Specification, and the sections named below hold them.
+Interface Specification, cited below as Specification and Interface with the
+section that holds each fix.
 
 2 Findings
 ==========

@@ -11,8 +11,8 @@ buffers and forwarding as the DPC Unit Specification (section 4) gives
 them. Both are run by ``model/run_models.sh``, which ``make model`` calls
 outside CI.
 
-Results
-=======
+1 Results
+=========
 
 Both models were run with Rumur 2025.02.02 (Debian package), the generated C
 built with ``cc -O2 -mcx16`` and run on 2 threads with a limit of 300 s. The
@@ -28,8 +28,8 @@ Model                     States       Rules fired   Time      Result
 ``model/run_models.sh --self-test`` applies eight mutations, each removing
 one rule below, and every mutant fails with an error trace.
 
-Message model
-=============
+2 Message model
+===============
 
 The model holds one slice between one requester on the fabric side and one
 device on the port side. The requester issues four non-posted (NP) requests
@@ -62,8 +62,8 @@ The following are checked:
 * after a release the ingress link stage and queue hold nothing from before
   the trigger
 
-Pipeline model
-==============
+3 Pipeline model
+================
 
 The model holds one set of two ways and one CAM entry, with three requests on
 two keys and two byte units, so a byte count and a lower address each take
@@ -87,11 +87,11 @@ with one key, that an allocation finds a free entry and buffer space, and that
 after a trigger and the walk every picked request has exactly one terminating
 completion and no entry is left valid.
 
-Decisions taken in the models
-=============================
+4 Decisions taken in the models
+===============================
 
-The rules below are not stated in the plan or the interface specification.
-Each model takes them as written here, and the RTL has to follow them.
+The rules below were settled while the models were written. Each model takes
+them as written here, and the RTL has to follow them.
 
 * Every new NP request clears an older valid entry with its key (the purge
   lookup), whether it leaves for the port or is answered from its descriptor
@@ -111,8 +111,8 @@ Each model takes them as written here, and the RTL has to follow them.
   block cannot tell a late answer from an answer to the reuse, just as with a
   device's late completion.
 
-Counterexamples
-===============
+5 Counterexamples
+=================
 
 Each counterexample below is the shortest trace found. Each must become a
 bench case.
@@ -140,12 +140,12 @@ P1      Request 2 is in way 0. Its last completion issues  The compare stage tre
         goes out.
 ======  =================================================  =================================================
 
-The self-test also reproduces the review's cases with their fixes removed:
-the header gate of R5 (byte count error at the requester), the posted pass of
-R4 (deadlock), the release check of the second review's case 2 (completions
-from before the trigger left on the ingress side after release), the landed
-buffer of R1 and case 6 (a never-written word used), and the purge lookup
-of case 5 (two entries with one key).
+The self-test also reproduces findings of the DPC Unit Design Review
+(section 2) with their fixes removed: the header gate of R5 (byte count error
+at the requester), the posted pass of R4 (deadlock), the release check of R17
+(completions from before the trigger left on the ingress side after release),
+the landed-update buffer of R1 and R21 (a never-written word used), and the
+purge lookup of R20 (two entries with one key).
 
 The bench cases that follow from the models are:
 
@@ -157,8 +157,8 @@ The bench cases that follow from the models are:
 * P1: a last completion followed 1 to 5 cycles later by a walk operation on
   the same entry, in a way and in the CAM
 
-Limits of the models
-====================
+6 Limits of the models
+======================
 
 The models leave out the following:
 

@@ -672,11 +672,13 @@ CAM            31 um   ``dpc_cam`` in a region of its own
 fabric side    15 um   ``fabricP_eg_``, ``fabricP_in_``, ``fabricP_cpl_`` link stages
 =============  ======  =============================================================
 
-Each macro keeps a halo of 2 um on its pin side and 1 um elsewhere, for pin
-access and hold buffers. Way RAM 0 is mirrored so that its pins face east, and
-way RAM 1 is unmirrored with its pins facing west, so both read paths into the
-tracker logic between them are equally short. The queue RAM stands at the west
-of its band with its pins facing east, toward the list logic.
+Each macro keeps a halo of 1.08 um on every side. A strip of 4.32 um along
+its pin side is kept free during global placement, for pin access and hold
+buffers, and may be filled by repair and legalization. Way RAM 0 is mirrored
+so that its pins face east, and way RAM 1 is unmirrored with its pins facing
+west, so both read paths into the tracker logic between them are equally
+short. The queue RAM stands at the centre of its slice below the way RAMs,
+mirrored so that its pins face east, toward the list logic.
 
 The gap between the way RAMs is 52.5 - 2 x 8.36 = 35.8 um wide and 33.6 um
 tall, about 1,200 um2 before halos. The CAM needs 1,000 / 0.62 = 1,600 um2, so
@@ -701,10 +703,11 @@ track.
 --------------
 
 Signals use M1 to M7, and M8 and M9 carry power. The grid has rails on M1 and
-M2 along the cell rows, straps on M5 and M6, and a mesh on M8 and M9 whose M9
-straps are the block's supply pins. The M5 straps also cross the macros and
-drop onto their M4 supply bars, which run across each macro every 0.77 um, so
-at least two straps of each rail reach each macro.
+M2 along the cell rows, straps on M5, M6 and M7, and a mesh on M8 and M9 whose
+M9 straps are the block's supply pins. The M7 straps join M6 to M8, since both
+of those run east-west. The M5 straps also cross the macros and drop onto
+their M4 supply bars, which run across each macro every 0.77 um, so at least
+two straps of each rail reach each macro.
 
 Static IR drop is held to 2% per rail at TT (0.70 V), that is 14 mV. The
 block's drop and the chip's drop from the bumps to the block's M9 pins add, so
@@ -818,31 +821,31 @@ request, order across ``fabricP_in_`` and ``fabricP_cpl_``, and nothing after
 termination.
 
 The self-checking top-level testbench is written from this specification and
-the DPC Unit Interface Specification by an author other than the RTL's. It
-runs in Verilator, as sign-off does, with its RAM model reading a fault
-variable of the testbench for error injection. Its runs are listed below.
+the DPC Unit Interface Specification, independently of the RTL. It runs in
+Verilator, as sign-off does, with its RAM model reading a fault variable of
+the testbench for error injection. Its runs are listed below by their
+``+test=`` names.
 
 ======================  ==============================================================
 Run                     Content
 ======================  ==============================================================
 ``workload``            all four ports, both directions, mixed P, NP and Cpl with
                         multi-completion reads, prints ``desc_per_kcycle``, gives
-                        activity for power
-``workload_offset``     as ``workload`` with the fabric's first descriptor one cycle
-                        later
+                        activity for power. A second run starts the fabric's
+                        first descriptor one cycle later (``+offset=1``).
 ``idle``                links up, no traffic, activity for the idle power ratio
-``contain_race``        triggers racing live and partial completions, walks at
+``race``                triggers racing live and partial completions, walks at
                         distances 1 to 5 from updates, stalled ``fabricP_in_``
 ``drain``               full tracker from idle streams, prints ``drain_cycles``
-``latency``             single completions on a sleeping slice, prints
-                        ``cpl_latency_cycles``
-``cam_fill``            set conflicts filling the CAM, NP credit withheld, posted
+``latency``             single completions on a slice whose clock gate is closed,
+                        prints ``cpl_latency_cycles``
+``conflict``            set conflicts filling the CAM, NP credit withheld, posted
                         traffic passing blocked NP requests
-``reset_core``          core reset alone in mid-traffic, access in the first cycle
+``core_reset``          core reset alone in mid-traffic, access in the first cycle
                         after it
-``reset_aux``           aux reset alone in mid-traffic, access in the first cycle
+``aux_reset``           aux reset alone in mid-traffic, access in the first cycle
                         after it
-``reset_min``           both resets at their minimum length, alone and together, from
+``reset_sweep``         both resets at their minimum length, alone and together, from
                         random states and in each cycle of a crossing
 ``ecc``                 single and double errors through the RAM model, random RAM
                         contents

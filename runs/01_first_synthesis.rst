@@ -7,6 +7,9 @@ cells against the plan's 85,000. The run mixed LVT, RVT and SLVT cells, kept
 register names for equivalence, and left register load enables as hold
 multiplexers (AO32 on most of the 29,561 registers).
 
+1 Sizing sweep
+==============
+
 A sweep of the sizing parameter, synthesis only, showed the size that each
 CAM entry costs.
 
@@ -23,8 +26,8 @@ Each entry costs about 1,170 cells over the four slices, so even 8 entries
 left the block 22% over plan. The excess was the hold multiplexers of the
 queue and tracker registers, not the CAM.
 
-Fix
-===
+2 Fix
+=====
 
 Synthesis now turns load enables into library clock gates, which removes the
 hold multiplexers and also serves the idle power target. The same RTL at 32

@@ -6,7 +6,7 @@ Synthesis now turns register load enables into ICGx2 clock gates. Their test
 enables, tied low by synthesis, are put on the scan_en tree in the scan stage.
 The gates removed the hold multiplexers, and the synthesized size fell by a
 third at equal depth. The CAM depth was then chosen by a synthesis sweep on
-the RTL of 23:30.
+the RTL as it stood at that point.
 
 ================  =========
 CAM_ENTRIES       Cells

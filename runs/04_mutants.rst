@@ -19,12 +19,12 @@ first version          16 of 30            14 of 20
 after the new checks   22 of 30            16 of 20
 =====================  ==================  ==================
 
-The all-modules bar is still missed. Of the eight survivors, six were judged
-not observable at the pins: power-only terms of the clock-gate enables, a
-write clock edge whose word is always forwarded from the landed-update
-buffer, the aux synchronizer's release cycle, a configuration byte-enable
-register that rewrites itself before use, and the tie order between an NP
-and a posted request, which the interface leaves free. The remaining two
-(the CAM recheck descriptor and the CAM unwritten-entry mask) need a completion that
-misses the one-cycle match while its entry is still landing, which no legal
-stimulus found so far reaches. The miss is listed in signoff/pending.
+The all-modules bar is still missed. Of the eight survivors, six are held to
+be unobservable at the pins: power-only terms of the clock-gate enables, a
+write clock edge whose word is always forwarded from the landed-update buffer,
+the aux synchronizer's release cycle, a configuration byte-enable register
+that rewrites itself before use, and the tie order between an NP and a posted
+request, which the interface leaves free. The remaining two (the CAM recheck
+descriptor and the CAM unwritten-entry mask) need a completion that misses the
+one-cycle match while its entry is still landing, which no legal stimulus
+found so far reaches. The miss is listed in signoff/pending.

@@ -2,8 +2,8 @@
 Run 05: First whole sign-off run
 ==================================
 
-The sign-off command ran in full on the layout of 23:50 (run 03), a snapshot
-taken while the RTL was still changing. It ended in SIGNOFF FAIL with 17
+The sign-off command ran in full on the layout of run 03, a snapshot taken
+while the RTL was still changing. It ended in SIGNOFF FAIL with 17
 checks passing. The report's lines for each failed check and the fix that
 followed are below.
 
@@ -25,7 +25,7 @@ slack         removal -87.7 ps at SS, shift and capture, on the reset    test-mo
 ir            VDD drop 2.34% at a queue RAM                              M7 to M9 straps at 10.8 um
 drc           3 markers of V0.M1.AUX.3                                   still open after this run
 mutants       the conflict run failed on the RTL as Yosys reads it       rerun on the final RTL
-exceptions    2 exceptions without a reason, 4 that match no path       constraints were being edited during
+exceptions    2 exceptions without a reason, 4 that match no path        constraints were being edited during
               in capture                                                 the run; rerun on the final layout
 ============  =========================================================  ======================================
 

@@ -4,8 +4,8 @@ Run 06: Sign-off of the layout
 
 The flow was rebuilt from the frozen RTL (commit e231d79) with the fixes of
 run 05, and the sign-off command ran in full on that layout (flow commit
-30d57c6), recording its figures in ``runs/signoff.csv``. The own scripts and
-the equivalence proof ran on the same layout.
+30d57c6), recording its figures in ``runs/signoff.csv``. The project's own
+scripts and the equivalence proof ran on the same layout.
 
 ==================================  ============================================
 Sign-off check                      Result
@@ -24,7 +24,7 @@ crossings                           failed on two unlisted reset paths; passes
 mutants                             fail, 21 of 30 (bar 26), control 16 of 20
 ==================================  ============================================
 
-The own scripts, on the same layout:
+The project's own scripts gave the figures below on the same layout.
 
 ============================  ==========  ===========
 Script                        Figure      Limit

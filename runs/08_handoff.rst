@@ -9,7 +9,7 @@ ran on the layout of run 06 (layout key ``1cb4a4c1990f0b9c``, database
 in the two bench runs and the two reads of the workload dump, and the readback
 27 seconds.
 
-In the shared checkout make would have rebuilt the layout from the floorplan
+In the working checkout make would have rebuilt the layout from the floorplan
 on, because commit ``594b0bd`` changed ``flow/floorplan.tcl`` and the later
 commits ``c5c7ead`` and ``2176c33`` changed the placement, clock tree, routing
 and ECO scripts. The run therefore used an export of commit ``08c2c31``, the
@@ -89,8 +89,8 @@ layout's arrivals with the derates removed within 0.6 ps, for example 731.2 ps
 against 730.6 ps at ``port3_eg_valid``, where the derated layout gives
 816.3 ps. The view so reads up to 66.3 ps more slack at an output budget than
 the layout. Writing the views with the derates in those arcs changes the final
-stage, which this run was not to rebuild. The integration notes, section 9,
-ask the chip timing to apply the late derate to them meanwhile.
+stage, which this run was not to rebuild. The DPC Unit Integration Notes
+(section 9) ask the chip timing to apply the late derate to them meanwhile.
 
 3 Readback
 ==========

@@ -25,8 +25,9 @@ FF alone, sign-off's parasitics                +21.0 ps    0.78 fF
 sign-off, FF                                   +21.1 ps    --
 =============================================  ==========  ==============
 
-The gate extracted the layout without ``-for_timing``, which fills the
-database for the parasitics writer but leaves the timer on pin loads alone.
+The gate extracted the layout without the extraction's timing option, which
+fills the database for the parasitics writer but leaves the timer on pin loads
+alone.
 Every net then lost its wire load, the input path from ``fabric1_eg_desc[26]``
 lost 83 ps and the capture clock 43 ps, and hold read 40 ps low. The worst of
 the three corners (-21.6 ps) was the TT figure of the same endpoint. With
@@ -87,9 +88,9 @@ After the tree, 2,830 ends missed hold, 3,903 of the run 06 buffers served
 scan inputs and 391 the RAMs' data pins; these are real misses of a gated
 tree with chains stitched by place. At the global route the repair found
 11 failing ends and inserted 1,675 buffers, because by default it also pads
-ends that already meet the margin. Hold repair now runs with
-``-hold_missed_only`` at every step, and the ECO repairs every end under
-its 5 ps margin on the extracted layout instead.
+ends that already meet the margin. Hold repair now treats only the ends that
+miss at every step, and the ECO repairs every end under its 5 ps margin on
+the extracted layout instead.
 
 3 Test-mode hold
 ================

@@ -14,6 +14,16 @@ Run  Stage reached                           WNS setup      TNS         Hold    
 03   route and ECO                           +43.6 ps SS    0           +4.8 ps FF  1 gcell edge  7         118,051      31,590
 05   sign-off on the run 03 layout           +45.3 ps SS    0           +6.1 ps FF  --            3 deck    --           31,176
 06   sign-off on the final layout            +30.2 ps SS    0           +2.5 ps FF  0             0         122,389      31,600
+09   sign-off on the rebuilt layout          +26.9 ps SS    0           +3.9 ps FF  --            --        114,379      31,600
 ===  ======================================  =============  ==========  ==========  ============  ========  ===========  =========
 
-Run 04 is the mutation check of the bench and has no layout figures.
+Run 04 is the mutation check of the bench, run 08 gathers the hand-off views
+of the run 06 layout, and run 10 is a review of the repository against the
+project's rules, so none of them has layout figures. Run 09 recorded no
+overflow or router marker count, and its routing and DRC checks passed.
+
+Three files in this folder are generated or copied from reports. The
+sign-off command writes ``signoff.csv`` when it runs with ``--record`` (runs
+06 and 09). ``make readme-picture`` draws ``layout.png`` from the final DEF
+with ``flow/floorplan_picture.py``. ``06_signoff_report.txt`` holds lines
+copied from the sign-off report of run 06.
