@@ -93,7 +93,7 @@ $(HANDOFF_REPORTS)/ir/ir_$(POWER_CORNER).rpt: flow/handoff_ir.tcl $(POWER_INPUTS
 	$(call power_session,ir)
 
 # ----------------------------------------------------------------------------
-# Clock tree reports of the own checks
+# Clock tree reports of the project's checks
 # ----------------------------------------------------------------------------
 
 # Each check runs on the same layout, and its session logs are gathered,

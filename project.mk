@@ -44,7 +44,7 @@ cell-kinds: $(BUILD)/7_eco.odb
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Rebuilds every result, then runs the sign-off command and the own scripts
+# Rebuilds every result, then runs the sign-off command and the project's scripts
 # Every part runs, and the target fails at the end if any part failed
 signoff: all
 	@status=0; \

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# bench.sh  Build the top-level testbench in Verilator and run its runs
+# bench.sh  Top-level testbench runs in Verilator
 # ============================================================================
 # Usage: scripts/bench.sh [RUN-PATTERN]   (runs whose plusargs match, default all)
 set -euo pipefail

@@ -2,7 +2,7 @@
 # clock_layers.tcl  Clock root and trunk wires on M6 and M7
 # ============================================================================
 
-# Input: CHECK_DB (routed database)
+# Lowest trunk layer and pin access reach
 set lowest_level  6
 set access_um     1.0
 

@@ -2,7 +2,7 @@
 # clock_session.tcl  Final layout timed at one corner in one mode
 # ============================================================================
 
-# Inputs: CHECK_DB, CHECK_CORNER (ss, tt or ff), CHECK_MODE, CHECK_SPEF
+# Session inputs
 foreach name {CHECK_DB CHECK_CORNER CHECK_MODE CHECK_SPEF} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "$name is not set"

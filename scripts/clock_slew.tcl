@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_slew.tcl  Slew at every clock tree pin, one corner and mode
+# clock_slew.tcl  Clock tree pin slews at one corner and mode
 # ============================================================================
 
 set limit_ps 45.0

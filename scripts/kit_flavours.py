@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# kit_flavours.py  LVT and SLVT cell models over the kit's RVT ones
+# kit_flavours.py  LVT and SLVT cell models built on RVT models
 # ============================================================================
 
 import re
@@ -8,7 +8,7 @@ import sys
 from pathlib import Path
 
 # The kit ships behavioural models of its RVT cells only. The LVT and SLVT cells
-# have the same function, so each gets a module that instantiates its RVT twin,
+# have the same function, so each gets a module that instantiates its RVT cell,
 # and the kit's files are read where they lie.
 
 MODULE = re.compile(r"^\s*module\s+(\w+)_ASAP7_75t_R\s*(?:\(([^)]*)\))?\s*;", re.M)

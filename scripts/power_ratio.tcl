@@ -2,8 +2,7 @@
 # power_ratio.tcl  Idle to full-load standard-cell power at TT
 # ============================================================================
 
-# Inputs: CHECK_DB and CHECK_SPEF (TT) of the final layout, and ACTIVITY_DIR
-# with the bench's runs on the final netlist (RUN.vcd and RUN.log)
+# Ratio limit and least annotated share of pins
 set limit_pct   14.0
 set least_share 0.95
 
