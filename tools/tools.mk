@@ -12,6 +12,7 @@ SYNTH            := gatesyn
 SYNTH_SCRIPT     := tools/synth.tcl
 SYNTH_LEAK_PRICE ?= 0.04
 SYNTH_CMD         = $(SYNTH) $(SYNTH_SCRIPT)
+SYNTH_VERSION     = $(shell $(SYNTH) --version 2>&1 | head -1)
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -20,6 +21,13 @@ SYNTH_CMD         = $(SYNTH) $(SYNTH_SCRIPT)
 # OpenROAD's command language; the run exits at the end of each stage's script
 LAYOUT           := laypnr
 LAYOUT_CMD        = $(LAYOUT) -no_init -no_splash -exit -threads $(THREADS)
+LAYOUT_VERSION    = $(shell $(LAYOUT) -version 2>&1 | head -1)
+
+# The checks' sessions, at their own thread count
+CHECK_LAYOUT_CMD  = $(LAYOUT) -no_init -no_splash -exit -threads $(CHECK_THREADS)
+
+# Steps beyond OpenROAD's commands, which every layout script loads
+LAYOUT_HOOKS     := tools/layout_hooks.tcl
 
 # Pictures and DEF reading
 VIEWER           := openroad
