@@ -68,35 +68,35 @@ define stage_key
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "key changed: $@"; fi
 endef
 
-SYNTH_SETTINGS     := top=$(DESIGN_TOP) cam=$(CAM_ENTRIES) gate=$(CLOCK_GATE_CELL) leak=$(SYNTH_LEAK_PRICE) kit=$(PLATFORM_DIR) dont_use="$(DONT_USE_CELLS)" tool="$(shell $(SYNTH) --version 2>&1 | head -1)"
-LAYOUT_SETTINGS    := kit=$(PLATFORM_DIR) dont_use="$(DONT_USE_CELLS)" tool="$(shell $(LAYOUT) -version 2>&1 | head -1)"
+SYNTH_SETTINGS     := top=$(DESIGN_TOP) cam=$(CAM_ENTRIES) gate=$(CLOCK_GATE_CELL) leak=$(SYNTH_LEAK_PRICE) kit=$(PLATFORM_DIR) dont_use="$(DONT_USE_CELLS)" tool="$(SYNTH_VERSION)"
+LAYOUT_SETTINGS    := kit=$(PLATFORM_DIR) dont_use="$(DONT_USE_CELLS)" tool="$(LAYOUT_VERSION)"
 
 $(BUILD)/synth.key: grade-check FORCE
 	$(call stage_key,$(RTL) $(SYNTH_SCRIPT) $(CONSTRAINTS),$(SYNTH_SETTINGS))
 
 $(BUILD)/floorplan.key: $(BUILD)/synth.key FORCE
-	$(call stage_key,$< flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl,$(LAYOUT_SETTINGS))
+	$(call stage_key,$< $(LAYOUT_HOOKS) flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl,$(LAYOUT_SETTINGS))
 
 $(BUILD)/scan.key: $(BUILD)/floorplan.key FORCE
-	$(call stage_key,$< flow/setup.tcl flow/scan.tcl,$(LAYOUT_SETTINGS))
+	$(call stage_key,$< $(LAYOUT_HOOKS) flow/setup.tcl flow/scan.tcl,$(LAYOUT_SETTINGS))
 
 $(BUILD)/place.key: $(BUILD)/scan.key FORCE
-	$(call stage_key,$< flow/setup.tcl flow/place.tcl,$(LAYOUT_SETTINGS))
+	$(call stage_key,$< $(LAYOUT_HOOKS) flow/setup.tcl flow/place.tcl,$(LAYOUT_SETTINGS))
 
 $(BUILD)/views.key: $(BUILD)/place.key FORCE
-	$(call stage_key,$< flow/setup.tcl flow/write_def.tcl flow/picture.tcl,$(LAYOUT_SETTINGS) viewer="$(shell $(VIEWER) -version 2>&1 | head -1)")
+	$(call stage_key,$< $(LAYOUT_HOOKS) flow/setup.tcl flow/write_def.tcl flow/picture.tcl,$(LAYOUT_SETTINGS) viewer="$(shell $(VIEWER) -version 2>&1 | head -1)")
 
 $(BUILD)/cts.key: $(BUILD)/place.key FORCE
-	$(call stage_key,$< flow/setup.tcl flow/trunk.tcl flow/cts.tcl,$(LAYOUT_SETTINGS))
+	$(call stage_key,$< $(LAYOUT_HOOKS) flow/setup.tcl flow/trunk.tcl flow/cts.tcl,$(LAYOUT_SETTINGS))
 
 $(BUILD)/route.key: $(BUILD)/cts.key FORCE
-	$(call stage_key,$< flow/setup.tcl flow/trunk.tcl flow/route.tcl,$(LAYOUT_SETTINGS))
+	$(call stage_key,$< $(LAYOUT_HOOKS) flow/setup.tcl flow/trunk.tcl flow/route.tcl,$(LAYOUT_SETTINGS))
 
 $(BUILD)/eco.key: $(BUILD)/route.key FORCE
-	$(call stage_key,$< flow/setup.tcl flow/trunk.tcl flow/eco.tcl,$(LAYOUT_SETTINGS))
+	$(call stage_key,$< $(LAYOUT_HOOKS) flow/setup.tcl flow/trunk.tcl flow/eco.tcl,$(LAYOUT_SETTINGS))
 
 $(BUILD)/final.key: $(BUILD)/eco.key FORCE
-	$(call stage_key,$< flow/setup.tcl flow/final.tcl flow/views.tcl flow/gds.py flow/picture.tcl,$(LAYOUT_SETTINGS) viewer="$(shell $(VIEWER) -version 2>&1 | head -1)" merge="$(shell $(GDS_MERGE) -v 2>&1 | head -1)")
+	$(call stage_key,$< $(LAYOUT_HOOKS) flow/setup.tcl flow/final.tcl flow/views.tcl flow/gds.py flow/picture.tcl,$(LAYOUT_SETTINGS) viewer="$(shell $(VIEWER) -version 2>&1 | head -1)" merge="$(shell $(GDS_MERGE) -v 2>&1 | head -1)")
 
 # ----------------------------------------------------------------------------
 # Grade constraints

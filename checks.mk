@@ -6,7 +6,6 @@ CHECKS              := build/checks
 CHECK_THREADS       := 4
 CHECK_MODES         := func shift capture
 CHECK_CORNERS       := ss tt ff
-CHECK_LAYOUT_CMD     = $(LAYOUT) -no_init -no_splash -exit -threads $(CHECK_THREADS)
 
 FIRST_PLACEMENT_DB  ?= build/flow/3_scan.odb
 PLACED_DB           ?= build/flow/4_place.odb

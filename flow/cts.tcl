@@ -94,7 +94,7 @@ repair_design
 repair_test_nets
 repair_timing -setup -setup_margin 10 -skip_buffering
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5 -hold_missed_only
+repair_hold 5
 detailed_placement
 check_placement -verbose
 

@@ -29,7 +29,7 @@ hold_trunk_layers
 # Violations on the extracted layout
 # ----------------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 
 # Hold below the repair margin starts a round too, so that a test mode's
 # thin reset path gets the same margin as the functional paths
@@ -67,7 +67,7 @@ if {[violations]} {
     repair_design
     repair_test_nets
     repair_timing -setup -setup_margin 5
-    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+    repair_hold $hold_margin
 
     set touched {}
     foreach inst [$block getInsts] {
@@ -106,7 +106,7 @@ if {[violations]} {
     global_connect
     check_placement -verbose
 
-    extract_parasitics -for_timing -ext_model_file $rules
+    extract_for_timing $rules
     violations
 } else {
     puts "eco: nothing to repair"
@@ -131,10 +131,10 @@ proc violation_count {report} {
     return $count
 }
 
-detailed_route -check_only -output_drc $report_dir/eco_${mode}_drc_before.rpt
+check_routing $report_dir/eco_${mode}_drc_before.rpt
 set before [violation_count $report_dir/eco_${mode}_drc_before.rpt]
 if {$before} {
-    begin_trial
+    begin_routing_trial
     detailed_route \
         -output_drc              $report_dir/eco_${mode}_drc.rpt \
         -bottom_routing_layer    M1 \
@@ -142,13 +142,13 @@ if {$before} {
         -via_in_pin_bottom_layer M4 \
         -via_in_pin_top_layer    M4 \
         -verbose                 1
-    finish_route
-    detailed_route -check_only -output_drc $report_dir/eco_${mode}_drc_after.rpt
+    finish_routing
+    check_routing $report_dir/eco_${mode}_drc_after.rpt
     set after [violation_count $report_dir/eco_${mode}_drc_after.rpt]
     if {$after < $before} {
-        end_trial -keep
+        end_routing_trial 1
     } else {
-        end_trial -undo
+        end_routing_trial 0
     }
     puts "eco: router markers $before before the round, $after after it"
 }
@@ -159,8 +159,8 @@ write_db $::env(STAGE_DB)
 # Reports
 # ----------------------------------------------------------------------------
 
-detailed_route -check_only -output_drc $report_dir/eco_${mode}_drc_final.rpt
-extract_parasitics -for_timing -ext_model_file $rules
+check_routing $report_dir/eco_${mode}_drc_final.rpt
+extract_for_timing $rules
 
 report_checks -corner ss -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
     > $report_dir/eco_${mode}_setup_ss.rpt

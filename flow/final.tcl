@@ -36,7 +36,7 @@ write_abstract_lef -bloat_occupied_layers $views/$top.lef
 # extraction; the corners differ in their cell libraries alone. Nets at the
 # router's remaining markers are extracted as they are drawn, so that the views
 # exist while those markers stand; the route's reports list them.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
+extract_for_views $::env(PLATFORM_DIR)/rcx_patterns.rules
 foreach corner {ss tt ff} {
     write_spef $views/6_final_$corner.spef
 }

@@ -7,10 +7,10 @@ source flow/setup.tcl
 read_db $::env(PREVIOUS_DB)
 
 # Parasitics come before the constraints, whose port budgets are taken from
-# the clock arrivals at read time. Without its timing option the extraction
-# only fills the database, and the timer then sees pin loads alone. Hold at
-# the port inputs read 39 ps low that way at FF.
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+# the clock arrivals at read time. An extraction that only fills the database
+# leaves the timer with pin loads alone, and hold at the port inputs then read
+# 39 ps low at FF.
+extract_for_timing $platform_dir/rcx_patterns.rules
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]

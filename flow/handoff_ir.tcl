@@ -48,8 +48,8 @@ set sections {}
 foreach {net volts} [list VDD $supply_volts VSS 0.0] {
     set_pdnsim_net_voltage -net $net -voltage $volts
     sta::with_output_to_variable solution {
-        analyze_power_grid -net $net -corner $handoff_corner -source_type FULL -fed_at_ports \
-            -voltage_file $::env(HANDOFF_SCRATCH)/ir_$net.csv -error_file $::env(HANDOFF_SCRATCH)/ir_$net.errors
+        analyze_grid_from_pins $net $handoff_corner \
+            $::env(HANDOFF_SCRATCH)/ir_$net.csv $::env(HANDOFF_SCRATCH)/ir_$net.errors
     }
     if {![regexp -line {Worstcase IR drop\s*:\s*([-+0-9.eE]+)} $solution -> drop]} {
         error "the solution of $net gives no worst drop"

@@ -115,7 +115,7 @@ proc read_bench_activity {run} {
     set seconds [dict get {s 1.0 ms 1e-3 us 1e-6 ns 1e-9 ps 1e-12 fs 1e-15} $unit]
     set steps   [expr {1e-9 / ($count * $seconds)}]
 
-    read_vcd -scope dpc_tb/dut -begin_time [expr {round($start * $steps)}] \
-        -end_time [expr {round($end * $steps)}] $dump
+    read_activity_window dpc_tb/dut [expr {round($start * $steps)}] \
+        [expr {round($end * $steps)}] $dump
     list $start $end
 }

@@ -37,7 +37,7 @@ global_route -start_incremental
 repair_design
 repair_test_nets
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5 -hold_missed_only
+repair_hold 5
 detailed_placement
 global_route -end_incremental
 
@@ -77,9 +77,9 @@ write_db $::env(STAGE_DB)
 # ----------------------------------------------------------------------------
 
 check_antennas -report_file $report_dir/route_antenna.rpt
-detailed_route -check_only -output_drc $report_dir/route_drc_final.rpt
+check_routing $report_dir/route_drc_final.rpt
 
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 report_checks -corner ss -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
     > $report_dir/route_setup_ss.rpt

@@ -2,6 +2,8 @@
 # setup.tcl  Libraries, corners and wire parasitics
 # ============================================================================
 
+source tools/layout_hooks.tcl
+
 set platform_dir $::env(PLATFORM_DIR)
 set lib_dir      $platform_dir/lib/NLDM
 set lef_dir      $platform_dir/lef

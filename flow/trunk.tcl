@@ -47,7 +47,7 @@ proc hold_trunk_layers {} {
             if {$inst ni $cells && $inst ni $gates} { incr leaves }
         }
         if {$leaves} { lappend mixed "[$net getName] ($leaves leaves)" }
-        set_net_routing -layers M6-M7 [get_nets [$net getName]]
+        hold_net_layers [get_nets [$net getName]] M6-M7
     }
     set high [lmap net $nets { $net getName }]
     puts "trunk: [llength $cells] cells, [llength $high] nets on M6-M7: $high"

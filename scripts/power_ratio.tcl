@@ -67,8 +67,8 @@ proc standard_cell_power {run} {
     if {![file readable $vcd]} { give_up "no dump of the $run run at $vcd" }
     lassign [window $run] start end
     set scale [steps_per_ns $vcd]
-    read_vcd -scope dpc_tb/dut -begin_time [expr {round($start * $scale)}] \
-        -end_time [expr {round($end * $scale)}] $vcd
+    read_activity_window dpc_tb/dut [expr {round($start * $scale)}] \
+        [expr {round($end * $scale)}] $vcd
 
     # Pins that the dump misses would take a default activity
     sta::with_output_to_variable annotation { report_activity_annotation }
