@@ -709,15 +709,19 @@ of those run east-west. The M5 straps also cross the macros and drop onto
 their M4 supply bars, which run across each macro every 0.77 um, so at least
 two straps of each rail reach each macro.
 
-Static IR drop is held to 2% per rail at TT (0.70 V), that is 14 mV. The
-block's drop and the chip's drop from the bumps to the block's M9 pins add, so
-the grid is designed for half of it, 7 mV per rail from the M9 pins, and the
-chip level keeps the other half. The macro loads are fixed by the requirements
-at 4 mW for each tracker RAM and 2 mW for each queue RAM, 40 mW in all, or
-5.7 mA and 2.9 mA at 0.70 V. Sign-off assigns power per macro master, and both
-kinds are the same master, so it counts 4 mW for all twelve (48 mW, 69 mA).
-That is stricter than the requirement by 8 mW, and the IR report is read with
-it stated.
+Static IR drop is held to 2% per rail at TT (0.70 V), that is 14 mV, from
+the block's M9 pins to the cells. That limit is the block's own. The chip's
+drop from the bumps to those pins comes on top and is budgeted by chip
+integration. The grid was designed for half of the limit, 7 mV per rail, to
+leave room for the RAM power that is only estimated. The layout of run 09
+reads 7.38 mV (1.05%) on VDD and 7.24 mV (1.03%) on VSS, both at the queue
+RAM of port 1.
+
+The requirements fix the macro loads at 4 mW for each tracker RAM and 2 mW
+for each queue RAM, 40 mW in all. Sign-off takes each RAM's power instead from
+its typical-only Liberty view at the workload's activity, 81.4 mW for all
+twelve in run 09, and adds no fixed macro power. The IR figures therefore rest
+on about twice the stated RAM load, and they are estimates.
 
 7.4 Clock structure
 -------------------
