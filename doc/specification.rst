@@ -600,7 +600,8 @@ pass the clock during shift.
 
 All functional flip-flops are on 16 scan chains, with ``scan_in[n]`` and
 ``scan_out[n]`` at the ends of chain *n*. Chains 0 to 14 hold the core-domain
-flip-flops and are balanced to within one flip-flop. Chain 15 holds the
+flip-flops. Each of chains 0 to 13 takes the same share, rounded up, and
+chain 14 takes the rest (1,611 and 1,604 flip-flops in run 06). Chain 15 holds the
 aux-domain flip-flops alone, so no chain crosses between the clocks. No chain
 ends on a synchronizer's first stage. The chains are stitched by location
 after the first global placement. In the RTL ``scan_in`` is unread and
