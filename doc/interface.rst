@@ -406,12 +406,33 @@ Reset           Minimum low   Effect
 ``core_rst_n``  16 core       every core register, queue, tracker valid bit, configuration register
                 cycles        and counter is cleared; every slice enters LINKDOWN; all ``ready``
                               and ``valid`` outputs fall as soon as the reset is asserted and stay
-                              low until one cycle after release
+                              low until the release sequence below
 ``aux_rst_n``   4 aux         aux capture and ``aux_contained`` are cleared; while the aux side is
                 cycles        in reset the core holds the link level and error level it last saw;
                               when the aux side is out of reset, a link found down that was last
                               seen up counts as a fall, and no other edge is taken
 ==============  ============  ======================================================================
+
+Both releases are synchronous, so their first cycles are fixed. The table
+below counts rising edges of each reset's own clock after its pin rises.
+
+==============  =====  ==================================================================
+Reset           Edge   Event
+==============  =====  ==================================================================
+``core_rst_n``  1-3    every ``ready`` output still low
+``core_rst_n``  4      ``fabricP_eg_ready``, ``fabricP_eg_np_ready``, ``portP_in_ready``
+                       and ``cfg_req_ready`` rise, so edge 5 is the first that takes a
+                       transfer
+``aux_rst_n``   1-2    ``aux_contained`` still low
+``aux_rst_n``   3      ``aux_contained`` follows DPC Trigger Status again
+``aux_rst_n``   4      ``aux_link_up`` and ``aux_err_trigger`` first sampled; these
+                       samples are the starting levels, so a link found down counts as a
+                       fall and a high error level is no rise
+``aux_rst_n``   5      a rise of ``aux_err_trigger`` first sampled here may or may not
+                       trigger, because it reaches the core clock together with the end of
+                       the aux reset
+``aux_rst_n``   6      from here a rise of ``aux_err_trigger`` triggers as usual
+==============  =====  ==================================================================
 
 The core minimum covers two synchronizer stages, the per-slice reset stage,
 the clock-gate enable latency and the reset edge itself, with margin. Memory

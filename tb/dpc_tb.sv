@@ -20,6 +20,14 @@ module dpc_tb;
   localparam int AUX_RESET_MIN  = 4;
   localparam int NP_RESUME_BOUND = 100;    // core cycles from the return of port NP credit until a waiting NP leaves
 
+  // Release figures: the core_clk edge after core_rst_n rises from which
+  // every ready output is high, the aux_clk edge after aux_rst_n rises at
+  // which aux_contained follows Trigger Status again, and the first at which
+  // a rise of aux_err_trigger triggers
+  localparam int CORE_READY_EDGE  = 4;
+  localparam int AUX_STATUS_EDGE  = 3;
+  localparam int AUX_TRIGGER_EDGE = 6;
+
   // Walk race sweeps: cycles from the software trigger's completion to the
   // rise of fabricP_in_ready, centred on where the design's walk meets a
   // completion, with several cycles of margin on each side
@@ -824,20 +832,50 @@ module dpc_tb;
     model.settle_run(p);
   endtask
 
+  // Every ready output is low in the three cycles after the release and
+  // high from the fourth core_clk edge, so that edge five can take a transfer
+  task automatic check_core_release();
+    for (int count = 1; count <= CORE_READY_EDGE; count++) begin
+      bit [12:0] readies;
+      @(posedge core_clk);
+      @(negedge core_clk);
+      readies = {cfg_req_ready, fabric_eg_ready, fabric_eg_np_ready, port_in_ready};
+      if (readies !== ((count == CORE_READY_EDGE) ? 13'h1FFF : 13'h0))
+        model.error($sformatf("ready outputs %013b after edge %0d of the core reset release, expected %0d", readies,
+                              count, count == CORE_READY_EDGE));
+    end
+  endtask
+
   task automatic core_reset_pulse(input int length);
     #(period_ns * ($urandom_range(90) + 5) / 100.0);
     core_rst_n = 1'b0;
     wait_cycles(length);
     #(period_ns * ($urandom_range(90) + 5) / 100.0);
     core_rst_n = 1'b1;
+    check_core_release();
   endtask
 
-  task automatic aux_reset_pulse(input int length);
+  task automatic aux_reset_assert(input int length);
     #($urandom_range(900) / 100.0 + 0.05);
     aux_rst_n = 1'b0;
     repeat (length) @(posedge aux_clk);
     #($urandom_range(900) / 100.0 + 0.05);
     aux_rst_n = 1'b1;
+  endtask
+
+  // aux_contained stays low until the aux_clk edge AUX_STATUS_EDGE after the release
+  task automatic check_aux_release();
+    for (int count = 1; count < AUX_STATUS_EDGE; count++) begin
+      @(posedge aux_clk);
+      #1;
+      if (aux_contained !== 4'h0)
+        model.error($sformatf("aux_contained %b after edge %0d of the aux reset release", aux_contained, count));
+    end
+  endtask
+
+  task automatic aux_reset_pulse(input int length);
+    aux_reset_assert(length);
+    check_aux_release();
   endtask
 
   // Reset, links up, every port seen in RUN
@@ -1663,6 +1701,34 @@ module dpc_tb;
     repeat (4) @(posedge aux_clk);
     if (aux_contained !== 4'b0101)
       model.error($sformatf("aux_contained %b, expected 0101", aux_contained));
+
+    // Aux release at the minimum length, edge by edge. Port 3's error pin
+    // rises in the first cycle after the release, so its first sample is a
+    // level and no trigger. Port 1's rises just before the first edge that
+    // may take a rise, and contains it.
+    model.aux_reset_begin(aux_link_up);
+    aux_reset_assert(AUX_RESET_MIN);
+    aux_err_trigger[3] = 1'b1;
+    for (int count = 1; count <= AUX_TRIGGER_EDGE; count++) begin
+      @(posedge aux_clk);
+      #1;
+      if (aux_contained !== ((count >= AUX_STATUS_EDGE) ? 4'b0101 : 4'b0000))
+        model.error($sformatf("aux_contained %b after edge %0d of the aux reset release, expected %b", aux_contained,
+                              count, (count >= AUX_STATUS_EDGE) ? 4'b0101 : 4'b0000));
+      if (count == AUX_TRIGGER_EDGE - 1) begin
+        model.begin_containment(1);
+        aux_err_trigger[1] = 1'b1;
+      end
+    end
+    if (model.aux_reset_end(aux_link_up) != 4'b0000)
+      model.error("aux release case set up wrongly");
+    settle_after(1, FREEZE_BOUND);
+    wait_flush_done(1, 1000);
+    expect_reg(1, DW_STATUS, 32'h67, 32'h05, "error rise first sampled at the trigger edge");
+    expect_reg(3, DW_STATUS, 32'h1, 32'h0, "error level first sampled after the aux reset");
+    aux_err_trigger[1] <= 1'b0;
+    aux_err_trigger[3] <= 1'b0;
+    release_port(1, 1);
     release_port(2, 1);
     release_port(0, 0);
     link_up_port(0);
@@ -1673,6 +1739,24 @@ module dpc_tb;
       for (int i = 0; i < 8; i++)
         eg_txq[p].push_back('{random_read(p), 0});
     quiet_all(3000);
+
+    // A link that falls in the first cycle after an aux reset at the minimum
+    // length is first sampled as down, a fall from the level seen before
+    model.aux_reset_begin(aux_link_up);
+    aux_reset_assert(AUX_RESET_MIN);
+    aux_link_up[2] = 1'b0;
+    check_aux_release();
+    repeat (AUX_TRIGGER_EDGE) @(posedge aux_clk);
+    if (model.aux_reset_end(aux_link_up) != 4'b0100)
+      model.error("aux release link case set up wrongly");
+    settle_after(2, FREEZE_BOUND);
+    wait_flush_done(2, 1000);
+    expect_reg(2, DW_STATUS, 32'h67, 32'h01, "link down in the first cycle after the aux reset");
+    for (int p = 0; p < 4; p++)
+      if (p != 2)
+        expect_reg(p, DW_STATUS, 32'h1, 32'h0, "link up across the aux reset");
+    release_port(2, 0);
+    link_up_port(2);
 
     // A core reset inside a long aux reset finds the aux capture cleared, so
     // no link is seen and every slice stays in LINKDOWN until the aux side
