@@ -109,6 +109,31 @@ LINKDOWN        NP answered, P/Cpl   valid low                   accepted, disca
 reset           ready low            valid low                   ready low
 ==============  ===================  ==========================  =====================
 
+2.4 Completion latency
+----------------------
+
+An ingress completion whose key has one valid tracker entry reaches
+``fabricP_in_`` after the number of ``core_clk`` edges listed below, while
+``fabricP_in_ready`` is high. The count runs from the edge that takes the
+completion on ``portP_in_`` to the first edge that samples
+``fabricP_in_valid`` high with it, and depends on the slice clock gate and on
+egress traffic.
+
+==============================================================  ==========
+Condition                                                       Edges
+==============================================================  ==========
+nothing in flight, and no transfer on any stream of the port    10
+or configuration write to it in the 12 cycles before (slice
+clock gate closed)
+the previous ingress completion of the port was accepted 3 to   9
+10 cycles earlier, and nothing else is in flight
+egress descriptors of the port in flight, and no other ingress  at most 12
+descriptor
+==============================================================  ==========
+
+Egress traffic can take one write slot and one read slot of the shared queue
+RAM from the completion, which gives the last row.
+
 3 Descriptor format
 ===================
 

@@ -28,6 +28,20 @@ module dpc_tb;
   localparam int AUX_STATUS_EDGE  = 3;
   localparam int AUX_TRIGGER_EDGE = 6;
 
+  // Ingress completion latency at a slice whose clock gate is closed, and at
+  // one whose clock still runs for a completion accepted RUNNING_GAP_FIRST to
+  // RUNNING_GAP_LAST cycles earlier
+  localparam int LATENCY_GATED     = 10;
+  localparam int LATENCY_RUNNING   = 9;
+  localparam int RUNNING_GAP_FIRST = 3;
+  localparam int RUNNING_GAP_LAST  = 10;
+
+  // Ingress completion latency while egress picks share the queue RAM, and
+  // the sweep of the port NP credit's return after the completion's offer
+  localparam int LATENCY_SHARED   = 12;
+  localparam int PICK_DELAY_FIRST = -1;
+  localparam int PICK_DELAY_LAST  = 3;
+
   // Walk race sweeps: cycles from the software trigger's completion to the
   // rise of fabricP_in_ready, centred on where the design's walk meets a
   // completion, with several cycles of margin on each side
@@ -213,6 +227,10 @@ module dpc_tb;
   int           last_header_cycle [4];
   bit           measure_latency;
   int           worst_latency;
+  int           latency_expect [logic [55:0]];
+  int           latency_checked;
+  logic [55:0]  watch_desc    [4];
+  int           watch_latency [4];
   bit           record_rate;
   int           rate_start;
   int           rate_stamps [8][$];
@@ -452,15 +470,31 @@ module dpc_tb;
         end
 
         // ingress delivered to the fabric; latency counts edges from the portP_in_ transfer to the
-        // first edge that samples the descriptor valid on fabricP_in_, whose ready is held high
+        // first edge that samples the descriptor valid on fabricP_in_, whose ready is held high, and
+        // only completions that a test lists as uncontended count toward the figure
         if (fabric_in_valid[p] && fabric_in_ready[p]) begin
           if (measure_latency && is_cpl(fabric_in_desc[p]))
             for (int i = 0; i < model.in_fifo[p].size(); i++)
               if (model.in_fifo[p][i].desc == fabric_in_desc[p]) begin
-                if (cycle - model.in_fifo[p][i].cycle > worst_latency)
-                  worst_latency = cycle - model.in_fifo[p][i].cycle;
+                int latency;
+                latency = cycle - model.in_fifo[p][i].cycle;
                 if (trace_ports[p])
-                  $display("latency port %0d: %0d cycles", p, cycle - model.in_fifo[p][i].cycle);
+                  $display("latency port %0d: %0d cycles", p, latency);
+                if (latency_expect.exists(fabric_in_desc[p])) begin
+                  latency_checked++;
+                  if (latency > worst_latency)
+                    worst_latency = latency;
+                  if (latency != latency_expect[fabric_in_desc[p]])
+                    model.error($sformatf("port %0d: completion %014h took %0d cycles, expected %0d", p,
+                                          fabric_in_desc[p], latency, latency_expect[fabric_in_desc[p]]));
+                  latency_expect.delete(fabric_in_desc[p]);
+                end
+                break;
+              end
+          if (watch_latency[p] < 0 && fabric_in_desc[p] == watch_desc[p])
+            for (int i = 0; i < model.in_fifo[p].size(); i++)
+              if (model.in_fifo[p][i].desc == fabric_in_desc[p]) begin
+                watch_latency[p] = cycle - model.in_fifo[p][i].cycle;
                 break;
               end
           model.fabric_in_deliver(p, fabric_in_desc[p]);
@@ -1323,7 +1357,8 @@ module dpc_tb;
     end
   endfunction
 
-  // Uncontended completions, one in flight at a time, at awake and at clock-gated slices
+  // Uncontended completions at clock-gated slices, one in flight at a time,
+  // then pairs in which the second finds the slice clock running
   task automatic latency_port(input int p);
     for (int i = 0; i < 8; i++) begin
       logic [55:0] list [$];
@@ -1333,11 +1368,76 @@ module dpc_tb;
       build_completions(held[p].pop_front(), (i < 4) ? 0 : 100, 0, list);
       foreach (list[j]) begin
         wait_cycles((i % 2) ? 12 : 300);
+        latency_expect[list[j]] = LATENCY_GATED;
         in_txq[p].push_back('{list[j], 0});
         wait_cycles(30);
       end
       wait_answered(4'(1 << p), 500, "latency");
     end
+
+    for (int gap = RUNNING_GAP_FIRST; gap <= RUNNING_GAP_LAST; gap++) begin
+      logic [55:0] list [$];
+      int start;
+      held[p].delete();
+      eg_txq[p].push_back('{make_read(p, next_key(p), 256), 0});
+      wait_sent(p, 1, 500, "latency");
+      build_completions(held[p].pop_front(), 100, 0, list);
+      wait_cycles(60);
+      start = cycle;
+      latency_expect[list[0]] = LATENCY_GATED;
+      latency_expect[list[1]] = LATENCY_RUNNING;
+      in_txq[p].push_back('{list[0], start + 2});
+      in_txq[p].push_back('{list[1], start + 2 + gap});
+      wait_cycles(60);
+      for (int j = 2; j < list.size(); j++)
+        in_txq[p].push_back('{list[j], 0});
+      wait_answered(4'(1 << p), 500, "latency");
+    end
+  endtask
+
+  // A completion for CAM entry c meets the pick of a read to set c, whose
+  // number is the entry's. Set 40 fills both ways and every CAM entry, in
+  // entry order. The port's NP credit holds the read in the queue and returns
+  // a swept number of cycles after the completion is offered, so the pick
+  // moves one cycle per step. The egress side may take one write and one
+  // read slot of the queue RAM from the completion, and nothing else delays it.
+  task automatic latency_beside_pick(input int p);
+    dpc_request targets [$];
+    string pattern = "";
+    held[p].delete();
+    for (int i = 0; i < 2 + CAM_ENTRIES; i++)
+      eg_txq[p].push_back('{make_np(0, key_for_set(40, 19'h4_4000 + (p << 8) + i), 1, 1, 0, 0), 0});
+    wait_sent(p, 2 + CAM_ENTRIES, 1000, "completion beside a pick");
+    for (int i = 2; i < 2 + CAM_ENTRIES; i++)
+      targets.push_back(held[p][i]);
+    foreach (targets[c])
+      for (int delay = PICK_DELAY_FIRST; delay <= PICK_DELAY_LAST; delay++) begin
+        int start;
+        int sent = held[p].size();
+        dpc_request fresh;
+        logic [55:0] partial = make_cpl(0, targets[c].key, targets[c].lower, targets[c].remaining, 1);
+        port_np_low[p] = 1;
+        eg_txq[p].push_back('{make_read(p, key_for_set(c, 19'h4_5000 + (p << 8) + (c << 4) + delay - PICK_DELAY_FIRST), 16), 0});
+        wait_cycles(12);
+        start = cycle + 2;
+        watch_desc[p]    = partial;
+        watch_latency[p] = -1;
+        in_txq[p].push_back('{partial, start});
+        wait_cycles(2 + delay);
+        port_np_low[p] = 0;
+        wait_sent(p, sent + 1, 500, "completion beside a pick");
+        fresh = held[p].pop_back();
+        wait_cycles(30);
+        pattern = {pattern, $sformatf(" %0d", watch_latency[p])};
+        if (watch_latency[p] < 0 || watch_latency[p] > LATENCY_SHARED)
+          model.error($sformatf("port %0d: completion for CAM entry %0d beside a pick took %0d cycles, expected at most %0d",
+                                p, c, watch_latency[p], LATENCY_SHARED));
+        device_answer(p, fresh, 0);
+        wait_cycles(30);
+      end
+    $display("completion beside a pick, port %0d latencies:%s", p, pattern);
+    release_held(p, held[p].size());
+    wait_answered(4'(1 << p), 1000, "completion beside a pick");
   endtask
 
   task automatic test_latency();
@@ -1352,6 +1452,15 @@ module dpc_tb;
       latency_port(3);
     join
     measure_latency = 0;
+    fork
+      latency_beside_pick(0);
+      latency_beside_pick(1);
+      latency_beside_pick(2);
+      latency_beside_pick(3);
+    join
+    if (latency_expect.size() != 0 || latency_checked == 0)
+      model.error($sformatf("%0d completion latencies checked, %0d never seen", latency_checked,
+                            latency_expect.size()));
     $display("FIGURE cpl_latency_cycles %0d", worst_latency);
     quiet_all(1000);
   endtask
@@ -2454,6 +2563,8 @@ module dpc_tb;
       hold_port_eg[p]          = 0;
       hold_fabric_in[p]        = 0;
       hold_fabric_cpl[p]       = 0;
+      watch_desc[p]            = '0;
+      watch_latency[p]         = 0;
     end
     fill_np_pct   = 30;
     fill_cpl_pct  = 30;
@@ -2468,6 +2579,7 @@ module dpc_tb;
     rst_high_edges  = 0;
     measure_latency = 0;
     worst_latency   = 0;
+    latency_checked = 0;
     record_rate     = 0;
     rate_start      = 0;
     idle_watch      = 0;
