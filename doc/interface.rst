@@ -413,7 +413,11 @@ When neither is free it waits at the head of the NP list.
 A requester that ends a request by its own completion timeout and reuses the
 tag must not do so while a completion for the old request is already offered
 on ``fabricP_in_`` or ``fabricP_cpl_``. The block cannot tell such a completion
-from one for the new request.
+from one for the new request. The old request keeps its tracker entry until
+the new request's purge clears it, so a late completion of the old request
+that reaches the tracker is forwarded on ``fabricP_in_`` and never dropped
+while the new request is outstanding. It updates the old entry, or the new
+request's entry once that has been written, and either outcome is correct.
 
 8 Clocks and resets
 ===================

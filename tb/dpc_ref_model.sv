@@ -170,6 +170,10 @@ package dpc_ref_pkg;
     bit [3:0]    link_seen;
     bit          aux_in_reset;
 
+    // Keys of requests that their requester ended by timeout, with the cycle
+    // each was sent, until a request with the key terminates
+    int          timed_out_sent  [PORTS][int];
+
     int          cycle;
     int          errors;
     string       first_error;
@@ -224,6 +228,7 @@ package dpc_ref_pkg;
     // Core reset loses every request, queue entry and register
     function void core_reset();
       for (int p = 0; p < PORTS; p++) begin
+        timed_out_sent[p].delete();
         for (int i = 0; i < requests[p].size(); i++)
           if (requests[p][i].state == REQ_QUEUED || requests[p][i].state == REQ_SENT)
             requests[p][i].state = REQ_LOST;
@@ -293,10 +298,31 @@ package dpc_ref_pkg;
       return falls;
     endfunction
 
-    // The requester ended a request by its completion timeout
+    // The requester ended a request by its completion timeout. The block
+    // still holds its entry, so a late completion of it is forwarded, and it
+    // may be taken for a newer request with the same key.
     function void timeout_request(dpc_request r);
+      if (r.state == REQ_SENT)
+        timed_out_sent[r.port][r.key] = r.sent_cycle;
       if (r.state == REQ_SENT || r.state == REQ_QUEUED)
         r.state = REQ_LOST;
+    endfunction
+
+    function bit late_completion(int p, logic [55:0] d, int accepted);
+      int key = desc_key(d);
+      return timed_out_sent[p].exists(key) && timed_out_sent[p][key] < accepted;
+    endfunction
+
+    function void key_terminated(int p, int key);
+      if (timed_out_sent[p].exists(key))
+        timed_out_sent[p].delete(key);
+    endfunction
+
+    function bit key_open(int p, int key);
+      for (int i = 0; i < requests[p].size(); i++)
+        if ((requests[p][i].state == REQ_QUEUED || requests[p][i].state == REQ_SENT) && requests[p][i].key == key)
+          return 1;
+      return 0;
     endfunction
 
     function bit containment_possible(int p);
@@ -553,6 +579,10 @@ package dpc_ref_pkg;
         end else
           error($sformatf("port %0d: completion %014h of an outstanding request was dropped", p, it.desc));
       end else begin
+        if (late_completion(p, it.desc, it.cycle) && key_open(p, desc_key(it.desc)) && mode[p] == MODE_RUN &&
+            !it.optional)
+          error($sformatf("port %0d: late completion %014h of a timed-out request dropped while its key is in use",
+                          p, it.desc));
         if (!it.optional)
           unexpected_min[p]++;
         unexpected_max[p]++;
@@ -565,6 +595,8 @@ package dpc_ref_pkg;
     function void apply_completion(int p, dpc_item it);
       logic [55:0] d = it.desc;
       dpc_request r = find_sent(p, desc_key(d), it.cycle);
+      if (r == null && late_completion(p, d, it.cycle))
+        return;
       if (r == null) begin
         if (find_open_sent(p, desc_key(d)) != null)
           error($sformatf("port %0d: completion %014h from before its request was sent hit a reused entry", p, d));
@@ -579,6 +611,7 @@ package dpc_ref_pkg;
         r.state      = REQ_DONE;
         r.done_cycle = cycle;
         real_terminations[p]++;
+        key_terminated(p, r.key);
         prune_requests(p);
       end else begin
         r.remaining = cpl_bytes(d) - cpl_delivered(d);
@@ -657,6 +690,7 @@ package dpc_ref_pkg;
           r.state       = REQ_DONE;
           r.synthesized = 1;
           r.done_cycle  = cycle;
+          key_terminated(p, r.key);
           found = 1;
           break;
         end

@@ -42,6 +42,12 @@ module dpc_tb;
   localparam int PICK_DELAY_FIRST = -1;
   localparam int PICK_DELAY_LAST  = 3;
 
+  // Late completion race: tracker set, and the cycles from the new read's
+  // offer on fabricP_eg_ to the late completion's offer on portP_in_
+  localparam int LATE_SET         = 120;
+  localparam int LATE_DELTA_FIRST = -4;
+  localparam int LATE_DELTA_LAST  = 8;
+
   // Walk race sweeps: cycles from the software trigger's completion to the
   // rise of fabricP_in_ready, centred on where the design's walk meets a
   // completion, with several cycles of margin on each side
@@ -1519,6 +1525,65 @@ module dpc_tb;
     wait_answered(4'(1 << p), 500, "NP behind posted");
   endtask
 
+  // Read A of one set holds CAM entry 1 and its requester ends it by timeout.
+  // The device's late partial completion of A then races read B, which
+  // reuses A's key, takes CAM entry 0 and purges entry 1. Swept one cycle
+  // per step, the completion meets A's entry, both entries, or B's entry
+  // alone. It is never dropped, whichever entry it updates.
+  task automatic late_completion_race(input int p);
+    int set = LATE_SET;
+    string pattern = "";
+    dpc_request holder;
+    dev_mode[p] = 1;
+    held[p].delete();
+    for (int i = 0; i < 3; i++)
+      eg_txq[p].push_back('{make_read(p, key_for_set(set, 19'h3_8000 + (p << 8) + i), 64), 0});
+    wait_sent(p, 3, 500, "late completion setup");
+    holder = held[p].pop_back();
+
+    for (int delta = LATE_DELTA_FIRST; delta <= LATE_DELTA_LAST; delta++) begin
+      int key = key_for_set(set, 19'h3_9000 + (p << 8) + delta - LATE_DELTA_FIRST);
+      int start;
+      dpc_request old_request;
+      eg_txq[p].push_back('{make_read(p, key, 256), 0});
+      wait_sent(p, 3, 500, "late completion, old read");
+      old_request = held[p].pop_back();
+      model.timeout_request(old_request);
+
+      // CAM entry 0 frees when its holder completes
+      device_answer(p, holder, 0);
+      start = cycle;
+      while (holder.state != REQ_DONE && cycle - start < 200)
+        @(posedge core_clk);
+      wait_cycles(20);
+
+      start = cycle + 4;
+      watch_desc[p]    = make_cpl(0, key, 0, 256, 2);
+      watch_latency[p] = -1;
+      eg_txq[p].push_back('{make_read(p, key, 256), start});
+      in_txq[p].push_back('{watch_desc[p], start + delta});
+      wait_sent(p, 3, 500, "late completion, new read");
+      holder = held[p].pop_back();
+      wait_cycles(60);
+      pattern = {pattern, (watch_latency[p] < 0) ? "-" : (watch_latency[p] > LATENCY_SHARED) ? "r" : "."};
+    end
+    $display("late completion race port %0d: %s (r: rechecked)", p, pattern);
+    if (pattern[0] != "." || pattern[pattern.len() - 1] != ".")
+      model.error($sformatf("port %0d: late completion sweep does not start and end with a direct hit: %s", p, pattern));
+    else begin
+      int rechecked = 0;
+      for (int i = 0; i < pattern.len(); i++)
+        if (pattern[i] == "r")
+          rechecked++;
+      if (rechecked == 0)
+        model.error($sformatf("port %0d: no step of the late completion sweep met both entries: %s", p, pattern));
+    end
+    held[p].push_back(holder);
+    release_held(p, held[p].size());
+    wait_answered(4'(1 << p), 1000, "late completion");
+    dev_mode[p] = 0;
+  endtask
+
   task automatic test_conflict();
     int base = 19'h10000;
     int pass_count;
@@ -1566,6 +1631,11 @@ module dpc_tb;
     // is rechecked against every CAM entry and then dropped as unexpected
     for (int p = 0; p < 4; p++)
       in_txq[p].push_back('{make_cpl(0, key_for_set(3, 19'h7_7000 + p), 0, 4, 1), 0});
+
+    // Requester ID 0 and tag 0 give the all-zero key, which an unwritten or
+    // all-zero CAM word would carry; it must miss like any other
+    for (int p = 0; p < 4; p++)
+      in_txq[p].push_back('{make_cpl(0, 0, 0, 4, 1), 0});
     for (int p = 0; p < 4; p++) begin
       eg_txq[p].push_back('{make_read(p, key_for_set(77, base), 16), 0});
       if (p == 2)
@@ -1647,6 +1717,12 @@ module dpc_tb;
       np_behind_posted(0, 0, 0, pass_count);
       np_behind_posted(1, 1, 130, 0);
       np_behind_posted(2, 1, 130, 170);
+    join
+    fork
+      late_completion_race(0);
+      late_completion_race(1);
+      late_completion_race(2);
+      late_completion_race(3);
     join
     quiet_all(4000);
     for (int p = 0; p < 4; p++)
