@@ -48,6 +48,8 @@ module dpc_tb;
   localparam int LATE_DELTA_FIRST = -4;
   localparam int LATE_DELTA_LAST  = 8;
 
+  localparam int READBACK_SET     = 84;
+
   // Walk race sweeps: cycles from the software trigger's completion to the
   // rise of fabricP_in_ready, centred on where the design's walk meets a
   // completion, with several cycles of margin on each side
@@ -1232,10 +1234,65 @@ module dpc_tb;
                             p, first, last, in_cam ? "CAM" : "way", first_walk_win, completion_wins));
   endtask
 
+  // Partial updates of a way 0, a way 1 and a CAM entry of one set, pushed
+  // out of the landed-update buffers by three later writes to each, so the
+  // walk after an idle gap reads the updated words back from the RAM and CAM
+  task automatic readback_port(input int p);
+    int set = READBACK_SET;
+    dpc_request entries [$];
+    dev_mode[p] = 1;
+    held[p].delete();
+    for (int i = 0; i < 3; i++)
+      eg_txq[p].push_back('{make_np(0, key_for_set(set, 19'h2_8000 + (p << 8) + i), 5, 3, 0, 512), 0});
+    wait_sent(p, 3, 500, "readback");
+    for (int i = 0; i < 3; i++)
+      entries.push_back(held[p][i]);
+    foreach (entries[i])
+      in_txq[p].push_back('{make_cpl(0, entries[i].key, 0, 512, 4 + i), 0});
+    wait_cycles(60);
+    for (int i = 0; i < 6; i++)
+      eg_txq[p].push_back('{make_read(p, key_for_set(set + 1 + i % 3, 19'h2_9000 + (p << 8) + i), 64), 0});
+    for (int i = 0; i < 3; i++)
+      eg_txq[p].push_back('{make_read(p, key_for_set(set, 19'h2_a000 + (p << 8) + i), 64), 0});
+    wait_sent(p, 12, 800, "readback");
+    foreach (entries[i])
+      if (entries[i].remaining == 512)
+        model.error($sformatf("port %0d: readback entry %07h took no partial completion", p, entries[i].key));
+    wait_cycles(100);
+    trigger_software(p);
+    wait_answered(4'(1 << p), 2000, "readback walk");
+    wait_flush_done(p, 1000);
+    release_port(p, 1);
+    held[p].delete();
+    dev_mode[p] = 0;
+  endtask
+
+  // Every register file clock edge of the run must fall on a rising edge of
+  // core_clk, which a write or read gate clocked on the wrong phase breaks
+  task automatic clock_watch_start();
+    dpc_fault_pkg::core_half_ps     = longint'(period_ns * 500.0);
+    dpc_fault_pkg::watch_edges      = 0;
+    dpc_fault_pkg::watch_misaligned = 0;
+    dpc_fault_pkg::target           = dpc_fault_pkg::WATCH_TARGET;
+    dpc_fault_pkg::inject           = 1'b1;
+  endtask
+
+  task automatic clock_watch_stop();
+    dpc_fault_pkg::inject = 1'b0;
+    dpc_fault_pkg::target = "";
+    $display("clock watch: %0d register file clock edges", dpc_fault_pkg::watch_edges);
+    if (dpc_fault_pkg::watch_edges == 0)
+      model.error("clock watch saw no register file clock edge");
+    if (dpc_fault_pkg::watch_misaligned != 0)
+      model.error($sformatf("%0d register file clock edges off the rising edge of core_clk, the first %s",
+                            dpc_fault_pkg::watch_misaligned, dpc_fault_pkg::watch_first));
+  endtask
+
   task automatic test_race();
     int sweep_first [2];
     int sweep_last  [2];
     bring_up(4'hF);
+    clock_watch_start();
     for (int p = 0; p < 4; p++)
       fabric_cpl_ready_mode[p] = 0;
     fork
@@ -1256,6 +1313,12 @@ module dpc_tb;
       walk_race_sweep(0, 0, sweep_first[0], sweep_last[0]);
       walk_race_sweep(1, 1, sweep_first[1], sweep_last[1]);
     join
+    fork
+      readback_port(0);
+      readback_port(1);
+      readback_port(2);
+      readback_port(3);
+    join
     fill_np_pct   = 30;
     fill_cpl_pct  = 20;
     dev_delay_min = 2;
@@ -1269,6 +1332,7 @@ module dpc_tb;
       stress_port(3, 6);
     join
     quiet_all(2000);
+    clock_watch_stop();
     for (int p = 0; p < 4; p++)
       check_unexpected(p);
   endtask
@@ -2389,6 +2453,13 @@ module dpc_tb;
     cfg_write(1, DW_STATUS, 4'hF, 32'h0);
     cfg_write(1, DW_STATUS, 4'b1110, 32'hFFFF_FFFF);
     expect_reg(1, DW_STATUS, 32'hFFFF_FFFF, 32'h0, "status writes without a trigger");
+
+    // the writes and reads above reach port 1 alone
+    for (int p = 0; p < 4; p++)
+      if (p != 1) begin
+        expect_reg(p, DW_CONTROL, 32'hFFFF_FFFF, 32'h0001_0080, "after accesses to port 1");
+        expect_reg(p, DW_PORT, 32'h0000_FFFF, 32'h0, "after accesses to port 1");
+      end
 
     // trigger enable 00 masks aux_err_trigger
     aux_drive_err(1, 1'b1);
