@@ -463,6 +463,14 @@ Reset           Edge   Event
 ``aux_rst_n``   6      from here a rise of ``aux_err_trigger`` triggers as usual
 ==============  =====  ==================================================================
 
+A link that falls near the end of a core reset alone is seen as follows. Take
+the first rising edge of ``core_clk`` after the ``aux_clk`` edge that first
+samples ``aux_link_up`` low, and number it among the ``core_clk`` edges after
+``core_rst_n`` rises. At the first edge or earlier the slice stays in
+LINKDOWN and takes no trigger. At the third edge or later the fall is a
+trigger with the link-down reason. At the second edge either outcome is
+correct, because the core synchronizer may take the level one edge later.
+
 The core minimum covers two synchronizer stages, the per-slice reset stage,
 the clock-gate enable latency and the reset edge itself, with margin. Memory
 contents are not cleared by reset. A word that was never written after reset

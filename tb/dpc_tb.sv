@@ -28,6 +28,10 @@ module dpc_tb;
   localparam int AUX_STATUS_EDGE  = 3;
   localparam int AUX_TRIGGER_EDGE = 6;
 
+  // A link fall whose first core_clk edge after its aux sample is this edge
+  // of the core reset release, or a later one, triggers
+  localparam int CORE_FALL_EDGE = 3;
+
   // Ingress completion latency at a slice whose clock gate is closed, and at
   // one whose clock still runs for a completion accepted RUNNING_GAP_FIRST to
   // RUNNING_GAP_LAST cycles earlier
@@ -82,6 +86,7 @@ module dpc_tb;
   logic core_rst_n = 1'b0;
   logic aux_rst_n  = 1'b0;
   real  aux_phase;
+  realtime core_release_time;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -874,6 +879,18 @@ module dpc_tb;
     model.settle_run(p);
   endtask
 
+  // Number of the first core_clk rising edge after a time, or -1 for a time
+  // that falls on an edge
+  function automatic int core_edge_after(realtime at);
+    longint at_ps   = longint'(at * 1000.0);
+    longint half_ps = longint'(period_ns * 500.0);
+    if (at_ps < half_ps)
+      return 0;
+    if ((at_ps - half_ps) % (2 * half_ps) == 0)
+      return -1;
+    return int'((at_ps - half_ps) / (2 * half_ps)) + 1;
+  endfunction
+
   // Every ready output is low in the three cycles after the release and
   // high from the fourth core_clk edge, so that edge five can take a transfer
   task automatic check_core_release();
@@ -894,6 +911,7 @@ module dpc_tb;
     wait_cycles(length);
     #(period_ns * ($urandom_range(90) + 5) / 100.0);
     core_rst_n = 1'b1;
+    core_release_time = $realtime;
     check_core_release();
   endtask
 
@@ -2041,10 +2059,10 @@ module dpc_tb;
     cfg_read(p, DW_STATUS, status);
     cfg_read(p, DW_PORT, portreg);
     if (must_fall && (!status[0] || status[6:1] != 6'h00))
-      model.error($sformatf("port %0d: link fall across an aux reset left status %02h, expected a link-down trigger",
+      model.error($sformatf("port %0d: link fall across a reset left status %02h, expected a link-down trigger",
                             p, status[6:0]));
     if (must_hold && status[0])
-      model.error($sformatf("port %0d: status %02h after an aux reset with the link up throughout", p, status[6:0]));
+      model.error($sformatf("port %0d: status %02h after a reset, expected no trigger", p, status[6:0]));
     if (status[0]) begin
       if (status[6:1] != 6'h00 && status[6:1] != 6'h13)
         model.error($sformatf("port %0d: trigger reason %02h after a link fall", p, status[6:1]));
@@ -2081,6 +2099,11 @@ module dpc_tb;
       int kind = k % 3;
       int step = k / 3;
       int software_port = -1;
+      realtime fall_time;
+      realtime sample_time;
+      int sample_edge;
+      bit [3:0] must_fall;
+      bit [3:0] must_hold;
       for (int q = 0; q < 4; q++) begin
         fab_fill[q] = 1;
         dev_fill[q] = 1;
@@ -2103,8 +2126,29 @@ module dpc_tb;
           // link fall swept across the end of the reset, one core cycle per step
           wait_cycles((kind == 1) ? 10 * AUX_RESET_MIN - 4 + step : CORE_RESET_MIN - 6 + step);
           aux_link_up[p] <= 1'b0;
+          fall_time = $realtime;
+          @(posedge aux_clk);
+          sample_time = $realtime;
         end
       join
+
+      // Outcome of the fall: after a core reset alone it triggers when the
+      // core_clk edge after its aux sample is the third edge of the core
+      // release or later, and not at the first or earlier. The second may go
+      // either way, and so may every fall across both resets.
+      must_fall = '0;
+      must_hold = '0;
+      sample_edge = core_edge_after(sample_time);
+      for (int q = 0; q < 4; q++)
+        if (q != p)
+          must_hold[q] = (kind != 1) || (q != software_port);
+      if (kind == 1)
+        must_fall[p] = 1'b1;
+      if (kind == 0 && sample_time > fall_time && sample_edge >= 0) begin
+        int number = sample_edge - core_edge_after(core_release_time) + 1;
+        must_fall[p] = number >= CORE_FALL_EDGE;
+        must_hold[p] = number < CORE_FALL_EDGE - 1;
+      end
       for (int q = 0; q < 4; q++) begin
         fab_fill[q] = 0;
         dev_fill[q] = 0;
@@ -2115,7 +2159,7 @@ module dpc_tb;
         held[q].delete();
       wait_cycles(300);
       for (int q = 0; q < 4; q++)
-        recover_port(q, kind == 1 && q == p, kind == 1 && q != p && q != software_port);
+        recover_port(q, must_fall[q], must_hold[q]);
       wait_answered(4'hF, 3000, "reset sweep");
       wait_cycles(100);
     end
