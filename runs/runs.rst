@@ -21,6 +21,8 @@ Run 04 is the mutation check of the bench, run 08 gathers the hand-off views
 of the run 06 layout, and run 10 is a review of the repository against the
 project's rules, so none of them has layout figures. Run 09 recorded no
 overflow or router marker count, and its routing and DRC checks passed.
+Run 07 repeats the mutation check on the extended bench and has no layout
+figures either.
 
 Three files in this folder are generated or copied from reports. The
 sign-off command writes ``signoff.csv`` when it runs with ``--record`` (runs
