@@ -47,7 +47,7 @@
     "top": "dpc_tb",
     "files": [
       "tb/dpc_fault_pkg.sv",
-      "tb/dpc_ref_model.sv",
+      "tb/dpc_ref_pkg.sv",
       "tb/dpc_tb.sv"
     ],
     "inc": [],
@@ -69,7 +69,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "tb/dpc_ref_model.sv",
+  "model": "tb/dpc_ref_pkg.sv",
   "macros": [
     "fakeregfile_128x64"
   ],

@@ -382,9 +382,12 @@ module dpc_tb;
     build_completions(b, 100, 0, lb);
     build_completions(c, 100, 0, lc);
     while (la.size() + lb.size() + lc.size() > 0) begin
-      if (la.size() > 0) in_txq[p].push_back('{la.pop_front(), not_before});
-      if (lb.size() > 0) in_txq[p].push_back('{lb.pop_front(), not_before});
-      if (lc.size() > 0) in_txq[p].push_back('{lc.pop_front(), not_before});
+      if (la.size() > 0)
+        in_txq[p].push_back('{la.pop_front(), not_before});
+      if (lb.size() > 0)
+        in_txq[p].push_back('{lb.pop_front(), not_before});
+      if (lc.size() > 0)
+        in_txq[p].push_back('{lc.pop_front(), not_before});
     end
   endfunction
 
@@ -1811,7 +1814,7 @@ module dpc_tb;
       check_unexpected(p);
   endtask
 
-  // Core reset alone in mid-traffic, then a sleeping slice with entries across a reset
+  // Core reset alone in mid-traffic, then a gated slice with entries across a reset
   task automatic test_core_reset();
     bit [31:0] data;
     bring_up(4'hF);
@@ -1847,11 +1850,11 @@ module dpc_tb;
     wait_cycles(500);
     quiet_all(4000);
 
-    // port 2 asleep with ten reads outstanding
+    // port 2 gated with ten reads outstanding
     dev_mode[2] = 1;
     for (int i = 0; i < 10; i++)
       eg_txq[2].push_back('{make_read(2, next_key(2), rand_range(4, 64)), 0});
-    wait_sent(2, 10, 500, "sleeping slice");
+    wait_sent(2, 10, 500, "gated slice");
     wait_cycles(400);
     core_reset_pulse(CORE_RESET_MIN);
     wait_cycles(SETTLE_CYCLES);

@@ -287,7 +287,7 @@ module dpc_tracker_tb;
   // Cases
   // ==========================================================================
 
-  // R19: CAM entry 3 tracks tag 4 and an upset makes its stored key read as
+  // CAM entry 3 tracks tag 4 and an upset makes its stored key read as
   // tag 5, which sits in way 0 of its own set. Tag 5's completion must retire
   // way 0 and leave entry 3, and tag 4's completion must still find entry 3.
   task automatic case_false_hit();
@@ -332,7 +332,7 @@ module dpc_tracker_tb;
     forwarded.delete();
   endtask
 
-  // R10: an upset in a key bit of CAM entry 5 makes the one-cycle match miss.
+  // An upset in a key bit of CAM entry 5 makes the one-cycle match miss.
   // The partial completion must find the entry through the recheck and the
   // last completion must retire it.
   task automatic case_false_miss();

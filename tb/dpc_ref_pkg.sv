@@ -1,5 +1,5 @@
 // ============================================================================
-// dpc_ref_model.sv  Transaction-level reference model of dpc_unit
+// dpc_ref_pkg.sv  Transaction-level reference model of dpc_unit
 // ============================================================================
 
 package dpc_ref_pkg;
