@@ -68,16 +68,16 @@ reason it was not.
    * - ``tb/dpc_ref_model.sv:5``
      - The file declares the package ``dpc_ref_pkg``, so file and unit names
        differ.
-     - listed: testbench file
+     - fixed after the review: the file is now ``tb/dpc_ref_pkg.sv``
    * - ``tb/dpc_tb.sv:346`` to ``348``
      - An ``if`` and its statement share a line, three times.
-     - listed: testbench file
+     - fixed after the review
    * - ``tb/dpc_tb.sv:1509``, ``1545``, ``1549``
      - "sleeping slice" and "asleep" for a slice whose clock gate is closed.
-     - listed: testbench file
+     - fixed after the review: gated
    * - ``tests/tracker/dpc_tracker_tb.sv:290``, ``335``
      - Comments refer the reader to design review findings R19 and R10.
-     - listed: testbench file
+     - fixed after the review
    * - ``scripts/bench.sh``
      - The top-level testbench runs on the RTL in Verilator alone. The team's
        simulator, which serves that step, runs only the netlist, reset and
@@ -92,17 +92,20 @@ reason it was not.
      - Four commands and seven options of the layout tool that OpenROAD 26Q2
        rejects. The tools document stated that the layout scripts use
        OpenROAD's commands alone.
-     - listed: the commands stay, so that the layout does not change.
-       Section 4 of the Tools document now names each one.
+     - fixed after the review: the layout scripts call the procedures of
+       ``tools/layout_hooks.tcl``, which holds these commands, and every
+       stage key holds that file. The layout rebuilt from the new scripts
+       gave a DEF identical to the one before. Section 4 of the Tools
+       document lists the procedures.
    * - ``Makefile:71``, ``72``, ``87``, ``99``
      - Each tool is asked for its version with that tool's own option,
        outside ``tools/``.
-     - listed: the Makefile is outside this review's edits. A version command
-       per tool in ``tools/tools.mk`` would serve.
+     - fixed after the review: the tools include holds both version
+       queries
    * - ``checks.mk:9``
      - The layout command line is written out again, although
        ``tools/tools.mk`` holds it.
-     - listed: comments only may change here
+     - fixed after the review: the tools include holds it
    * - ``checks.mk:93``, ``99``, ``102``, ``105``, ``144``, ``145``
      - Scripts in ``tools/`` are called by path, though ``tools/tools.mk``
        names one of them as ``BENCH_ACTIVITY``.
@@ -191,7 +194,9 @@ reason it was not.
        7.36 mV on VDD of run 06 exceeds the half. The RAM power of the IR
        analysis is given as 48 mW (specification and design review R14),
        81.4 mW (integration notes) and 40 mW (``flow/handoff_ir.tcl``).
-     - listed: the share of the limit needs a decision, then one statement
+     - fixed after the review: the 2% limit is the block's own, the grid
+       aims at half of it, and the specification gives the RAM power that
+       sign-off uses
    * - DPC Unit Design Review, section 1
      - The review was told as the work of named roles.
      - fixed: passive, and the short citations Specification and Interface
@@ -211,7 +216,7 @@ reason it was not.
        figure that run 09 settled, and the hand-off views are placed in
        ``build/flow`` although ``make handoff`` gathers them in
        ``build/handoff``.
-     - listed: the README is to be rewritten
+     - fixed after the review, in the README's rewrite
    * - Run records
      - The table had no row for run 09, and the generated files of the
        folder were not said to be generated.
