@@ -28,7 +28,7 @@ south edges.
 
 Each instance is one flat hard block with twelve SRAM macros inside. The
 outline is fixed at 224.208 x 140.940 um (31,600 um2, aspect 1.59), which is
-the die area of the final DEF and the size in the abstract of run 06 of the run
+the die area of the final DEF and the size in the abstract of run 09 of the run
 records. The core lies 1.08 um inside the outline on all sides and measures
 222.048 x 138.780 um.
 
@@ -44,7 +44,7 @@ counted from the block origin. The origin must therefore lie on a multiple of
 -----------
 
 The block has 1,638 signal pins and two supply pins. The counts below were
-taken from the abstract of run 06 by a query over its pin shapes, and the DEF
+taken from the abstract of run 09 by a query over its pin shapes, and the DEF
 of the same run gives the same count on each edge. The groups are listed in
 order along each edge, with the span of their pin centres along that edge (x
 for the north and south edges, y for the west edge, in um from the origin).
@@ -112,7 +112,7 @@ switching wires off the tracks beside the clock pin.
 3.1 Obstructions
 ----------------
 
-The abstract of run 06 obstructs M1 to M9 over the whole outline, from (0, 0)
+The abstract of run 09 obstructs M1 to M9 over the whole outline, from (0, 0)
 to (224.208, 140.940), and the six threshold-voltage implant layers (LVTN,
 LVTP, RVTN, RVTP, SLVTN, SLVTP) over the same box. No cut layer is obstructed,
 and the Pad layer above M9 is free. No chip signal can cross the block, and
@@ -123,13 +123,13 @@ are not part of the abstract.
 The abstract carries no antenna figures (gate or diffusion area at the pins),
 so an antenna check of the chip cannot judge the wires that end at the block.
 Inside the block each input reaches the logic through a buffer (the port buffer
-check of the sign-off run of run 06).
+check of the sign-off run of run 09).
 
 3.2 Supply pins and grid
 ------------------------
 
 The block has one supply (VDD, 0.70 V at TT) and one ground (VSS). The supply
-pins in the abstract of run 06 are listed below.
+pins in the abstract of run 09 are listed below.
 
 =====  =====  ===================================  ==========  ==========================================
 Net    Layer  Shapes                               Size (um)   Position (um)
@@ -173,15 +173,15 @@ the M9 supply pins to the cells. That limit belongs to the block alone. The
 drop of the chip grid from the bumps to these pins comes on top of it and is
 budgeted by the chip.
 
-The sign-off IR report of run 06 gives the drops below. That analysis held the
+The sign-off IR report of run 09 gives the drops below. That analysis held the
 whole length of every M9 strap at the supply, and loaded the grid with the
-power of the workload run at TT, 118.7 mW per instance.
+power of the workload run at TT, 120.4 mW per instance.
 
 =====  ==========  ===============  =====
 Rail   Worst drop  Share of 0.70 V  Limit
 =====  ==========  ===============  =====
-VDD    7.36 mV     1.05%            2%
-VSS    7.23 mV     1.03%            2%
+VDD    7.38 mV     1.05%            2%
+VSS    7.24 mV     1.03%            2%
 =====  ==========  ===============  =====
 
 Both figures are estimates, because the RAM power in that run rests on the
@@ -211,8 +211,8 @@ The two clocks are asynchronous and are not timed against each other. All
 crossings between them lie inside the block. Each clock drives a tree inside
 the block, and the chip tree ends at the pin.
 
-The insertion delays below belong to the final layout of run 06. The mean is
-the clock arrival of the sign-off report of run 06, the midpoint of early and
+The insertion delays below belong to the final layout of run 09. The mean is
+the clock arrival of the sign-off report of run 09, the midpoint of early and
 late arrival over the registers of the clock, and the port budgets count from
 it. The earliest and latest sink arrivals were measured on the same layout in a
 timing session of one corner, with extracted parasitics, the Grade 1 derates
@@ -223,10 +223,10 @@ Liberty view for a 40 ps edge at the pin.
 =============  ======  =========  =============  ===========  ======================
 Clock          Corner  Mean (ps)  Earliest (ps)  Latest (ps)  Liberty min, max (ps)
 =============  ======  =========  =============  ===========  ======================
-``core_clk``   SS      345.5      292.6          401.4        300.6, 350.1
-``core_clk``   FF      201.8      170.4          235.4        177.4, 209.3
-``aux_clk``    SS      142.5      127.1          159.8        127.8, 135.4
-``aux_clk``    FF      86.9       78.1           97.2         80.8, 86.0
+``core_clk``   SS      359.3      301.2          423.6        314.3, 373.4
+``core_clk``   FF      209.7      178.1          245.5        187.4, 219.7
+``aux_clk``    SS      141.1      125.9          157.7        127.4, 134.6
+``aux_clk``    FF      86.0       77.5           96.9         80.5, 86.0
 =============  ======  =========  =============  ===========  ======================
 
 The earliest and latest sinks are flip-flops at both corners, and none of these
@@ -239,19 +239,19 @@ The chip tree must allow for the following:
 * The port budgets of section 6.1 count from the mean arrival. The chip tree
   therefore clocks the registers of the fabric and of the port link layers at
   the time of that mean, which makes the tree end at ``core_clk`` one mean
-  insertion delay (345.5 ps at SS, 201.8 ps at FF) before its other sinks. Any
+  insertion delay (359.3 ps at SS, 209.7 ps at FF) before its other sinks. Any
   difference between the two comes out of the budgets. The registers behind the
-  pins lie within 12.8 ps of the mean at SS (port skew check of the sign-off
-  run of run 06).
+  pins lie within 17.9 ps of the mean at SS (port skew check of the sign-off
+  run of run 09).
 * The spread between earliest and latest sink is inside the block and is
   covered by its sign-off. The Liberty view gives it without derates, and the
   chip timing applies the chip derates to the clock tree path of the view.
-* The clock slew check of run 06 (worst 40.0 ps at SS against the 45 ps limit)
+* The clock slew check of run 09 (worst 43.2 ps at SS against the 45 ps limit)
   was made with the ``BUFx2_ASAP7_75t_R`` driver at each clock pin, which gives
-  an edge of 30.9 ps at ``core_clk`` and 29.1 ps at ``aux_clk`` at SS. The chip
+  an edge of 24.2 ps at ``core_clk`` and 27.7 ps at ``aux_clk`` at SS. The chip
   tree must deliver an edge no slower than that. A 40 ps edge delays the tree
   by about 10 ps at SS over an ideal one (Liberty view).
-* The clock pins load the chip tree with 3.40 fF (``core_clk``) and 3.13 fF
+* The clock pins load the chip tree with 2.49 fF (``core_clk``) and 2.96 fF
   (``aux_clk``) at SS, as the Liberty view gives them.
 * Both instances take ``core_clk`` from one branch of the chip tree, since they
   share the fabric. No path runs between them, and the skew between their pins
@@ -403,7 +403,7 @@ ns clocks in these modes.
 
 ``scan_en`` and ``test_mode`` are held by case analysis in all three modes, and
 no timing report of sign-off covers their trees. Their delays, and those of the
-reset pins in the test modes, were measured on the final layout of run 06 at
+reset pins in the test modes, were measured on the final layout of run 09 at
 SS, in a timing session of the shift mode with the case analysis lifted and
 with the derates and the pin driver of the constraints. The settling time is
 the latest arrival at a load plus the setup time of that load, counted from the
@@ -413,21 +413,21 @@ which only adds margin.
 ==============  ================================  =========  =========  ========
 Signal          Tree and loads                    Latest     Setup      Settling
 ==============  ================================  =========  =========  ========
-``scan_en``     2,817 buffers to 24,181 scan      839.9 ps   66.8 ps    906.7 ps
+``scan_en``     2,838 buffers to 24,181 scan      887.9 ps   50.1 ps    938.0 ps
                 flip-flops and 2,016 clock gates
-``test_mode``   7 buffers to the two bypass       825.7 ps   23.4 ps    849.1 ps
+``test_mode``   8 buffers to the two bypass       892.9 ps   35.1 ps    928.0 ps
                 gates of the reset synchronizers
-                (144.8 ps), then the reset trees
-``core_rst_n``  reset tree through the bypass     652.8 ps   23.4 ps    676.2 ps
-``aux_rst_n``   reset tree through the bypass     219.6 ps   27.6 ps    247.2 ps
+                (198.4 ps), then the reset trees
+``core_rst_n``  reset tree through the bypass     671.7 ps   35.1 ps    706.8 ps
+``aux_rst_n``   reset tree through the bypass     220.3 ps   27.5 ps    247.8 ps
 ==============  ================================  =========  =========  ========
 
 From these figures each of the four signals changes only between 0.5 ns and 4
 ns after a rising edge of its clock at the pin (``aux_clk`` for ``aux_rst_n``,
 ``core_clk`` for the others). The upper bound is the test budget of the pins,
 after which the slowest signal still settles 5.1 ns before the next edge. The
-lower bound covers the latest register clock arrival (401.4 ps at SS, section
-4) less the earliest arrival of any of the four at a load (4.5 ps for
+lower bound covers the latest register clock arrival (423.6 ps at SS, section
+4) less the earliest arrival of any of the four at a load (3.2 ps for
 ``test_mode`` at SS), so that no change reaches a register before the clock
 edge that it follows. ``test_mode`` is set before the first shift edge and held
 for the whole test.
@@ -448,7 +448,7 @@ does so during shift, inside the window of section 7.1.
 ---------------
 
 The block has 16 scan chains from ``scan_in[n]`` to ``scan_out[n]``, with the
-lengths below from the scan shift simulation of run 06, which shifted through
+lengths below from the scan shift simulation of run 09, which shifted through
 every chain without an error.
 
 ==========  ============  ===========================
