@@ -517,26 +517,27 @@ chip reads them. The facts below bear on their use.
   model leaves out the bounds on the crossings into the synchronizers, which
   lie inside the block.
 
-The SS Liberty view was timed at the budgets of section 6.1, counted from the
-same register clock arrival as in the layout, and compared with the layout at
-every timed pin of the functional mode. The table gives the budget and the
-worst setup slack of each group, all in ps.
+The SS Liberty view of the release build (run 11) was timed at the budgets
+of section 6.1, counted from the same register clock arrival as in the
+layout, and compared with the layout at every timed pin of the functional
+mode. The table gives the budget and the worst setup slack of each group,
+all in ps.
 
 ==============  ======  ================  ================  ================
 Pins            Budget  Inputs, layout    Outputs, layout   Outputs, Liberty
                         and Liberty
 ==============  ======  ================  ================  ================
-port side       380     101.0 / 101.6     54.0              31.5
-fabric links    475     27.1 / 27.8       98.9              60.2
-completions     475     46.2 / 46.8       82.8              44.2
-configuration   520     68.3 / 69.0       133.2             95.0
-triggers        4000    5761.8 / 5762.5   5718.0            5697.7
+port side       380     107.0 / 107.4     59.0              38.8
+fabric links    475     30.1 / 30.6       63.6              44.7
+completions     475     33.0 / 33.4       63.7              44.8
+configuration   520     50.1 / 50.5       119.0             100.4
+triggers        4000    5789.6 / 5790.2   5714.6            5694.6
 ==============  ======  ================  ================  ================
 
 The comparison sets the chip's Grade 1 cell derates, as the chip does. The
-setup arcs of the inputs agree with the layout within 0.7 ps. The derated
+setup arcs of the inputs agree with the layout within 0.8 ps. The derated
 clock-to-output arcs agree with the layout's arrivals within 4 ps. At the
-outputs the view reads up to 68 ps less slack than the layout, because the
+outputs the view reads up to 31 ps less slack than the layout, because the
 chip's timer cannot take back the pessimism of the clock tree that an output
 arc shares with the budget's reference register. The view is therefore
 conservative at every output.
