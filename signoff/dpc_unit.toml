@@ -14,9 +14,9 @@ synth = "$layout/1_synth.v"
 def   = "$layout/6_final.def"
 gds   = "$layout/6_final.gds"
 
-# ============================================================================
+# ----------------------------------------------------------------------------
 # Modes
-# ============================================================================
+# ----------------------------------------------------------------------------
 
 [[mode]]
 name = "func"
@@ -30,9 +30,9 @@ sdc  = ["constraints/shift.sdc"]
 name = "capture"
 sdc  = ["constraints/capture.sdc"]
 
-# ============================================================================
+# ----------------------------------------------------------------------------
 # Timing
-# ============================================================================
+# ----------------------------------------------------------------------------
 
 # Scan pins are idle in the functional mode but still timed there, at the
 # fabric budget on the core clock (the aux chain at the aux pins' budget)
@@ -42,26 +42,26 @@ modes     = ["func"]
 input_ns  = [0.0, 0.476]
 output_ns = [0.0, 0.476]
 
-# ============================================================================
+# ----------------------------------------------------------------------------
 # Macros
-# ============================================================================
+# ----------------------------------------------------------------------------
 
 # The kit's shipped model of this register file has other port names
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["model/fakeregfile_128x64.sv"]
 
-# ============================================================================
+# ----------------------------------------------------------------------------
 # Power
-# ============================================================================
+# ----------------------------------------------------------------------------
 
 [power]
 mode     = "func"
 workload = "test=workload,seed=1,offset=0"
 
-# ============================================================================
+# ----------------------------------------------------------------------------
 # Crossings
-# ============================================================================
+# ----------------------------------------------------------------------------
 
 # Each slice's DPC Trigger Status crosses into the aux clock, and the aux pin
 # captures cross into the core clock, each through a two-flop dpc_sync
@@ -96,18 +96,60 @@ modes  = ["capture", "shift"]
 from   = ["core_rst_n", "aux_rst_n"]
 reason = "test mode bypasses the reset synchronizers so that the tester controls reset"
 
-# The core reset synchronizer asserts asynchronously, and its output gates the
-# link handshakes so that they fall with the reset itself. Synthesis shares
-# that gate with the slices' own accept logic, so the assertion reaches those
-# flops as it reaches the pins; the release stays synchronous.
+# The core reset synchronizer's output clears asynchronously with core_rst_n,
+# and every flop below takes it as a synchronous reset or load. A capture at
+# the assertion edge may take either value, so the next edge, with the reset
+# still held for its 16-cycle minimum, loads the reset value cleanly. The
+# release stays synchronous through the synchronizer.
+
+# Reset stages, a copy of the reset one cycle later: a miss shifts the
+# internal reset by one cycle within the minimum length
 [[crossing]]
 scheme = "other"
+modes  = ["func"]
 from   = ["core_rst_n"]
-reason = "asynchronous assertion of the synchronized core reset on the link handshakes; release is synchronous"
+to     = ["g_port[*].u_port.reset_q", "u_cfg.reset"]
+reason = "reset pipeline stage, reloaded with the held reset at the next edge"
 
-# ============================================================================
+# Clock enables rise with the reset: a miss keeps a gated clock closed for one
+# more cycle, and the held reset opens it at the next edge
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["g_port[*].u_port.slice_clk_en", "u_cfg.shared_clk_en"]
+reason = "clock-gate enables set by the held reset at the next edge"
+
+# Link stages and handshake flops clear on the reset. The ready and valid pins
+# are ANDed with the synchronizer's output, so they fall in the same event
+# and no transfer is offered or taken on a value captured at the assertion
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["g_port[*].u_port.cpl_skid_valid_q", "g_port[*].u_port.eg_head_valid_q",
+          "g_port[*].u_port.eg_out_skid_valid_q", "g_port[*].u_port.eg_skid_valid_q",
+          "g_port[*].u_port.in_head_valid_q", "g_port[*].u_port.in_out_skid_valid_q",
+          "g_port[*].u_port.in_skid_valid_q", "g_port[*].u_port.fabric_cpl_valid",
+          "g_port[*].u_port.fabric_eg_np_ready", "g_port[*].u_port.fabric_eg_ready",
+          "g_port[*].u_port.fabric_in_valid", "g_port[*].u_port.port_eg_valid",
+          "g_port[*].u_port.port_in_ready", "g_port[*].u_port.port_np_credit_q",
+          "u_cfg.stage[*]", "u_cfg.cfg_req_ready", "u_cfg.cfg_cpl_valid"]
+reason = "link stages cleared by the held reset, with their pins gated low by the same assertion"
+
+# Link and error levels load on every cycle of the reset, and link_seen
+# clears: a wrong capture is replaced at the next edge, and no trigger is
+# taken in reset
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["g_port[*].u_port.link_up_q", "g_port[*].u_port.err_trigger_q", "u_aux.link_seen[*]"]
+reason = "levels reloaded or cleared by the held reset at the next edge, with no trigger in reset"
+
+# ----------------------------------------------------------------------------
 # Scan
-# ============================================================================
+# ----------------------------------------------------------------------------
 
 # Scan flops, their chains and the clock gates' test enables are added in the
 # layout flow; the RTL only declares the scan pins
@@ -117,9 +159,9 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
 
-# ============================================================================
+# ----------------------------------------------------------------------------
 # Structure
-# ============================================================================
+# ----------------------------------------------------------------------------
 
 # Configuration request bits that no register of the DPC capability or the
 # vendor capability holds: write data 19 to 31 but 22, the reserved field 38
