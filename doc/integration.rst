@@ -186,9 +186,10 @@ VSS    7.24 mV     1.03%            2%
 
 Both figures are estimates, because the RAM power in that run rests on the
 typical-only RAM model. Each RAM was loaded with its power from that model
-under the workload plus a fixed 4 mW, 81.4 mW for the twelve, where the DPC
-Unit Specification (section 7.3) sets 40 mW. The figures are therefore on the
-high side. A chip grid that reaches the M9 straps only at their ends adds the
+under the workload (5.2 mW for a queue RAM, 1.2 to 2.0 mW for a way RAM, 33.4
+mW for the twelve in the sign-off power run of the release 1.0 build) plus a
+fixed 4 mW for each instance, 81.4 mW in all, where the DPC Unit Specification
+(section 7.3) states 40 mW. The figures are therefore on the high side. A chip grid that reaches the M9 straps only at their ends adds the
 drop along the straps themselves, which these figures do not contain. No
 analysis of that case was run.
 

@@ -719,10 +719,14 @@ reads 7.38 mV (1.05%) on VDD and 7.24 mV (1.03%) on VSS, both at the queue
 RAM of port 1.
 
 The requirements fix the macro loads at 4 mW for each tracker RAM and 2 mW
-for each queue RAM, 40 mW in all. Sign-off takes each RAM's power instead from
-its typical-only Liberty view at the workload's activity, 81.4 mW for all
-twelve in run 09, and adds no fixed macro power. The IR figures therefore rest
-on about twice the stated RAM load, and they are estimates.
+for each queue RAM, 40 mW in all. Sign-off loads each RAM with two parts. The
+first is its power from the typical-only Liberty view at the workload's
+activity, 33.4 mW for the twelve in the release 1.0 build (run 11): 5.2 mW for
+each queue RAM, 1.8 to 2.0 mW for each way 0 RAM and 1.2 to 1.3 mW for each
+way 1 RAM. The second is the fixed macro power of the sign-off limits, 4 mW for
+every instance of the RAM master, queue RAMs included, 48 mW in all. The
+twelve RAMs thus count 81.4 mW, about twice the stated load, so the IR figures
+are estimates on the high side.
 
 7.4 Clock structure
 -------------------
