@@ -79,9 +79,9 @@ module dpc_flush
   logic              release_now;
   logic [3:0]        answer_free;
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Slice state
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   assign trigger_run   = trigger_link_down || trigger_error || trigger_software || trigger_ecc;
   assign trigger_down  = trigger_error || trigger_software || trigger_ecc;
@@ -159,9 +159,9 @@ module dpc_flush
   assign flush_busy         = state_q == STATE_FLUSH;
   assign linkdown_hold      = state_q == STATE_LINKDOWN;
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Drain, then walk
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   // The walk starts once the egress side, including requests picked before
   // the freeze and their allocation words, is empty. Entries found not valid
@@ -202,9 +202,9 @@ module dpc_flush
     end
   end
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Answer buffer
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   // Queued requests are answered during the drain, the walk follows, and
   // requests arriving while contained come last, so at most one source

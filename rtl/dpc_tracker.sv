@@ -140,9 +140,9 @@ module dpc_tracker
 
   logic [127:0] way_valid_q [2];
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Recheck control and fabric stage state
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   recheck_state_t         recheck_state_q;
   logic                   recheck_issue_q;
@@ -164,9 +164,9 @@ module dpc_tracker
   assign fifo_count    = fifo_write_q - fifo_read_q;
   assign recheck_issue = recheck_issue_q;
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Issue: set hash, way RAM address, CAM key
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   // Ingress lookups and purges come from queue reads of different cycles, so
   // they never meet here. Walk operations take the remaining slots.
@@ -223,9 +223,9 @@ module dpc_tracker
     end
   end
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Way RAMs
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   logic [CODE_W-1:0] way_read_code [2];
   logic [1:0]        way_write_enable;
@@ -264,9 +264,9 @@ module dpc_tracker
     .write_data (way_write_code[1])
   );
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Read: CAM match and hit select
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   logic                   cam_hit;
   logic [CAM_INDEX_W-1:0] cam_hit_index;
@@ -347,9 +347,9 @@ module dpc_tracker
     correct_cam_index    <= cam_hit_index;
   end
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Correct: decode, forward updates that the read missed
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   // A way RAM read returns the word as of its issue edge, and the CAM word
   // is taken one edge later. Updates landed since then come from the
@@ -487,9 +487,9 @@ module dpc_tracker
     compare_cam_index     <= correct_cam_index;
   end
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Compare and merge
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   entry_t           merge_entry   [3];
   logic [2:0]       merge_valid;
@@ -680,9 +680,9 @@ module dpc_tracker
     end
   end
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Write-back: way RAM and CAM ports, allocation buffer, landed updates
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   // A lookup's write-back takes the port first; the allocation word waits.
   // The two never address one entry: a completion can reach its entry only
@@ -777,9 +777,9 @@ module dpc_tracker
     end
   end
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Valid bits, reservation and allocation candidate
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   // The valid bit is set in the cycle the entry is chosen, so the next
   // allocation to the set never picks it again.
@@ -830,9 +830,9 @@ module dpc_tracker
   assign walk_entry_valid = walk_index[8] ? cam_valid_all[walk_index[CAM_INDEX_W-1:0]]
                                           : way_valid_q[walk_index[0]][walk_index[7:1]];
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // fabricP_in_ stage
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   // Ingress descriptors enter in order at the end of compare. A completion
   // that missed waits here, pending, until its recheck resolves it.
@@ -901,9 +901,9 @@ module dpc_tracker
     ingress_room      = 4'd8 - fifo_count - 4'(ingress_in_flight);
   end
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Miss recheck against corrected CAM entries
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   // New issues stop while a miss waits, then one recheck operation per CAM
   // entry runs through read, correct and compare, so the corrected key is
@@ -965,9 +965,9 @@ module dpc_tracker
     end
   end
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Status
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   assign busy         = read_q.valid || correct_q.valid || compare_q.valid || writeback_q.valid
                         || |fifo_used_q || alloc_q[0].valid || cancel_q
