@@ -17,8 +17,8 @@ KIT_LEF_DIR    := $(PLATFORM_DIR)/lef
 RAM_MASTER     := fakeregfile_128x64
 CLOCK_GATE_CELL := ICGx2_ASAP7_75t_R
 
-# Weak drive strengths crowd pin access; flops without a scan twin stay out so
-# that every functional flop can take its scan twin
+# Weak drive strengths crowd pin access. Flops without a scan equivalent stay
+# out, so that every functional flop can become a scan flip-flop.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQNx*_* DHLx*_* DLLx*_*
 
 # Layout views of the open tools
@@ -187,8 +187,8 @@ $(BUILD)/6_final.png: $(BUILD)/final.key $(BUILD)/6_final.def
 # Views of the placement
 # ----------------------------------------------------------------------------
 
-# Sign-off's early check and the picture read DEF, since the database is the
-# layout tool's own
+# Sign-off's early check and the picture read DEF, since only the layout tool
+# reads its database
 $(BUILD)/4_place.def: $(BUILD)/views.key $(BUILD)/4_place.odb
 	PREVIOUS_DB=$(BUILD)/4_place.odb STAGE_DEF=$@ $(LAYOUT_CMD) flow/write_def.tcl > $(LOGS)/4_place_def.log 2>&1
 

@@ -26,7 +26,7 @@ set kinds {
 set counts [dict create]
 set filler 0
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
+    set master      [$inst getMaster]
     set master_name [$master getName]
     if {[$master isBlock]} {
         dict incr counts macros

@@ -29,9 +29,9 @@ set root_gates [root_gates]
 set root_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 foreach gate $root_gates {
     $gate swapMaster $root_gate_master
-    set net [[$gate findITerm GCLK] getNet]
-    set x 0.0
-    set y 0.0
+    set net   [[$gate findITerm GCLK] getNet]
+    set x     0.0
+    set y     0.0
     set count 0
     foreach iterm [$net getITerms] {
         if {[$iterm getInst] eq $gate} continue

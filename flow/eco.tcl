@@ -102,7 +102,7 @@ if {[violations]} {
         -via_in_pin_bottom_layer M4 \
         -via_in_pin_top_layer    M4 \
         -verbose                 1
-    filler_placement {FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL}
+    filler_placement [filler_masters]
     global_connect
     check_placement -verbose
 
@@ -123,7 +123,7 @@ if {[violations]} {
 # more markers than it found is taken back.
 proc violation_count {report} {
     set count 0
-    set file [open $report]
+    set file  [open $report]
     while {[gets $file line] >= 0} {
         if {[string match "violation type:*" [string trim $line]]} { incr count }
     }

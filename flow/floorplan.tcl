@@ -32,7 +32,7 @@ set die_height   [expr {$core_height + 2 * $margin}]
 # Synthesized area
 # ----------------------------------------------------------------------------
 
-# Scan flops replace their twins after this step, so their extra area counts now
+# Scan flip-flops replace the plain flops after this step, so their extra area counts now
 set utilization  0.62
 set cell_area    0.0
 set scan_growth  0.0
@@ -47,8 +47,8 @@ foreach inst [$block getInsts] {
     }
     set growth 0.0
     if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$} [$master getName] -> drive flavour]} {
-        set twin   [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
-        set growth [expr {[um [$twin getWidth]] * [um [$twin getHeight]] - $area}]
+        set scan_master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+        set growth      [expr {[um [$scan_master getWidth]] * [um [$scan_master getHeight]] - $area}]
     }
     set cell_area   [expr {$cell_area + $area}]
     set scan_growth [expr {$scan_growth + $growth}]
@@ -114,8 +114,8 @@ puts [format "floorplan: slice %.2f um wide, CAM region %.2f x %.2f um, way RAMs
 # place_macro puts y on the M4 tracks itself.
 proc place_ram {inst x y orientation} {
     set offset [expr {$orientation eq "MY" ? 0.216 : 0.378}]
-    set x [expr {$offset + 0.432 * round(($x - $offset) / 0.432)}]
-    set y [expr {0.270 * round($y / 0.270)}]
+    set x      [expr {$offset + 0.432 * round(($x - $offset) / 0.432)}]
+    set y      [expr {0.270 * round($y / 0.270)}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }
 
@@ -148,7 +148,7 @@ set halo      1.08
 set pin_strip 4.32
 
 foreach inst $rams {
-    set box [$inst getBBox]
+    set box    [$inst getBBox]
     set x_low  [$box xMin]
     set x_high [$box xMax]
     if {[$inst getOrient] eq "MY"} {
@@ -176,7 +176,7 @@ foreach inst [$block getInsts] {
 set added 0
 foreach row [$block getRows] {
     set row_box [$row getBBox]
-    set tapped 0
+    set tapped  0
     if {[info exists taps_at([$row_box yMin])]} {
         foreach x $taps_at([$row_box yMin]) {
             if {$x >= [$row_box xMin] && $x < [$row_box xMax]} {
@@ -206,7 +206,7 @@ for {set port 0} {$port < 4} {incr port} {
     set region [odb::dbRegion_create $block cam_$port]
     $region setRegionType EXCLUSIVE
     odb::dbBox_create $region [dbu $x_low] [dbu $cam_bottom] [dbu [expr {$x_low + $cam_width}]] [dbu $cam_top]
-    set group [odb::dbGroup_create $region cam_$port]
+    set group   [odb::dbGroup_create $region cam_$port]
     set members 0
     foreach inst [$block getInsts] {
         if {[regexp "^g_port\\\\?\\\[$port\\\\?\\\]\\.u_port\\.u_tracker\\.u_cam/" [$inst getName]]} {

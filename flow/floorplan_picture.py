@@ -11,16 +11,16 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-def_path = sys.argv[1]
-picture_path = sys.argv[2]
+def_path      = sys.argv[1]
+picture_path  = sys.argv[2]
 picture_width = 1280
-lef_dir = os.environ["KIT_LEF_DIR"]
+lef_dir       = os.environ["KIT_LEF_DIR"]
 
 # ----------------------------------------------------------------------------
 # Cell views
 # ----------------------------------------------------------------------------
 
-master_size = {}
+master_size  = {}
 master_class = {}
 for lef_path in glob.glob(os.path.join(lef_dir, "*.lef")):
     master = None
@@ -40,19 +40,19 @@ for lef_path in glob.glob(os.path.join(lef_dir, "*.lef")):
 # DEF
 # ----------------------------------------------------------------------------
 
-units = 1000
-die = None
-regions = {}
+units      = 1000
+die        = None
+regions    = {}
 components = {}
-pins = {}
-nets = []
+pins       = {}
+nets       = []
 
 connection = re.compile(r"\( (\S+) (\S+) \)")
-point = re.compile(r"\( (-?\d+) (-?\d+) \)")
-placement = re.compile(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)")
+point      = re.compile(r"\( (-?\d+) (-?\d+) \)")
+placement  = re.compile(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)")
 
-section = None
-pin_name = None
+section     = None
+pin_name    = None
 net_members = None
 with open(def_path) as def_file:
     for line in def_file:
@@ -67,7 +67,7 @@ with open(def_path) as def_file:
                 units = int(words[3])
             elif words[0] == "DIEAREA":
                 corners = [tuple(map(int, p)) for p in point.findall(line)]
-                die = (corners[0][0], corners[0][1], corners[1][0], corners[1][1])
+                die     = (corners[0][0], corners[0][1], corners[1][0], corners[1][1])
             elif words[0] in ("REGIONS", "COMPONENTS", "PINS", "NETS"):
                 section = words[0]
             continue
@@ -85,7 +85,7 @@ with open(def_path) as def_file:
 
         elif section == "PINS":
             if line.startswith("    - "):
-                pin_name = line.split()[1]
+                pin_name       = line.split()[1]
                 pins[pin_name] = {"special": "+ SPECIAL" in line}
             elif pin_name:
                 found = placement.search(line)
@@ -110,9 +110,9 @@ print(f"floorplan_picture: {len(components)} components, {len(pins)} pins, "
 # Slice of each cell
 # ----------------------------------------------------------------------------
 
-SHARED = "shared"
+SHARED      = "shared"
 port_prefix = re.compile(r"^g_port\\?\[(\d+)\\?\]\.")
-port_pin = re.compile(r"^(?:port|fabric)(\d+)_")
+port_pin    = re.compile(r"^(?:port|fabric)(\d+)_")
 
 
 def um(value):
@@ -126,7 +126,7 @@ def footprint(master, x, y, orientation):
     return db.Box(x, y, x + um(width), y + um(height))
 
 
-cells = {}
+cells  = {}
 macros = {}
 for name, (master, x, y, orientation) in components.items():
     kind = master_class.get(master, "")
@@ -150,7 +150,7 @@ for name in pins:
 # so every other cell takes the slice that most of its neighbours on small nets
 # belong to. Clock, reset and scan enable nets would pull everything together.
 fanout_limit = 32
-neighbours = collections.defaultdict(list)
+neighbours   = collections.defaultdict(list)
 for members in nets:
     if len(members) > fanout_limit:
         continue
@@ -171,7 +171,7 @@ while True:
         break
     owner.update(claimed)
 
-named = sum(1 for name in cells if port_prefix.match(name))
+named     = sum(1 for name in cells if port_prefix.match(name))
 unclaimed = sum(1 for name in cells if name not in owner)
 print(f"floorplan_picture: {len(cells)} cells, {named} named by port, "
       f"{unclaimed} without a slice", file=sys.stderr)
@@ -181,10 +181,10 @@ print(f"floorplan_picture: {len(cells)} cells, {named} named by port, "
 # ----------------------------------------------------------------------------
 
 # Layers are drawn in the order made, later ones over earlier ones
-layout = db.Layout()
+layout     = db.Layout()
 layout.dbu = 1.0 / units
-top = layout.create_cell("picture")
-styles = []
+top        = layout.create_cell("picture")
+styles     = []
 
 
 def style(fill, frame=None, pattern=0, width=0):
@@ -193,12 +193,12 @@ def style(fill, frame=None, pattern=0, width=0):
     return index
 
 
-slice_colours = ["#4477aa", "#228833", "#ccbb44", "#ee6677"]
-slice_layer = {port: style(colour) for port, colour in enumerate(slice_colours)}
+slice_colours       = ["#4477aa", "#228833", "#ccbb44", "#ee6677"]
+slice_layer         = {port: style(colour) for port, colour in enumerate(slice_colours)}
 slice_layer[SHARED] = style("#bbbbbb")
-ram_layer = style("#303030", "#000000")
-cam_layer = style("#000000", "#000000", pattern=1, width=3)
-die_layer = style("#000000", "#606060", pattern=1, width=1)
+ram_layer           = style("#303030", "#000000")
+cam_layer           = style("#000000", "#000000", pattern=1, width=3)
+die_layer           = style("#000000", "#606060", pattern=1, width=1)
 
 # Pin groups by interface
 pin_groups = [
@@ -211,16 +211,16 @@ pin_groups = [
 ]
 pin_layer = {label: style(colour) for label, pattern, colour in pin_groups}
 
-text_layer = style("#000000")
+text_layer     = style("#000000")
 ram_text_layer = style("#ffffff")
 
-font = db.TextGenerator.default_generator()
+font        = db.TextGenerator.default_generator()
 font_height = font.height() * font.dbu()
 
 
 def text(string, height, vertical=False):
     weight = 0.03 * height
-    shape = font.text(string, layout.dbu, height / font_height, False, weight, 2 * weight)
+    shape  = font.text(string, layout.dbu, height / font_height, False, weight, 2 * weight)
     shape.move(-shape.bbox().center().x, -shape.bbox().center().y)
     if vertical:
         shape.transform(db.Trans(db.Trans.R90))
@@ -245,11 +245,11 @@ for name, box in cells.items():
 ram_role = [("u_queue", "queue"), ("u_way0_ram", "way 0"), ("u_way1_ram", "way 1")]
 for name, box in macros.items():
     top.shapes(ram_layer).insert(box)
-    port = port_prefix.match(name)
-    role = next((label for key, label in ram_role if key in name), "RAM")
-    label = f"P{port.group(1)} {role}" if port else role
+    port     = port_prefix.match(name)
+    role     = next((label for key, label in ram_role if key in name), "RAM")
+    label    = f"P{port.group(1)} {role}" if port else role
     vertical = box.height() > box.width()
-    shape = text(label, 0.45 * min(box.width(), box.height()) / units, vertical)
+    shape    = text(label, 0.45 * min(box.width(), box.height()) / units, vertical)
     put(ram_text_layer, shape, box.center().x / units, box.center().y / units)
 
 # CAM regions
@@ -264,7 +264,7 @@ for name, rectangles in regions.items():
 die_box = db.Box(*die)
 top.shapes(die_layer).insert(die_box)
 tick_length = um(4.0)
-tick_width = um(0.5)
+tick_width  = um(0.5)
 for name, pin in pins.items():
     if pin["special"] or "location" not in pin:
         continue
@@ -292,9 +292,9 @@ for name, pin in pins.items():
 # ----------------------------------------------------------------------------
 
 legend_height = 3.5
-swatch = 3.2
-gap = 5.0
-row_pitch = 6.5
+swatch        = 3.2
+gap           = 5.0
+row_pitch     = 6.5
 
 
 def legend_width(label):
@@ -304,7 +304,7 @@ def legend_width(label):
 def legend_entry(layer, label, x, y):
     top.shapes(layer).insert(db.Box(um(x), um(y - swatch / 2), um(x + swatch), um(y + swatch / 2)))
     shape = text(label, legend_height)
-    box = put(text_layer, shape, x + swatch + 1.5 + shape.bbox().width() / units / 2, y)
+    box   = put(text_layer, shape, x + swatch + 1.5 + shape.bbox().width() / units / 2, y)
     return box.right / units
 
 
@@ -334,9 +334,9 @@ for row in rows:
     row_y -= row_pitch
 
 # Scale bar
-scale = 20.0
+scale       = 20.0
 scale_right = die_box.right / units
-scale_left = scale_right - scale
+scale_left  = scale_right - scale
 top.shapes(text_layer).insert(db.Box(um(scale_left), um(scale_y - 0.4), um(scale_right), um(scale_y + 0.4)))
 for end in (scale_left, scale_right):
     top.shapes(text_layer).insert(db.Box(um(end - 0.3), um(scale_y - 1.2), um(end + 0.3), um(scale_y + 1.2)))
@@ -355,15 +355,15 @@ view.show_layout(layout, False)
 view.max_hier()
 view.clear_layers()
 for index, fill, frame, pattern, width in styles:
-    properties = lay.LayerPropertiesNode()
-    properties.source = f"{layout.get_info(index).layer}/0@1"
-    properties.fill_color = int(fill[1:], 16)
-    properties.frame_color = int(frame[1:], 16)
+    properties                = lay.LayerPropertiesNode()
+    properties.source         = f"{layout.get_info(index).layer}/0@1"
+    properties.fill_color     = int(fill[1:], 16)
+    properties.frame_color    = int(frame[1:], 16)
     properties.dither_pattern = pattern
-    properties.width = width
+    properties.width          = width
     view.insert_layer(view.end_layers(), properties)
 
-extent = top.bbox().enlarged(um(3.0), um(3.0))
+extent         = top.bbox().enlarged(um(3.0), um(3.0))
 picture_height = round(picture_width * extent.height() / extent.width())
 view.save_image_with_options(picture_path, picture_width, picture_height, 0, 2, 0,
                              db.DBox(extent.left / units, extent.bottom / units,

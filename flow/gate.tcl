@@ -16,7 +16,7 @@ read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
 set report_dir $::env(REPORT_DIR)
-set block [ord::get_db_block]
+set block      [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -43,9 +43,9 @@ if {[catch {check_placement -verbose} message]} {
     puts "GATE placement_faults 0"
 }
 
-set unplaced 0
+set unplaced       0
 set macros_outside 0
-set die [$block getDieArea]
+set die            [$block getDieArea]
 foreach inst [$block getInsts] {
     if {![$inst isPlaced]} {
         incr unplaced

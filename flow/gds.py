@@ -1,5 +1,5 @@
 # ============================================================================
-# gds.py  GDS of the block from its DEF and the kit's cells
+# gds.py  GDS merge of the block DEF and kit cells
 # ============================================================================
 
 import glob
@@ -23,7 +23,7 @@ lefdef.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] +
     os.path.join(platform, "lef", "fakeregfile_128x64.lef")]
 # Cells come in empty from the DEF and take their layout from the GDS files
 lefdef.macro_resolution_mode = 2
-options.lefdef_config = lefdef
+options.lefdef_config        = lefdef
 
 layout = pya.Layout()
 layout.read(def_file, options)

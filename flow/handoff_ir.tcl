@@ -4,8 +4,8 @@
 
 source flow/handoff_session.tcl
 
-# M8 and M9 carry only the supply mesh; the kit gives them no resistance, so
-# they take the extraction rules' values as in the grid's own script
+# M8 and M9 carry only the supply mesh. The kit gives them no resistance, so
+# they take the extraction rules' values, as in the power grid script.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
@@ -44,7 +44,7 @@ set ram_total [tcl::mathop::+ {*}[dict values $ram_power]]
 # ideal source, and the drop is the block's own share
 set supply_volts 0.70
 set limit_pct    2.0
-set sections {}
+set sections     {}
 foreach {net volts} [list VDD $supply_volts VSS 0.0] {
     set_pdnsim_net_voltage -net $net -voltage $volts
     sta::with_output_to_variable solution {

@@ -15,7 +15,7 @@ set lef_dir  $::env(PLATFORM_DIR)/lef
 set layout_slack   [dict create]
 set layout_arrival [dict create]
 set reference      [dict create]
-set channel [open $::env(HANDOFF_LAYOUT_PORTS)]
+set channel        [open $::env(HANDOFF_LAYOUT_PORTS)]
 foreach line [split [read $channel] "\n"] {
     if {[regexp {^clock (\S+) (\S+) (\S+) (\S+)$} $line -> clock late early pin]} {
         dict set reference $clock [list $late $early $pin]
@@ -41,8 +41,8 @@ read_liberty $views/${top}_ss.lib
 read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_2*.lib*]] 0]
 
 # The chip netlist repeats the block's ports and joins each to its namesake
-set channel [open $views/$top.v]
-set ports   {}
+set channel      [open $views/$top.v]
+set ports        {}
 set declarations {}
 while {[gets $channel line] >= 0} {
     if {[regexp {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;} $line -> direction range name]} {
@@ -54,7 +54,7 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 set connections [lmap name $ports { format ".%s(%s)" $name $name }]
-set channel [open $scratch/chip_ss.v w]
+set channel     [open $scratch/chip_ss.v w]
 puts $channel "module chip ([join $ports {, }]);"
 puts $channel [join $declarations "\n"]
 puts $channel "  $top u_block ([join $connections {, }]);"
@@ -156,7 +156,7 @@ foreach {group clock budget patterns} $groups {
             } else {
                 set derated [lindex [dict get $layout_arrival $name] 0]
                 set arrival [latest_arrival [get_ports $name]]
-                set wrong [expr {abs($arrival - $derated) > $tolerance_ps || $difference > $tolerance_ps}]
+                set wrong   [expr {abs($arrival - $derated) > $tolerance_ps || $difference > $tolerance_ps}]
             }
             if {$wrong || ($layout >= 0 && $model < 0)} {
                 puts [format "FAIL %s layout %.1f ps, Liberty %.1f ps" $name $layout $model]

@@ -17,7 +17,7 @@ foreach clock {core_clk aux_clk} {
         [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] [get_full_name $pin]]
 }
 
-set ports [concat [all_inputs -no_clocks] [all_outputs]]
+set ports   [concat [all_inputs -no_clocks] [all_outputs]]
 set slack   [dict create]
 set arrival [dict create]
 foreach port $ports {

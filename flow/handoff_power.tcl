@@ -8,7 +8,7 @@ source flow/handoff_session.tcl
 # Power of each run
 # ----------------------------------------------------------------------------
 
-set sections {}
+set sections   {}
 set cell_power [dict create]
 foreach run {workload idle} {
     lassign [read_bench_activity $run] start end
@@ -41,8 +41,8 @@ foreach run {workload idle} {
 }
 
 set ratio_limit_pct 14.0
-set ratio   [expr {100.0 * [dict get $cell_power idle] / [dict get $cell_power workload]}]
-set verdict [format "idle_power_ratio_pct %.1f %s" $ratio [expr {$ratio <= $ratio_limit_pct ? "PASS" : "FAIL"}]]
+set ratio           [expr {100.0 * [dict get $cell_power idle] / [dict get $cell_power workload]}]
+set verdict         [format "idle_power_ratio_pct %.1f %s" $ratio [expr {$ratio <= $ratio_limit_pct ? "PASS" : "FAIL"}]]
 puts $verdict
 
 write_report [join [list \

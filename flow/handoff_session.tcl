@@ -33,7 +33,7 @@ set_propagated_clock [all_clocks]
 # Report header
 # ----------------------------------------------------------------------------
 
-# The grade settings are read back from the session's own constraints, so the
+# The grade settings are read back from the session's constraints, so the
 # header shows what was in force rather than what the scripts meant to set
 proc grade_settings {} {
     set file $::env(HANDOFF_SCRATCH)/settings_$::handoff_mode\_$::handoff_corner.sdc
@@ -69,10 +69,10 @@ proc grade_settings {} {
 
 proc grade_header {title} {
     set settings [grade_settings]
-    set late  [dict get $settings derate design cell late]
-    set early [dict get $settings derate design cell early]
-    set ocv   [expr {2.0 - $early}]
-    set aging [expr {$late / $ocv}]
+    set late     [dict get $settings derate design cell late]
+    set early    [dict get $settings derate design cell early]
+    set ocv      [expr {2.0 - $early}]
+    set aging    [expr {$late / $ocv}]
     set first [format "# dpc_unit %s, mode %s, corner %s, parasitics %s" \
         $title $::handoff_mode [string toupper $::handoff_corner] [file tail $::env(HANDOFF_SPEF)]]
     set second [format "# grade: late cell derate %s (OCV %.2f times aging %.2f), early cell %s, nets %s late and %s early, RAM %s late and %s early (typical view), max transition %s ps data and %s ps clock" \
@@ -95,8 +95,8 @@ proc write_report {text} {
 
 # Each bench log gives its measured window in ns, and the dump its time step
 proc read_bench_activity {run} {
-    set log  $::env(HANDOFF_ACTIVITY)/$run.log
-    set dump $::env(HANDOFF_ACTIVITY)/$run.vcd
+    set log     $::env(HANDOFF_ACTIVITY)/$run.log
+    set dump    $::env(HANDOFF_ACTIVITY)/$run.vcd
     set channel [open $log]
     set text    [read $channel]
     close $channel

@@ -37,7 +37,7 @@ buffer_ports -inputs -outputs
 # of the next drive strength, so the registers that miss the limit are sized
 # up first.
 set slew_limit [sta::max_slew_check_limit]
-set sized 0
+set sized      0
 foreach pin [get_pins -hierarchical */QN] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {![regexp {^SDFHx([0-9])_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> drive flavour]} continue

@@ -66,7 +66,7 @@ detailed_route \
     -via_in_pin_top_layer    M4 \
     -verbose                 1
 
-filler_placement {FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL}
+filler_placement [filler_masters]
 global_connect
 check_placement -verbose
 

@@ -10,26 +10,26 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Swap flops for their scan twins
+# Swap flops for scan flip-flops
 # ----------------------------------------------------------------------------
 
 # DFFHQN and SDFH store and drive alike, so QN keeps its polarity. The reset
-# synchronizers' DFFASRHQN has no scan twin and stays as it is.
+# synchronizers' DFFASRHQN has no scan equivalent and stays as it is.
 set scan_enable [[$block findBTerm scan_en] getNet]
-set swapped 0
+set swapped     0
 foreach inst [$block getInsts] {
     if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> drive flavour]} continue
-    set twin  [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
-    set name  [$inst getName]
-    set group [$inst getGroup]
-    set pins  {}
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+    set name        [$inst getName]
+    set group       [$inst getGroup]
+    set pins        {}
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
             lappend pins [[$iterm getMTerm] getName] [$iterm getNet]
         }
     }
     odb::dbInst_destroy $inst
-    set inst [odb::dbInst_create $block $twin $name]
+    set inst [odb::dbInst_create $block $scan_master $name]
     foreach {pin net} $pins { [$inst findITerm $pin] connect $net }
     [$inst findITerm SE] connect $scan_enable
     if {$group ne "NULL"} { $group addInst $inst }
@@ -56,7 +56,7 @@ global_placement -density 0.70
 # Aux-domain flops form chain 15; the core domain shares chains 0 to 14 in
 # horizontal bands, each running east along its lower half and back west along its
 # upper half, so both ends stay near the west-edge scan pins.
-set aux_clock [[$block findBTerm aux_clk] getNet]
+set aux_clock  [[$block findBTerm aux_clk] getNet]
 set aux_flops  {}
 set core_flops {}
 foreach inst [$block getInsts] {
@@ -70,7 +70,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-set chains {}
+set chains      {}
 set core_chains 15
 set core_flops  [lsort -integer -index 2 [lsort -integer -index 1 $core_flops]]
 set per_chain   [expr {int(ceil(double([llength $core_flops]) / $core_chains))}]
@@ -165,8 +165,8 @@ proc buffer_level {pins} {
     set inputs {}
     for {set first 0} {$first < [llength $pins]} {incr first $tree_fanout} {
         set loads [lrange $pins $first [expr {$first + $tree_fanout - 1}]]
-        set x 0
-        set y 0
+        set x     0
+        set y     0
         foreach pin $loads {
             lassign [[$pin getInst] getLocation] pin_x pin_y
             incr x $pin_x

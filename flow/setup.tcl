@@ -19,6 +19,19 @@ foreach flavour {R L SL} {
 }
 read_lef $lef_dir/$ram_master.lef
 
+# Fillers of every threshold flavour, narrowest first
+proc filler_masters {} {
+    set fillers {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            if {[string match FILLER* [$master getName]]} {
+                lappend fillers [list [$master getName] [$master getWidth]]
+            }
+        }
+    }
+    lmap filler [lsort -integer -index 1 $fillers] { lindex $filler 0 }
+}
+
 # ----------------------------------------------------------------------------
 # Corners
 # ----------------------------------------------------------------------------
@@ -41,7 +54,7 @@ foreach {corner tag} $corner_tags {
     read_liberty -corner $corner $lib_dir/$ram_master.lib
 }
 
-# Weak drive strengths and flops without a scan twin, as in synthesis
+# Weak drive strengths and flops without a scan equivalent, as in synthesis
 set_dont_use $::env(DONT_USE_CELLS)
 
 # ----------------------------------------------------------------------------

@@ -45,7 +45,7 @@ if {[llength $gates] != 5} {
 # From each gate's clock pin back through the trunk's buffers and inverters to
 # the net of the core_clk port
 set clock_port [$block findBTerm core_clk]
-set nets {}
+set nets       {}
 foreach gate $gates {
     set net [[$gate findITerm CLK] getNet]
     while {1} {
@@ -145,11 +145,11 @@ foreach net $nets {
         puts [format "  %s: %s on M%d at (%.3f %.3f)-(%.3f %.3f) outside pin access" [$net getName] $kind $level \
             [ord::dbu_to_microns [$shape xMin]] [ord::dbu_to_microns [$shape yMin]] \
             [ord::dbu_to_microns [$shape xMax]] [ord::dbu_to_microns [$shape yMax]]]
-        set low [expr {$low + $span}]
+        set low    [expr {$low + $span}]
         set failed 1
     }
     set low_total [expr {$low_total + $low}]
-    set layers [lmap {layer um} [lsort -stride 2 $length] { format "%s %.1f" $layer $um }]
+    set layers    [lmap {layer um} [lsort -stride 2 $length] { format "%s %.1f" $layer $um }]
     puts [format "  %-40s %s um" [$net getName] [join $layers ", "]]
 }
 

@@ -26,7 +26,7 @@ unset_timing_derate
 # Flip-flop clock pins and RAM clock pins that core_clk reaches; the clock
 # gates are part of the tree, not sinks.
 set core_clock [get_clocks core_clk]
-set sinks {}
+set sinks      {}
 set flop_count 0
 set ram_count  0
 foreach net $clock_nets {

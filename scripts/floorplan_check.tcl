@@ -59,13 +59,13 @@ set die_width [um [$die xMax]]
 # ----------------------------------------------------------------------------
 
 # Cells, taps and macros over the core, as the outline was sized
-set cell_area 0.0
+set cell_area  0.0
 set macro_area 0.0
-set rams {}
-set unplaced 0
+set rams       {}
+set unplaced   0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set area   [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {![$inst isPlaced]} { incr unplaced }
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -297,7 +297,7 @@ if {$clock_pin eq "NULL" || ![llength [$clock_pin getBPins]]} {
 set ranges 0
 foreach script [lsort [glob -nocomplain $flow_dir/*.tcl]] {
     set channel [open $script]
-    set number 0
+    set number  0
     while {[gets $channel line] >= 0} {
         incr number
         if {![regexp {^\s*set_routing_layers\s} $line]} continue
@@ -428,7 +428,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
     puts "scan: chain $index holds [llength $flops] flops"
 }
 
-# Every flip-flop is on a chain, save the reset synchronizers, which have no scan twin
+# Every flip-flop is on a chain, save the reset synchronizers, which have no scan equivalent
 set off_chain 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]

@@ -33,8 +33,8 @@ def need(path):
     return path.read_text(errors="replace")
 
 
-text = need(log)
-figures = dict(re.findall(r"^GATE (\S+) (-?[\d.]+)$", text, re.M))
+text     = need(log)
+figures  = dict(re.findall(r"^GATE (\S+) (-?[\d.]+)$", text, re.M))
 expected = ["placement_faults", "unplaced_instances", "macros_outside_die", "unconnected_supply_pins", "power_grid_fault_VDD",
             "power_grid_fault_VSS", "unrouted_nets", "setup_slack_ps", "hold_slack_ps"]
 missing = [key for key in expected if key not in figures]
@@ -65,7 +65,7 @@ for key in expected[:7]:
         faults.append(f"{key} = {figures[key]}")
 
 drc_text = need(drc)
-markers = len(re.findall(r"^\s*violation type", drc_text, re.M | re.I))
+markers  = len(re.findall(r"^\s*violation type", drc_text, re.M | re.I))
 if markers and not listed("routing"):
     faults.append(f"router DRC markers: {markers}")
 

@@ -11,7 +11,7 @@ from pathlib import Path
 # have the same function, so each gets a module that instantiates its RVT cell,
 # and the kit's files are read where they lie.
 
-MODULE = re.compile(r"^\s*module\s+(\w+)_ASAP7_75t_R\s*(?:\(([^)]*)\))?\s*;", re.M)
+MODULE      = re.compile(r"^\s*module\s+(\w+)_ASAP7_75t_R\s*(?:\(([^)]*)\))?\s*;", re.M)
 DECLARATION = re.compile(r"^\s*(input|output|inout)\s+([^;]+);", re.M)
 
 
@@ -20,14 +20,14 @@ def main():
         print("usage: kit_flavours.py OUTPUT MODEL...")
         sys.exit(1)
     output = Path(sys.argv[1])
-    lines = []
-    count = 0
+    lines  = []
+    count  = 0
     for model in sys.argv[2:]:
         text = Path(model).read_text()
         for match in MODULE.finditer(text):
-            name = match.group(1)
-            ports = [port.strip() for port in (match.group(2) or "").split(",") if port.strip()]
-            body = text[match.end():text.index("endmodule", match.end())]
+            name       = match.group(1)
+            ports      = [port.strip() for port in (match.group(2) or "").split(",") if port.strip()]
+            body       = text[match.end():text.index("endmodule", match.end())]
             directions = {}
             for declaration in DECLARATION.finditer(body):
                 for port in declaration.group(2).split(","):
@@ -42,7 +42,7 @@ def main():
                 for port in ports:
                     lines.append(f"  {directions[port]} {port};")
                 connections = ", ".join(f".{port}({port})" for port in ports)
-                lines.append(f"  {name}_ASAP7_75t_R twin ({connections});")
+                lines.append(f"  {name}_ASAP7_75t_R rvt ({connections});")
                 lines.append("endmodule")
                 count += 1
     if not count:

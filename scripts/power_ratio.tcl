@@ -42,7 +42,7 @@ proc window {run} {
     return [list $start $end]
 }
 
-# Dump time steps per ns, from the dump's own header
+# Dump time steps per ns, from the dump header
 proc steps_per_ns {vcd} {
     set channel [open $vcd]
     set header  ""
@@ -103,8 +103,8 @@ proc standard_cell_power {run} {
 
 # IDLE_RUN names another run as idle, for the deliberate-failure case
 set idle_run [expr {[info exists ::env(IDLE_RUN)] ? $::env(IDLE_RUN) : "idle"}]
-set full [standard_cell_power workload]
-set idle [standard_cell_power $idle_run]
+set full     [standard_cell_power workload]
+set idle     [standard_cell_power $idle_run]
 if {$full <= 0.0} { give_up "full-load standard-cell power is $full W" }
 
 set ratio   [expr {100.0 * $idle / $full}]

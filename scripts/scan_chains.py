@@ -11,8 +11,8 @@ from pathlib import Path
 CHAINS = 16
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
-PIN = re.compile(r"\.(\w+)\(\s*(\\\S+|[\w\[\]\.$]+)?\s*\)")
-ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|[\w\[\]\.$]+)\s*=\s*(\\\S+|[\w\[\]\.$]+)\s*;", re.M)
+PIN      = re.compile(r"\.(\w+)\(\s*(\\\S+|[\w\[\]\.$]+)?\s*\)")
+ASSIGN   = re.compile(r"^\s*assign\s+(\\\S+|[\w\[\]\.$]+)\s*=\s*(\\\S+|[\w\[\]\.$]+)\s*;", re.M)
 REPEATER = re.compile(r"^(BUF|HB|CKBUF|INV|CKINV)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg"}
@@ -25,18 +25,18 @@ def fail(message):
 
 
 def trace(netlist):
-    text = Path(netlist).read_text()
-    loads = defaultdict(list)
+    text    = Path(netlist).read_text()
+    loads   = defaultdict(list)
     masters = {}
     outputs = {}
-    spans = {}
+    spans   = {}
     for match in INSTANCE.finditer(text):
         master, name, body = match.groups()
         if master in KEYWORDS:
             continue
         masters[name] = master
-        spans[name] = match.span(3)
-        pins = dict(PIN.findall(body))
+        spans[name]   = match.span(3)
+        pins          = dict(PIN.findall(body))
         outputs[name] = pins.get("QN") or pins.get("Y")
         for pin, net in pins.items():
             if net and pin in ("SI", "A"):
@@ -49,11 +49,11 @@ def trace(netlist):
 
     chains = []
     for index in range(CHAINS):
-        net = f"scan_in[{index}]"
-        end = f"scan_out[{index}]"
-        flops = []
+        net       = f"scan_in[{index}]"
+        end       = f"scan_out[{index}]"
+        flops     = []
         inverters = 0
-        seen = set()
+        seen      = set()
         while True:
             sinks = []
             stack = [(net, 0)]
@@ -89,7 +89,7 @@ def trace(netlist):
 def cut(text, spans, chains, index, output):
     # The middle flop of the chain loses its scan input, which is tied low
     flops = chains[index][2]
-    name = flops[len(flops) // 2]
+    name  = flops[len(flops) // 2]
     start, end = spans[name]
     body, count = re.subn(r"\.SI\(\s*(\\\S+|[\w\[\]\.$]+)\s*\)", ".SI(1'b0)", text[start:end])
     if count != 1:

@@ -8,12 +8,12 @@ import sys
 from pathlib import Path
 
 LIMIT_PCT = 25.0
-MACROS = {"fakeregfile_128x64"}
+MACROS    = {"fakeregfile_128x64"}
 
 # Physical cells carry no logic and take no part in the share
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAP)")
 
-CELL = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL)$")
+CELL     = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL)$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\(")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "endmodule", "supply0", "supply1"}
 
@@ -31,10 +31,10 @@ def main():
     if not netlist.is_file():
         fail(f"no netlist at {netlist}")
 
-    counts = {"R": 0, "L": 0, "SL": 0}
-    modules = 0
+    counts   = {"R": 0, "L": 0, "SL": 0}
+    modules  = 0
     physical = 0
-    macros = 0
+    macros   = 0
     for number, line in enumerate(netlist.read_text().splitlines(), 1):
         if line.lstrip().startswith("module "):
             modules += 1
