@@ -32,7 +32,7 @@ foreach flavour {R L SL} {
 }
 read_lef $lef_dir/$macro.lef
 
-# The flow's list, which keeps out flops without a scan twin, and the scan flops
+# The flow's list, which keeps out flops without a scan equivalent, and the scan flops
 # themselves, which the layout puts in; DFFASRHQN stays for the reset synchronizers
 set_dont_use [concat $::env(DONT_USE_CELLS) SDF*_*]
 
@@ -76,8 +76,8 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 # Synthesis
 # ----------------------------------------------------------------------------
 
-# The layout figures are those of the Vt mix: leakier twins cost a little more area,
-# which keeps SLVT near a quarter of the cells.
+# Layout figures follow the Vt mix. Leakier flavours of a cell are priced a
+# little higher in area, which keeps SLVT near a quarter of the cells.
 set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
 
 synthesize -stages $out_dir/stages
