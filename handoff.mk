@@ -193,11 +193,17 @@ handoff:
 # netlist with every corner's parasitics and one mode's constraints a session
 READBACK_CMD = HANDOFF_DIR=$(HANDOFF) HANDOFF_SCRATCH=$(HANDOFF_READBACK) $(LAYOUT_CMD) flow/handoff_readback.tcl
 
-handoff-readback: $(HANDOFF_VIEWS)
+# The GDS is read alone, against the abstract's outline, the RAM placements and
+# supply grid of the final DEF, and the layer tables of the kit
+HANDOFF_DEF      := $(BUILD)/6_final.def
+GDS_READBACK_CMD  = HANDOFF_DIR=$(HANDOFF) HANDOFF_DEF=$(HANDOFF_DEF) $(GDS_MERGE_CMD) flow/handoff_gds.py
+
+handoff-readback: $(HANDOFF_VIEWS) $(HANDOFF_DEF)
 	@mkdir -p $(HANDOFF_READBACK) $(HANDOFF_REPORTS)
 	@rm -f $(HANDOFF_READBACK)/*.log $(HANDOFF_READBACK)/readback_pins_*.txt
 	@status=0; \
 	READBACK_PART=lef $(READBACK_CMD) > $(HANDOFF_READBACK)/lef.log 2>&1 || status=1; \
+	$(GDS_READBACK_CMD) > $(HANDOFF_READBACK)/gds.log 2>&1 || status=1; \
 	for corner in $(CORNERS); do \
 	    READBACK_PART=liberty READBACK_CORNER=$$corner $(READBACK_CMD) \
 	        > $(HANDOFF_READBACK)/liberty_$$corner.log 2>&1 || status=1; \
@@ -212,14 +218,14 @@ handoff-readback: $(HANDOFF_VIEWS)
 	items=$$(grep -h '^readback [a-z]' $(HANDOFF_READBACK)/*.log | grep -v '^readback note'); \
 	echo "$$items" | grep -q ' FAIL ' && status=1; \
 	{ echo "# dpc_unit hand-off views read back from $(HANDOFF)"; \
-	  echo "# abstract and each Liberty view alone; netlist with SS, TT and FF parasitics and one mode's constraints a session"; \
+	  echo "# abstract, GDS and each Liberty view alone; netlist with SS, TT and FF parasitics and one mode's constraints a session"; \
 	  echo; \
 	  echo "$$items"; \
 	  echo; \
 	  echo "Messages about the kit's own libraries and about fill cells:"; \
 	  grep -h '^readback note' $(HANDOFF_READBACK)/*.log | sort -u | sed 's/^readback note /  /'; \
 	  echo; \
-	  echo "Not read back: the GDS, whose merge sign-off's DRC and LVS read, and the reports."; \
+	  echo "Not read back: the reports. The GDS is read for its structure only, and its DRC and LVS are those of sign-off."; \
 	  echo; \
 	  echo "readback $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
 	} > $(HANDOFF_REPORTS)/readback.rpt; \
@@ -235,3 +241,23 @@ handoff-cases: $(HANDOFF_VIEWS)
 	fi
 	@grep '^readback sdc_func .*FAIL' $(HANDOFF_READBACK)/cases/missing_pin.log | cut -c1-200 || \
 	    { echo "FAIL the readback failed, but not on the constraints"; exit 1; }
+	$(call gds_case,strap_removed,gds_supply_m9,missing [1-9])
+	$(call gds_case,ram_removed,gds_ram_placement,; missing )
+	$(call gds_case,unknown_layer,gds_layers,201/17)
+	$(call gds_case,ram_emptied,gds_ram_layout,holds 0 shapes)
+
+# The GDS readback must fail on a broken copy of the hand-off GDS, on the item
+# and with the text given. The copy is removed after its read.
+define gds_case
+	@rm -f $(HANDOFF_READBACK)/cases/gds_$(1).*
+	@CASE_FAULT=$(1) CASE_INPUT=$(HANDOFF)/$(DESIGN_TOP).gds CASE_OUTPUT=$(HANDOFF_READBACK)/cases/gds_$(1).gds \
+	    $(GDS_MERGE_CMD) tests/cases/handoff_gds_fault.py > $(HANDOFF_READBACK)/cases/gds_$(1)_copy.log 2>&1 || \
+	    { cat $(HANDOFF_READBACK)/cases/gds_$(1)_copy.log; echo "FAIL case $(1) wrote no broken copy"; exit 1; }
+	@if READBACK_GDS=$(HANDOFF_READBACK)/cases/gds_$(1).gds $(GDS_READBACK_CMD) \
+	    > $(HANDOFF_READBACK)/cases/gds_$(1).log 2>&1; then \
+	    rm -f $(HANDOFF_READBACK)/cases/gds_$(1).gds; echo "FAIL the GDS readback passed the case $(1)"; exit 1; \
+	fi
+	@rm -f $(HANDOFF_READBACK)/cases/gds_$(1).gds
+	@grep -E '^readback $(2) +FAIL .*$(3)' $(HANDOFF_READBACK)/cases/gds_$(1).log | cut -c1-200 || \
+	    { echo "FAIL the GDS readback of case $(1) did not fail on $(2)"; exit 1; }
+endef

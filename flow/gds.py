@@ -4,6 +4,7 @@
 
 import glob
 import os
+import sys
 
 import pya
 
@@ -23,13 +24,18 @@ lefdef.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] +
     os.path.join(platform, "lef", "fakeregfile_128x64.lef")]
 # Cells come in empty from the DEF and take their layout from the GDS files
 lefdef.macro_resolution_mode = 2
-options.lefdef_config        = lefdef
+
+# Soft blockages and the CAM regions guide placement only, and the kit has no
+# layer for them
+lefdef.produce_placement_blockages = False
+lefdef.produce_regions             = False
+options.lefdef_config              = lefdef
 
 layout = pya.Layout()
 layout.read(def_file, options)
 
-# Cells of the kit replace their LEF outlines; the RAM has no layout and stays
-# an empty box of its own name
+# Cells of the kit replace their LEF outlines. The kit ships no layout for the
+# RAM, which stays an empty cell of its own name for the chip's merge to fill.
 for cell_gds in sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds"))):
     layout.read(cell_gds)
 
@@ -38,11 +44,13 @@ for cell in layout.each_cell():
     if cell.name != top and not cell.name.startswith("fake") and cell.is_empty():
         missing.append(cell.name)
 if missing:
-    raise SystemExit("gds: cells without layout: " + " ".join(sorted(set(missing))))
+    print("FAIL gds: cells without layout: " + " ".join(sorted(set(missing))))
+    sys.exit(1)
 
 top_cell = layout.cell(top)
 if top_cell is None:
-    raise SystemExit("gds: no top cell " + top)
+    print("FAIL gds: no top cell " + top)
+    sys.exit(1)
 # Kit cells that the block does not use go
 for cell in layout.top_cells():
     if cell.name != top:
