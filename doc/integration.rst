@@ -472,7 +472,9 @@ The views below are built by the block's Makefile from one clean build.
 ===============  ============================================================
 View             Content
 ===============  ============================================================
-GDS              full layout of the block, macros included
+GDS              layout of the block, with each RAM an empty cell of its
+                 master's name (``fakeregfile_128x64``), because the kit
+                 ships no RAM layout
 LEF              abstract with pins, M9 supply straps and obstructions
 Liberty          timing model per corner, SS (0.63 V, 100 C), TT (0.70 V,
                  25 C) and FF (0.77 V, 0 C), functional mode
@@ -547,5 +549,23 @@ The readback loads the abstract and each Liberty view alone, and the netlist
 with the parasitics of all three corners and one mode's constraints in each
 session. Every constraint of the three modes matches an object of the netlist,
 and ``check_setup`` reports only the 20 configuration inputs that nothing
-reads. The netlist holds no fill, decap or tap cell. The GDS is not read
-back.
+reads. The netlist holds no fill, decap or tap cell.
+
+The GDS is read alone, and its checks are listed below with the figures of
+the release 1.0 GDS once rebuilt without placement guides.
+
+=================  ===========================================================
+Check              Release figure
+=================  ===========================================================
+top cell           one, ``dpc_unit``, 311 cells
+outline            equal to the abstract's SIZE, 224.208 x 140.94 um, exactly
+RAM placement      12 instances at the DEF's placements
+RAM layout         fails, the RAM cell is empty (no kit layout)
+layers             44 in use, every one defined by the kit
+M8 supply grid     26 wires, 1,079 via shapes and 52 pin shapes as in the DEF
+M9 supply grid     41 wires, 533 via shapes and 123 pin shapes as in the DEF
+=================  ===========================================================
+
+The chip's GDS merge must therefore place the memory's own layout into the
+cell ``fakeregfile_128x64``. Cuts, labels and the layers below M8 are not
+compared, because sign-off's DRC and LVS read them.
