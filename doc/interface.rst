@@ -236,7 +236,8 @@ the byte count and lower address of that descriptor.
 
 Each configuration request is a Type 0 configuration read or write to one
 port's configuration space, in one 64-bit beat. Every request receives exactly
-one completion on ``cfg_cpl_``, in request order.
+one completion on ``cfg_cpl_``, in request order. The fields of a request
+are listed below.
 
 =========  ==============  ================================================
 Bits       Field           Meaning
@@ -249,6 +250,8 @@ Bits       Field           Meaning
 [38:32]    reserved        0
 [31:0]     data            write data, ignored for reads
 =========  ==============  ================================================
+
+A completion is also one 64-bit beat, with the fields below.
 
 =========  ==============  ================================================
 Bits       Field           Meaning

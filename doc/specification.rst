@@ -657,21 +657,35 @@ At 8 entries three quarters of it goes, about 22% of the cell area.
 7.2 Placement
 -------------
 
-The four slices stand side by side west to east in port order, each under its
-south-edge pins. Each slice is built in bands from south to north, along
-its data flow. The queue and way bands take the macro height with halos, the
-CAM band its area at 62% over the 52.5 um slice width, and the two link bands
-share the rest in proportion to their registers (117 and 247 pins per slice).
+The four slices stand side by side west to east in port order, each 55.51 um
+wide and under its south-edge pins. Each slice is built in bands from south to
+north, along its data flow. The floorplan script sets the bands from the north
+edge down. The fabric-side band is 10 um tall. The CAM region below it holds
+the CAM at 62% density across the slice, less 3 um at each side, and is rounded
+up to whole row pairs. The way RAMs stand 2.16 um below the CAM region, and the
+queue RAM is centred at 40% of the core height, at least 6.48 um below the way
+RAMs. The port-side band takes the rest. Each RAM is then moved onto the track
+offsets of its pins, so the gaps in the layout differ from these figures by up
+to 0.15 um.
 
-=============  ======  =============================================================
-Band           Height  Contents
-=============  ======  =============================================================
-port side      12 um   ``portP_eg_`` and ``portP_in_`` link stages, queue write encode
-queue          36 um   queue RAM, list state, arbiter, flush engine, header formatter
-ways           36 um   the two way RAMs facing each other across the tracker pipeline
-CAM            31 um   ``dpc_cam`` in a region of its own
-fabric side    15 um   ``fabricP_eg_``, ``fabricP_in_``, ``fabricP_cpl_`` link stages
-=============  ======  =============================================================
+The bands of the release 1.0 build are listed below. The contents are taken
+from the placed positions of the registers and other cells that keep their
+module's name.
+
+=============  =======  ===============================================================
+Band           Height   Contents
+=============  =======  ===============================================================
+port side      38.6 um  ``portP_eg_`` and ``portP_in_`` link stages, 87% of the queue logic
+queue          33.6 um  queue RAM, flush engine, ``fabricP_eg_`` input stages, header
+                        stage, ``dpc_aux``
+between        11.2 um  tracker correction stage
+ways           33.6 um  the two way RAMs, with the read stage and 40% of the tracker
+                        logic between them
+gap            2.0 um   none
+CAM            9.7 um   ``dpc_cam`` in a fenced region 49.51 um wide
+fabric side    10.0 um  ``fabricP_in_`` and ``fabricP_cpl_`` link stages, two thirds of
+                        ``dpc_cfg``
+=============  =======  ===============================================================
 
 Each macro keeps a halo of 1.08 um on every side. A strip of 4.32 um along
 its pin side is kept free during global placement, for pin access and hold
@@ -681,24 +695,32 @@ west, so both read paths into the tracker logic between them are equally
 short. The queue RAM stands at the centre of its slice below the way RAMs,
 mirrored so that its pins face east, toward the list logic.
 
-The gap between the way RAMs is 52.5 - 2 x 8.36 = 35.8 um wide and 33.6 um
-tall, about 1,200 um2 before halos. The CAM needs 1,000 / 0.62 = 1,600 um2, so
-it has its own region of 52.5 x 31 um between the way RAMs and the fabric-side
-stages. The issue-stage key register sits at the centre of the region's south
-edge. The longest key route is then half the width plus the height, about
-57 um, and the hit select returns over the same distance to the read-stage
-register. The read stage's wire budget is set from this at 60 um for each of
-the two nets. At the kit's signal-wire figures (32 ohm/um, 0.17 fF/um) a 60 um
-net has a distributed delay of 0.38 x R x C, about 8 ps, so the stage's time
-goes to its ten logic levels of key buffering, compare and hit select. A CAM
-spread over 300 um, as it would be in the gap, would spend about 190 ps on the
-key net alone. The CI floorplan check holds the region to its outline.
+The gap between the way RAMs is 32.8 um wide and 33.6 um tall. The CAM at the
+8 entries built takes 298 um2 of cells per slice, with its scan flip-flops at
+their final size, and would fit in that gap. It is fenced into a region of its
+own between the way RAMs and the fabric-side stages, which the script sizes
+from the synthesized CAM area, so the region follows the entry count. The
+fence keeps the CAM's cells together and other logic out at placement. In the
+release 1.0 build 5,647 of the 5,769 cells of the four CAMs lie in their
+regions, and the 122 outside are buffers that the slew repair added after
+placement. The regions also hold 164 cells of other logic, all but one of
+them added by the timing and slew repairs.
 
-``dpc_cfg`` sits at the north edge centre, between slices 1 and 2, and
-``dpc_aux`` in a narrow strip along the west edge. The pins lie on the edges
-given in the DPC Unit Integration Notes, section 2. The busiest edge is the
-north edge, with 1,122 pins on 210 um, one every 0.19 um or every fourth M5
-track.
+The key leaves the read-stage register, which the placer put between the way
+RAMs, for the region, and the hit select returns to the correction stage below
+the way RAMs. The longest routed net from other logic to a CAM cell is 66 um,
+and the longest from a CAM cell to other logic is 70 um. At the kit's signal-wire figures (32 ohm/um, 0.17 fF/um) a
+70 um net has a distributed delay of 0.38 x R x C, about 10 ps, so the stage's
+time goes to its logic levels of key buffering, compare and hit select. A CAM
+spread over 300 um would spend about 190 ps on the key net alone.
+
+``dpc_cfg`` sits at the north edge centre, between slices 1 and 2, from 100 to
+115 um east. The 45 flip-flops of ``dpc_aux`` lie in a row 55 to 65 um above
+the south edge, from 37 to 133 um east, beside the flush engines that they
+serve. The aux pins and the aux reset synchronizer lie at the west edge at the
+same height. The pins lie on the edges given in the DPC Unit Integration
+Notes, section 2. The busiest edge is the north edge, with 1,122 pins over
+212.9 um of its 224.2 um, one every 0.19 um or about every fourth M5 track.
 
 7.3 Power grid
 --------------
@@ -731,15 +753,38 @@ are estimates on the high side.
 7.4 Clock structure
 -------------------
 
-``core_clk`` enters at the north edge centre. A buffered trunk on M7 and M6
-runs 65 um to the block centre and splits as an H-tree to five root-level
-clock gates, one at the centre of each slice and ``u_shared_gate`` for
-``dpc_cfg``. The longest route from the pin to a slice gate is 65 + 79 =
-144 um. On M7 (12.5 ohm/um, 0.15 fF/um) a wire's 10-90% rise is about
-0.9 x R x C, so a segment of 100 um spends about 17 ps of the 45 ps slew limit
-on the wire alone. The trunk therefore has a repeater at the centre split and
-one in each outer branch. Below the gates, on M3 to M5, the same share is
-reached at about 50 um, which sets the leaf buffer spacing.
+``core_clk`` enters at the north edge centre, 112.09 um east. The tree builder
+buffers the trunk from the pin to the five root-level clock gates, and the
+flow holds every trunk net to M6 and M7. The clock tree script first places
+each root gate at the centroid of the clock pins that it drives. That puts
+each slice gate within 7 um east-west and 4 um north-south of its slice
+centre, and ``u_shared_gate`` among
+the ``dpc_cfg`` registers. In the release 1.0 build the trunk runs 65 um south
+through three buffers to a split near the block centre, 108.0 um east and
+79.7 um up. A west and an east branch leave the split for the slice gates, and
+a north branch for the shared gate.
+
+The paths of the release 1.0 build are listed below. The path length is the
+Manhattan distance from the pin through each buffer in turn to the gate.
+
+=================  =======  ===========  ==================
+Root-level gate    Buffers  Path length  Gate position
+=================  =======  ===========  ==================
+slice 0            5        152 um       34.4, 66.7 um
+slice 1            6        133 um       89.7, 67.8 um
+slice 2            6        142 um       133.5, 67.2 um
+slice 3            5        161 um       188.8, 66.7 um
+``u_shared_gate``  8        199 um       110.2, 116.9 um
+=================  =======  ===========  ==================
+
+The trunk holds 14 buffers on 15 nets and 432 um of wire, all of it on M6 and
+M7 save 3.9 um of pin access. On M7 (12.5 ohm/um, 0.15 fF/um) a wire's 10-90%
+rise is about 0.9 x R x C, so a segment of 100 um spends about 17 ps of the
+45 ps slew limit on the wire alone. The longest trunk net, from the split, is
+64 um and spends about 7 ps. Below the gates the tree builder keeps buffers at
+most 50 um apart on M3 to M5, where a 50 um segment spends about 13 ps on M3
+and 7 ps on M5. The worst clock slew of the release 1.0 build is 43.2 ps at SS,
+over every pin of the tree.
 
 Each slice gate's enable, ``slice_clk_en``, is a register on the ungated
 branch. It is the OR of a valid link stage, busy queues, tracker or flush
@@ -748,8 +793,9 @@ engine, the per-slice reset, a pending trigger, and ``cfg_touch``, which
 holds for two cycles after. The gate opens one cycle after any input shows
 valid, which is the wake-up cycle of section 4.8. The enable register is a
 leaf of the ungated branch, so its path to the gate, which is clocked at the
-root, loses the subtree's insertion delay. The register therefore sits beside
-its gate and drives it directly. The shared gate opens for
+root, loses the subtree's insertion delay. The register therefore drives its
+gate with no register between them, and in the release 1.0 build the placer
+put each enable register within 16 um of its gate. The shared gate opens for
 a configuration request and while ``dpc_cfg`` is busy or in reset. Each RAM
 clock pin has a read gate and a write gate, enabled by that port's access.
 
@@ -758,8 +804,9 @@ enable logic sit on an ungated branch that taps the tree at the gate's input.
 The tree builder balances that branch and each gated subtree against each
 other, and the RAM clock pins behind their second gate level. Skew is held to
 60 ps over every ``core_clk`` sink, flip-flops and RAM clock pins, at each
-corner. The clock root and trunk, through the root-level gates, are routed on
-M6 and M7 only.
+corner. The tree builder aims at 40 ps, which leaves 20 ps to routing and the
+corners, and the release 1.0 build reads 41.7 ps at SS. The clock root and
+trunk, through the root-level gates, are routed on M6 and M7 only.
 
 8 Grade settings
 ================

@@ -23,10 +23,11 @@ of the run 06 layout, and run 10 is a review of the repository against the
 project's rules, so none of them has layout figures. Run 09 recorded no
 overflow or router marker count, and its routing and DRC checks passed.
 Run 07 repeats the mutation check on the extended bench and has no layout
-figures either.
+figures either. Run 12 fixes most of the findings that run 10 listed, and its
+rebuilt layout equals the release 1.0 build, so it adds no row.
 
-Three files in this folder are generated or copied from reports. The
-sign-off command writes ``signoff.csv`` when it runs with ``--record`` (runs
-06 and 09). ``make readme-picture`` draws ``layout.png`` from the final DEF
-with ``flow/floorplan_picture.py``. ``06_signoff_report.txt`` holds lines
-copied from the sign-off report of run 06.
+Two files in this folder are generated. The sign-off command writes
+``signoff.csv`` when it runs with ``--record`` (runs 06 and 09).
+``make readme-picture`` draws ``layout.png`` from the final DEF with
+``flow/floorplan_picture.py``. The lines copied from the sign-off report of
+run 06 stand in that run's record.
