@@ -37,11 +37,21 @@ VIEWER_CMD        = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exi
 # Simulation
 # ----------------------------------------------------------------------------
 
+# Top-level bench runs of design.json, in the four-state simulator and in
+# Verilator, which the sign-off command runs them in
+BENCH_THREADS    := 4
+BENCH            := THREADS=$(BENCH_THREADS) tools/bench.sh
+BENCH_VERILATOR  := SIMULATOR=verilator $(BENCH)
+
 # Tracker unit bench in the four-state simulator
 TRACKER_UNIT     := tools/tracker_unit.sh
 
 # Bench runs on a netlist with a value dump, for power
 BENCH_ACTIVITY   := tools/bench_activity.sh
+
+# Four-state reset check and scan shift, on the RTL or a netlist
+X_CHECK          := tools/x_check.sh
+SCAN_SHIFT       := tools/scan_shift.sh
 
 # ----------------------------------------------------------------------------
 # Equivalence
