@@ -2,7 +2,7 @@
 # checks.mk  Project checks that sign-off does not make
 # ============================================================================
 
-CHECKS              := build/checks
+CHECKS              ?= build/checks
 CHECK_THREADS       := 4
 CHECK_MODES         := func shift capture
 CHECK_CORNERS       := ss tt ff
@@ -19,7 +19,8 @@ EQ_BUDGET_S         ?= 900
 export FLOW_HOME
 
 .PHONY: checks check-floorplan check-clock-slew check-clock-skew check-clock-layers check-vt-share \
-        check-power-ratio check-x-rtl check-x-netlist check-scan-shift equivalence checks-cases
+        check-power-ratio check-x-rtl check-x-netlist check-scan-shift equivalence checks-cases \
+        power-workload-dump
 
 # Every check runs, and the target fails at the end if any of them failed
 CHECK_TARGETS := check-clock-slew check-clock-skew check-clock-layers check-vt-share \
@@ -89,19 +90,19 @@ check-vt-share:
 # The bench's workload and idle runs on the final netlist give the activity
 check-power-ratio:
 	@mkdir -p $(CHECKS)/power
-	@THREADS=$(CHECK_THREADS) tools/bench_activity.sh $(FINAL_NETLIST) $(CHECKS)/power workload idle
+	@THREADS=$(CHECK_THREADS) $(BENCH_ACTIVITY) $(FINAL_NETLIST) $(CHECKS)/power workload idle
 	@CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF_DIR)/6_final_tt.spef ACTIVITY_DIR=$(CHECKS)/power \
 	    $(CHECK_LAYOUT_CMD) scripts/power_ratio.tcl > $(CHECKS)/power/ratio.log 2>&1; \
 	status=$$?; grep "^FAIL\|^workload \|^idle \|^idle_power_ratio_pct" $(CHECKS)/power/ratio.log; exit $$status
 
 check-x-rtl:
-	@THREADS=$(CHECK_THREADS) tools/x_check.sh rtl $(CHECKS)/x_rtl
+	@THREADS=$(CHECK_THREADS) $(X_CHECK) rtl $(CHECKS)/x_rtl
 
 check-x-netlist:
-	@THREADS=$(CHECK_THREADS) tools/x_check.sh $(FINAL_NETLIST) $(CHECKS)/x_netlist
+	@THREADS=$(CHECK_THREADS) $(X_CHECK) $(FINAL_NETLIST) $(CHECKS)/x_netlist
 
 check-scan-shift:
-	@THREADS=$(CHECK_THREADS) tools/scan_shift.sh $(FINAL_NETLIST) $(CHECKS)/scan_shift
+	@THREADS=$(CHECK_THREADS) $(SCAN_SHIFT) $(FINAL_NETLIST) $(CHECKS)/scan_shift
 
 # ----------------------------------------------------------------------------
 # Equivalence of the flow's last netlist with the RTL
@@ -122,7 +123,16 @@ define expect_failure
 	fi; grep "^FAIL\|^case:\|PASS$$\|FAIL$$" $(CHECKS)/cases/$(1).log | tail -4
 endef
 
-checks-cases:
+# The power ratio's bad input reads the workload run's dump on the final
+# netlist, which is made here unless a passing run on that netlist left one
+power-workload-dump:
+	@if [ ! $(CHECKS)/power/workload.vcd -nt $(FINAL_NETLIST) ] || \
+	    [ "$$(tail -n 1 $(CHECKS)/power/workload.log 2>/dev/null)" != "BENCH PASS" ]; then \
+	    mkdir -p $(CHECKS)/power; \
+	    THREADS=$(CHECK_THREADS) $(BENCH_ACTIVITY) $(FINAL_NETLIST) $(CHECKS)/power workload; \
+	fi
+
+checks-cases: power-workload-dump
 	@mkdir -p $(CHECKS)/cases
 	$(call expect_failure,floorplan_first,CHECK_PART=first CHECK_DB=$(FIRST_PLACEMENT_DB) CHECK_CASE=tests/cases/floorplan_small_core.tcl \
 	    $(CHECK_LAYOUT_CMD) scripts/floorplan_check.tcl)
@@ -140,6 +150,8 @@ checks-cases:
 	$(call expect_failure,power_ratio,IDLE_RUN=workload CHECK_DB=$(FINAL_DB) \
 	    CHECK_SPEF=$(FINAL_SPEF_DIR)/6_final_tt.spef ACTIVITY_DIR=$(CHECKS)/power \
 	    $(CHECK_LAYOUT_CMD) scripts/power_ratio.tcl)
-	THREADS=$(CHECK_THREADS) tools/x_check.sh rtl $(CHECKS)/cases/x_rtl --self-test
-	THREADS=$(CHECK_THREADS) tools/scan_shift.sh $(FINAL_NETLIST) $(CHECKS)/cases/scan_shift --self-test
+	@grep -q "^idle_power_ratio_pct [0-9.]* FAIL" $(CHECKS)/cases/power_ratio.log || \
+	    { echo "FAIL power_ratio failed before its ratio"; exit 1; }
+	THREADS=$(CHECK_THREADS) $(X_CHECK) rtl $(CHECKS)/cases/x_rtl --self-test
+	THREADS=$(CHECK_THREADS) $(SCAN_SHIFT) $(FINAL_NETLIST) $(CHECKS)/cases/scan_shift --self-test
 	THREADS=$(CHECK_THREADS) EQUIVALENCE_BUDGET_S=$(EQ_BUDGET_S) $(EQUIVALENCE_CMD) $(EQ_NETLIST) $(EQ_SYNTH_DIR) $(CHECKS)/cases/equivalence --self-test

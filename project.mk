@@ -2,14 +2,17 @@
 # project.mk  Tests, landing checks and the sign-off run
 # ============================================================================
 
-.PHONY: ci bench tracker-unit model flow-gate cell-kinds signoff signoff-run readme-picture
+.PHONY: ci bench bench-verilator tracker-unit model flow-gate cell-kinds signoff signoff-run readme-picture
 
 # ----------------------------------------------------------------------------
 # Tests
 # ----------------------------------------------------------------------------
 
 bench:
-	scripts/bench.sh
+	$(BENCH)
+
+bench-verilator:
+	$(BENCH_VERILATOR)
 
 tracker-unit:
 	$(TRACKER_UNIT)

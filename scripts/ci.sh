@@ -29,6 +29,9 @@ step() {
 # Sign-off's function checks on the RTL and the bench
 step function signoff run signoff/dpc_unit.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 
+# The top-level bench runs in the four-state simulator
+step bench make bench
+
 # The unit bench of the tracker
 step tracker_unit make tracker-unit
 

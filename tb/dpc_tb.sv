@@ -9,9 +9,9 @@ module dpc_tb;
 
   import dpc_ref_pkg::*;
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Run settings
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   localparam int FREEZE_BOUND   = 64;     // core cycles from a trigger action until no descriptor may leave
   localparam int SETTLE_CYCLES  = 64;     // core cycles from a release until the new state holds
@@ -77,16 +77,33 @@ module dpc_tb;
   int    offset;
   real   period_ns;
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Clocks and resets
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   logic core_clk  = 1'b0;
   logic aux_clk   = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic aux_rst_n  = 1'b0;
+  logic core_rst_n;
+  logic aux_rst_n;
   real  aux_phase;
   realtime core_release_time;
+
+  // Both resets fall from X at time 0 through a nonblocking write, which lands
+  // after every process waits on its edge. A declaration's value gives no
+  // edge, and the asynchronous resets would then wait for a clock edge.
+  initial begin
+    core_rst_n <= 1'b0;
+    aux_rst_n  <= 1'b0;
+  end
+
+  // aux_contained has a synchronous reset, so it is known from the first aux_clk edge
+  bit aux_reset_acted = 1'b0;
+
+  initial begin
+    @(posedge aux_clk);
+    #0.001;
+    aux_reset_acted = 1'b1;
+  end
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -103,9 +120,9 @@ module dpc_tb;
     forever #5.0 aux_clk = ~aux_clk;
   end
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Design pins
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   logic [3:0]   fabric_eg_valid;
   logic [3:0]   fabric_eg_ready;
@@ -183,9 +200,9 @@ module dpc_tb;
 
   `undef DPC_PORT_PINS
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Bench state
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   typedef struct {
     logic [55:0] desc;
@@ -265,14 +282,14 @@ module dpc_tb;
   int           cfg_cpl_ready_mode;
   bit           check_aux_contained;
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Outputs in core reset
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   function automatic void check_outputs_quiet(string when);
-    if (fabric_eg_ready != 0 || fabric_eg_np_ready != 0 || port_eg_valid != 0 || port_in_ready != 0 ||
-        fabric_in_valid != 0 || fabric_cpl_valid != 0 || cfg_req_ready !== 1'b0 || cfg_cpl_valid !== 1'b0)
-      model.error($sformatf("ready or valid high in reset (%s): fabric_eg_ready %b np_ready %b port_eg_valid %b port_in_ready %b fabric_in_valid %b fabric_cpl_valid %b cfg %b%b",
+    if (fabric_eg_ready !== '0 || fabric_eg_np_ready !== '0 || port_eg_valid !== '0 || port_in_ready !== '0 ||
+        fabric_in_valid !== '0 || fabric_cpl_valid !== '0 || cfg_req_ready !== 1'b0 || cfg_cpl_valid !== 1'b0)
+      model.error($sformatf("ready or valid high or unknown in reset (%s): fabric_eg_ready %b np_ready %b port_eg_valid %b port_in_ready %b fabric_in_valid %b fabric_cpl_valid %b cfg %b%b",
                             when, fabric_eg_ready, fabric_eg_np_ready, port_eg_valid, port_in_ready, fabric_in_valid,
                             fabric_cpl_valid, cfg_req_ready, cfg_cpl_valid));
   endfunction
@@ -284,9 +301,9 @@ module dpc_tb;
       check_outputs_quiet("right after the assertion");
   end
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Descriptor sources
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   function automatic int rand_range(int low, int high);
     return low + int'($urandom_range(high - low));
@@ -400,9 +417,9 @@ module dpc_tb;
     endcase
   endfunction
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Monitor, scoreboard hooks and drivers, one block for a fixed order
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   always @(posedge core_clk) begin
     bit in_reset;
@@ -424,6 +441,13 @@ module dpc_tb;
     // the first two edges after the release all see levels that must be low.
     if (rst_low_edges >= 1 || (rst_high_edges <= 2 && cycle > 3))
       check_outputs_quiet("at an edge");
+
+    // Control outputs are known at every edge once the resets have acted
+    if ($isunknown({fabric_eg_ready, fabric_eg_np_ready, port_eg_valid, port_in_ready, fabric_in_valid,
+                    fabric_cpl_valid, cfg_req_ready, cfg_cpl_valid}) || (aux_reset_acted && $isunknown(aux_contained)))
+      model.error($sformatf("unknown control output: fabric_eg_ready %b np_ready %b port_eg_valid %b port_in_ready %b fabric_in_valid %b fabric_cpl_valid %b cfg %b%b aux_contained %b",
+                            fabric_eg_ready, fabric_eg_np_ready, port_eg_valid, port_in_ready, fabric_in_valid,
+                            fabric_cpl_valid, cfg_req_ready, cfg_cpl_valid, aux_contained));
     if (!core_rst_n)
       model.core_reset();
 
@@ -673,9 +697,9 @@ module dpc_tb;
     cfg_req_data  <= cq_data;
   end
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Configuration access
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   task automatic cfg_access(input bit write, input int p, input int dword, input bit [3:0] enables,
                             input bit [31:0] data, output bit [31:0] rdata);
@@ -722,9 +746,9 @@ module dpc_tb;
                             p, what, dword, data, value, mask));
   endtask
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Stimulus tasks
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   task automatic wait_cycles(input int n);
     repeat (n) @(posedge core_clk);
@@ -1024,9 +1048,9 @@ module dpc_tb;
     end
   endtask
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Tests
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   // Sustained mixed traffic on every port and both directions
   task automatic test_workload();
@@ -2701,9 +2725,9 @@ module dpc_tb;
       check_unexpected(p);
   endtask
 
-  // ==========================================================================
+  // --------------------------------------------------------------------------
   // Run control
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   initial begin
     dpc_fault_pkg::inject = 1'b0;
