@@ -24,11 +24,15 @@ Each finding that run 10 listed is given below with its outcome now.
        stripped, every file of ``rtl/`` equals its text at commit
        ``3841d5b``.
    * - The same rule in the testbench files
-     - not part of this run
+     - fixed in the same release: the testbench, its reference package and
+       the tracker unit bench rule their section titles with ``-``
    * - ``scripts/bench.sh`` runs the top-level testbench in Verilator alone
-     - not part of this run
+     - fixed in the same release: ``make bench`` runs every run in the
+       team's four-state simulator and ``make bench-verilator`` in
+       Verilator, both from the tools include (run 13)
    * - ``checks.mk`` calls scripts of ``tools/`` by path
-     - not part of this run
+     - fixed in the same release: every one is called by a variable of the
+       tools include
    * - Filler masters listed by name in ``flow/route.tcl`` and
        ``flow/eco.tcl``
      - fixed: both call ``filler_masters`` of ``flow/setup.tcl``, which
@@ -48,11 +52,14 @@ Each finding that run 10 listed is given below with its outcome now.
        files of both folders and of ``tools/synth.tcl``
    * - Files without a ruled banner: the sign-off limits and pending
        files, ``tests/tracker/files.f``, ``.gitignore``
-     - not part of this run. The limits file is a locked copy.
+     - open. The limits file is a locked copy, and the pending list has
+       the sign-off command's row format. The file list of the tracker unit
+       bench is split into words by its script for Verilator, where a
+       comment line would break the build.
    * - Section titles ruled like the banner in the Murphi models,
        ``model/run_models.sh`` and ``signoff/dpc_unit.toml``
-     - fixed in the models and ``model/run_models.sh``. The sign-off
-       configuration is not part of this run.
+     - fixed in the models and ``model/run_models.sh``, and in the same
+       release in the sign-off configuration
    * - ``runs/06_signoff_report.txt`` kept apart from its record, with
        its last line cut short
      - fixed: the lines stand in the run 06 record as a literal block,
@@ -100,4 +107,4 @@ in which all eight mutations failed as they must (33 s in all, exit 0).
 
 No sign-off run, CI run, testbench, hand-off or project check was made for
 this run. The layout scripts and documents changed after the copy was taken
-are not covered by the rebuild.
+are not covered by the rebuild. The release build of run 13 covers them.
