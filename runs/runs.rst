@@ -16,6 +16,7 @@ Run  Stage reached                           WNS setup      TNS         Hold    
 06   sign-off on the final layout            +30.2 ps SS    0           +2.5 ps FF  0             0         122,389      31,600
 09   sign-off on the rebuilt layout          +26.9 ps SS    0           +3.9 ps FF  --            --        114,379      31,600
 11   release build, SIGNOFF PASS             +26.9 ps SS    0           +3.9 ps FF  0             0         114,379      31,600
+13   release 1.0.1 build, SIGNOFF PASS       +26.9 ps SS    0           +3.9 ps FF  0             0         114,379      31,600
 ===  ======================================  =============  ==========  ==========  ============  ========  ===========  =========
 
 Run 04 is the mutation check of the bench, run 08 gathers the hand-off views
