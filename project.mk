@@ -2,7 +2,7 @@
 # project.mk  Tests, landing checks and the sign-off run
 # ============================================================================
 
-.PHONY: ci bench bench-verilator tracker-unit model flow-gate cell-kinds signoff signoff-run readme-picture
+.PHONY: ci bench bench-verilator tracker-unit model mutant-proofs flow-gate cell-kinds signoff signoff-run readme-picture
 
 # ----------------------------------------------------------------------------
 # Tests
@@ -21,6 +21,12 @@ tracker-unit:
 model:
 	model/run_models.sh
 	model/run_models.sh --self-test
+
+# Equivalence proofs of the surviving mutants 10 and 102, outside CI
+mutant-proofs:
+	tests/proofs/mutant_proof.sh 10
+	tests/proofs/mutant_proof.sh 102
+	tests/proofs/mutant_proof.sh --self-test
 
 # ----------------------------------------------------------------------------
 # Landing checks

@@ -179,7 +179,8 @@ The hand-off GDS holds the RAM as an empty cell, which the readback fails,
 and ``signoff/pending`` lists it. The mutants that survive are those of run
 11 (10 and 16 of the all-modules draw, 102, 105 and 110 of the control
 draw), within both bars, and no kept proof or new test for them is part of
-this build. The file list of the tracker unit bench still has no banner.
+this build. Run 14, after this release, keeps the proofs of 10 and 102 and
+adds a check that catches 110. The file list of the tracker unit bench still has no banner.
 Hold at FF stands at +3.9 ps and the worst clock slew at 43.2 ps of 45, so
 both margins are thin. The RAM timing and the IR and power figures rest on
 the typical-only RAM view and are estimates.

@@ -1441,6 +1441,58 @@ module dpc_tb;
       for (int i = 0; i < 20; i++)
         eg_txq[p].push_back('{random_read(p), 0});
     quiet_all(3000);
+    queued_before_walk();
+    quiet_all(3000);
+  endtask
+
+  // Answers to queued NPs before the walk. Each port holds reads at the
+  // device in low sets, withholds NP credit, queues more reads behind it and
+  // is triggered. Reads that arrive after the credit fell are never selected,
+  // so every one of them is answered from its descriptor ahead of the walk.
+  task automatic queued_before_walk();
+    int walked = 6;
+    int queued = 8;
+    for (int p = 0; p < 4; p++) begin
+      dev_mode[p] = 1;
+      held[p].delete();
+      for (int i = 0; i < walked; i++)
+        eg_txq[p].push_back('{make_read(p, key_for_set(i, (p << 14) | 14'h2000 | i), 64), 0});
+    end
+    for (int p = 0; p < 4; p++)
+      wait_sent(p, walked, 500, "reads ahead of the credit fall");
+    for (int p = 0; p < 4; p++)
+      port_np_low[p] = 1;
+    wait_cycles(8);
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < queued; i++)
+        eg_txq[p].push_back('{make_read(p, key_for_set(64 + i, (p << 14) | 14'h2100 | i), 64), 0});
+    wait_senders_empty(4'hF, 500);
+    wait_cycles(20);
+    for (int p = 0; p < 4; p++) begin
+      model.header_keys[p].delete();
+      model.header_queued[p].delete();
+      trigger_software(p);
+    end
+    wait_answered(4'hF, 2000, "queued before the walk");
+    for (int p = 0; p < 4; p++) begin
+      int walk_seen = 0;
+      int late = 0;
+      for (int i = 0; i < model.header_queued[p].size(); i++)
+        if (!model.header_queued[p][i])
+          walk_seen++;
+        else if (walk_seen > 0)
+          late++;
+      if (model.header_queued[p].size() != walked + queued || walk_seen != walked || late > 0)
+        model.error($sformatf("port %0d: %0d headers, %0d from the walk, %0d queued NPs answered after a walk header",
+                              p, model.header_queued[p].size(), walk_seen, late));
+    end
+    for (int p = 0; p < 4; p++) begin
+      wait_flush_done(p, 500);
+      release_port(p, 1);
+      port_np_low[p] = 0;
+      dev_mode[p]    = 0;
+      held[p].delete();
+    end
   endtask
 
   // Walk headers in set order, then the CAM entries: the third request delivered to a set is the CAM one
