@@ -20,7 +20,7 @@ export FLOW_HOME
 
 .PHONY: checks check-floorplan check-clock-slew check-clock-skew check-clock-layers check-vt-share \
         check-power-ratio check-x-rtl check-x-netlist check-scan-shift equivalence checks-cases \
-        power-workload-dump
+        power-workload-dump clock-insertion setup-derate
 
 # Every check runs, and the target fails at the end if any of them failed
 CHECK_TARGETS := check-clock-slew check-clock-skew check-clock-layers check-vt-share \
@@ -79,6 +79,35 @@ check-clock-layers:
 	@mkdir -p $(CHECKS)/clock_layers
 	@CHECK_DB=$(FINAL_DB) $(CHECK_LAYOUT_CMD) scripts/clock_layers.tcl > $(CHECKS)/clock_layers/layers.log 2>&1; \
 	status=$$?; grep "^FAIL\|outside pin access\|^clock_trunk_low_um" $(CHECKS)/clock_layers/layers.log; exit $$status
+
+# Insertion delay by part and by root gate, for the run records and the
+# integration notes; a report, not a check. At SS it is given at the tree step
+# and at global route (the layout tool's estimates) and on the final layout
+# (extracted), at FF on the final layout only.
+TREE_DB             ?= build/flow/5_cts.odb
+GROUTE_DB           ?= build/flow/6_groute.odb
+INSERTION_STAGES    := tree:$(TREE_DB):placement:ss groute:$(GROUTE_DB):global_route:ss \
+                       final:$(FINAL_DB):$(FINAL_SPEF_DIR)/6_final_ss.spef:ss \
+                       final:$(FINAL_DB):$(FINAL_SPEF_DIR)/6_final_ff.spef:ff
+
+clock-insertion:
+	@mkdir -p $(CHECKS)/clock_insertion
+	@status=0; for stage in $(INSERTION_STAGES); do \
+	    set -- $$(echo $$stage | tr : ' '); name=$$1; db=$$2; parasitics=$$3; corner=$$4; \
+	    log=$(CHECKS)/clock_insertion/$${name}_$$corner.log; \
+	    CHECK_DB=$$db CHECK_MODE=func CHECK_CORNER=$$corner CHECK_SPEF=$$parasitics \
+	        $(CHECK_LAYOUT_CMD) scripts/clock_insertion.tcl > $$log 2>&1 || status=1; \
+	    echo "# $$name $$corner"; \
+	    grep "^FAIL\|^clock_insertion" $$log || { echo "FAIL no figures in $$log"; status=1; }; \
+	done; exit $$status
+
+# The clock derate's share of the five worst setup paths at SS, for the run
+# records; a report, not a check
+setup-derate:
+	@mkdir -p $(CHECKS)/setup_derate
+	@CHECK_DB=$(FINAL_DB) CHECK_MODE=func CHECK_CORNER=ss CHECK_SPEF=$(FINAL_SPEF_DIR)/6_final_ss.spef \
+	    $(CHECK_LAYOUT_CMD) scripts/setup_derate.tcl > $(CHECKS)/setup_derate/func_ss.log 2>&1; \
+	status=$$?; grep "^FAIL\|^setup_path" $(CHECKS)/setup_derate/func_ss.log || { echo "FAIL no figures"; status=1; }; exit $$status
 
 # ----------------------------------------------------------------------------
 # Final netlist
@@ -146,6 +175,10 @@ checks-cases: power-workload-dump
 	    $(CHECK_LAYOUT_CMD) scripts/clock_skew.tcl)
 	$(call expect_failure,clock_layers,CHECK_DB=$(FINAL_DB) CHECK_CASE=tests/cases/clock_layers_low_trunk.tcl \
 	    $(CHECK_LAYOUT_CMD) scripts/clock_layers.tcl)
+	$(call expect_failure,clock_insertion,CHECK_DB=$(FINAL_DB) CHECK_MODE=func CHECK_CORNER=ss \
+	    CHECK_SPEF=$(FINAL_SPEF_DIR)/6_final_missing.spef $(CHECK_LAYOUT_CMD) scripts/clock_insertion.tcl)
+	$(call expect_failure,setup_derate,CHECK_DB=$(FINAL_DB) CHECK_MODE=func CHECK_CORNER=ss \
+	    CHECK_SPEF=$(FINAL_SPEF_DIR)/6_final_missing.spef $(CHECK_LAYOUT_CMD) scripts/setup_derate.tcl)
 	$(call expect_failure,vt_share,python3 scripts/vt_share.py tests/cases/vt_share_slvt_heavy.v)
 	$(call expect_failure,power_ratio,IDLE_RUN=workload CHECK_DB=$(FINAL_DB) \
 	    CHECK_SPEF=$(FINAL_SPEF_DIR)/6_final_tt.spef ACTIVITY_DIR=$(CHECKS)/power \

@@ -10,7 +10,13 @@ foreach name {CHECK_DB CHECK_CORNER CHECK_MODE CHECK_SPEF} {
 }
 set check_corner $::env(CHECK_CORNER)
 set check_mode   $::env(CHECK_MODE)
-foreach file [list $::env(CHECK_DB) $::env(CHECK_SPEF) constraints/$check_mode.sdc] {
+# CHECK_SPEF names the extracted parasitics of a routed layout; the words
+# placement and global_route take the layout tool's estimates instead, for the
+# figures of an earlier stage
+set check_estimate [expr {$::env(CHECK_SPEF) in {placement global_route} ? $::env(CHECK_SPEF) : ""}]
+set check_files [list $::env(CHECK_DB) constraints/$check_mode.sdc]
+if {$check_estimate eq ""} { lappend check_files $::env(CHECK_SPEF) }
+foreach file $check_files {
     if {![file readable $file]} {
         error "cannot read $file"
     }
@@ -34,7 +40,9 @@ proc read_liberty {args} {
 
 source flow/setup.tcl
 read_db $::env(CHECK_DB)
-read_spef $::env(CHECK_SPEF)
+if {$check_estimate eq ""} {
+    read_spef $::env(CHECK_SPEF)
+}
 
 set ::env(SIGNOFF_MODE) $check_mode
 read_sdc constraints/$check_mode.sdc
@@ -46,8 +54,18 @@ if {$core_period < 900.0} {
     error "core_clk period reads $core_period, so times are not in ps"
 }
 
-# Every clock net takes its parasitics from the file
 set clock_nets [sta::find_all_clk_nets]
+if {$check_estimate eq "placement"} {
+    estimate_parasitics -placement
+    puts "clock nets: [llength $clock_nets], estimated from placement"
+    return
+} elseif {$check_estimate eq "global_route"} {
+    estimate_parasitics -global_routing
+    puts "clock nets: [llength $clock_nets], estimated from global routes"
+    return
+}
+
+# Every clock net takes its parasitics from the file
 sta::with_output_to_variable report {
     report_parasitic_annotation -report_unannotated
 }
