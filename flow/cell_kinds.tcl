@@ -1,5 +1,5 @@
 # ============================================================================
-# cell_kinds.tcl  Cell counts of a layout by origin
+# cell_kinds.tcl  Cell counts and areas of a layout by origin
 # ============================================================================
 
 read_db $::env(PREVIOUS_DB)
@@ -23,13 +23,20 @@ set kinds {
     {hold_buffers             {^hold[0-9]}                  name}
 }
 
+proc value_of {table key default} {
+    expr {[dict exists $table $key] ? [dict get $table $key] : $default}
+}
+
 set counts [dict create]
+set areas  [dict create]
 set filler 0
 foreach inst [$block getInsts] {
     set master      [$inst getMaster]
     set master_name [$master getName]
+    set area [expr {[$master getWidth] * [$master getHeight] / 1.0e6}]
     if {[$master isBlock]} {
         dict incr counts macros
+        dict set areas macros [expr {[value_of $areas macros 0.0] + $area}]
         continue
     }
     if {[string match FILLER* $master_name] || [string match DECAP* $master_name]} {
@@ -46,18 +53,31 @@ foreach inst [$block getInsts] {
         }
     }
     dict incr counts $found
+    dict set areas $found [expr {[value_of $areas $found 0.0] + $area}]
 }
 
 # ----------------------------------------------------------------------------
 # Table
 # ----------------------------------------------------------------------------
 
-set total 0
+# Count and cell area in um2 of each kind; the repair kinds (slew and load,
+# setup buffers and logic, hold) are also summed, as the run records compare
+set total      0
+set total_area 0.0
+set repair      0
+set repair_area 0.0
 foreach label {synthesized macros taps clock_tree port_buffers test_net_repair
                slew_and_load_repair setup_repair_buffers setup_repair_logic hold_buffers} {
-    set count [expr {[dict exists $counts $label] ? [dict get $counts $label] : 0}]
+    set count [value_of $counts $label 0]
+    set area  [value_of $areas $label 0.0]
     incr total $count
-    puts [format "CELLS %-22s %7d" $label $count]
+    set total_area [expr {$total_area + $area}]
+    if {$label in {slew_and_load_repair setup_repair_buffers setup_repair_logic hold_buffers}} {
+        incr repair $count
+        set repair_area [expr {$repair_area + $area}]
+    }
+    puts [format "CELLS %-22s %7d %10.1f" $label $count $area]
 }
-puts [format "CELLS %-22s %7d" total $total]
+puts [format "CELLS %-22s %7d %10.1f" total $total $total_area]
+puts [format "CELLS %-22s %7d %10.1f" repair_total $repair $repair_area]
 puts [format "CELLS %-22s %7d" fillers_and_decaps $filler]

@@ -96,6 +96,16 @@ proc standard_cell_power {run} {
         dict set groups $group total $total
     }
     set power [expr {[dict get $groups Total total] - [dict get $groups Macro total] - [dict get $groups Pad total]}]
+    # The standard cells by group, for the run records
+    set parts {}
+    foreach group {Clock Sequential Combinational} {
+        set pattern [format {"%s":\s*\{[^\}]*"total":\s*([-+0-9.eE]+)} $group]
+        if {![regexp $pattern $report -> total] || ![string is double -strict $total]} {
+            give_up "power report of $run has no total for $group"
+        }
+        lappend parts [format "%s %.3f mW" [string tolower $group] [expr {1e3 * $total}]]
+    }
+    puts "$run groups: [join $parts {, }]"
     puts [format "%-8s window %d-%d ns, activity on %.1f%% of pins, standard cells %.3f mW, macros %.3f mW" \
         $run $start $end [expr {100 * $share}] [expr {1e3 * $power}] [expr {1e3 * [dict get $groups Macro total]}]]
     return $power
