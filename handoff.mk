@@ -116,6 +116,19 @@ $(HANDOFF_REPORTS)/clock/%.rpt: $(HANDOFF_DB) $(FINAL_SPEFS) $(CONSTRAINTS) $(HA
 	  done; \
 	  echo; tail -1 $(HANDOFF_SCRATCH)/$*.out; } > $@
 
+# Insertion delay of core_clk by part and by root gate: a figure for the
+# chip's clock balance, with no verdict of its own. A session that fails
+# leaves no figure lines, and the hand-off then finds the report empty.
+$(HANDOFF_REPORTS)/clock/clock_insertion.rpt: $(HANDOFF_DB) $(FINAL_SPEFS) $(CONSTRAINTS) $(HANDOFF_REPORTS)/timing/func_ss.rpt
+	@mkdir -p $(@D) $(HANDOFF_CHECKS)
+	$(MAKE) --no-print-directory clock-insertion CHECKS=$(HANDOFF_CHECKS) FINAL_DB=$(HANDOFF_DB) \
+	    FINAL_SPEF_DIR=$(BUILD) > $(HANDOFF_SCRATCH)/clock_insertion.out 2>&1 || { rm -f $@; exit 1; }
+	{ echo "# dpc_unit core_clk insertion delay on $(HANDOFF_DB): tree step and global route (estimates) and final (extracted) at SS, final at FF"; \
+	  sed -n 2p $(HANDOFF_REPORTS)/timing/func_ss.rpt; \
+	  for log in $(HANDOFF_CHECKS)/clock_insertion/*.log; do \
+	      echo; echo "# session $$(basename $$log .log)"; grep '^insertion\|^clock_insertion\|^core_clk sinks\|^#' $$log | sed 's/^/  /'; \
+	  done; } > $@
+
 # ----------------------------------------------------------------------------
 # Liberty view against the layout and the port budgets
 # ----------------------------------------------------------------------------
@@ -148,14 +161,15 @@ HANDOFF_CHECKED := $(TIMING_REPORTS) $(HANDOFF_REPORTS)/power/power_$(POWER_CORN
 HANDOFF_VERDICTS := ^(timing|idle_power_ratio_pct|ir_drop_pct|clock_slew_ps|clock_skew_ps|clock_trunk_low_um|liberty_ports) .* (PASS|FAIL)$$
 HANDOFF_VERDICT_COUNT := $(words $(TIMING_REPORTS) power VDD VSS $(CLOCK_CHECKS) liberty)
 
-handoff-files: $(HANDOFF_VIEWS) $(HANDOFF_CHECKED) $(HANDOFF_REPORTS)/timing/summary.rpt
+handoff-files: $(HANDOFF_VIEWS) $(HANDOFF_CHECKED) $(HANDOFF_REPORTS)/timing/summary.rpt \
+               $(HANDOFF_REPORTS)/clock/clock_insertion.rpt
 
 # Every part is made, then the README; the target fails at the end if a part
 # is missing or a verdict is not PASS
 handoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -k handoff-files || status=1; \
-	for file in $(HANDOFF_VIEWS) $(HANDOFF_CHECKED); do \
+	for file in $(HANDOFF_VIEWS) $(HANDOFF_CHECKED) $(HANDOFF_REPORTS)/clock/clock_insertion.rpt; do \
 	    [ -s $$file ] || { echo "FAIL missing $$file"; status=1; }; \
 	done; \
 	verdicts=$$(cat $(HANDOFF_CHECKED) 2>/dev/null | grep -E '$(HANDOFF_VERDICTS)'); \

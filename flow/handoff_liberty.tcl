@@ -174,6 +174,47 @@ foreach {group clock budget patterns} $groups {
 # Report
 # ----------------------------------------------------------------------------
 
+# ----------------------------------------------------------------------------
+# Drop-in into a chip balanced for release 1.0.1
+# ----------------------------------------------------------------------------
+
+# The chip balances its fabric and port registers against the block's mean
+# insertion. A chip built for release 1.0.1 clocks them at the reference
+# arrivals of that release's layout, so the budgets are set again from those,
+# and each group's worst setup and hold slack through the view is given as
+# built and as such a drop-in. These are figures, not a verdict.
+set previous_release {core_clk {400.109 320.266} aux_clk {157.097 127.214}}
+proc port_slacks {groups reference} {
+    set result {}
+    foreach {group clock budget patterns} $groups {
+        lassign [dict get $reference $clock] late early
+        set inputs  [get_ports -quiet -filter "direction == input"  $patterns]
+        set outputs [get_ports -quiet -filter "direction == output" $patterns]
+        # The budgets' lower ends are 0: the chip's register may launch or
+        # capture at the same edge as the block's reference register
+        set_input_delay  -max [expr {$budget + $late}]  -clock $clock $inputs
+        set_input_delay  -min $early                    -clock $clock $inputs
+        set_output_delay -max [expr {$budget - $early}] -clock $clock $outputs
+        set_output_delay -min [expr {-$late}]           -clock $clock $outputs
+    }
+    foreach {group clock budget patterns} $groups {
+        foreach direction {input output} {
+            set setup 1e9
+            set hold  1e9
+            foreach port [get_ports -quiet -filter "direction == $direction" $patterns] {
+                set value [get_property $port slack_max]
+                if {[string is double -strict $value] && $value < $setup} { set setup $value }
+                set value [get_property $port slack_min]
+                if {[string is double -strict $value] && $value < $hold} { set hold $value }
+            }
+            lappend result [list $group $direction $setup $hold]
+        }
+    }
+    return $result
+}
+set as_built [port_slacks $groups [dict map {clock entry} $reference { lrange $entry 0 1 }]]
+set drop_in  [port_slacks $groups $previous_release]
+
 set lines {}
 lappend lines "# dpc_unit Liberty view against layout and port budgets, mode func, corner SS"
 lappend lines "# Liberty ${top}_ss.lib timed under the chip's Grade 1 cell derates; layout timed with the grade derates in force"
@@ -206,6 +247,15 @@ lappend lines [format "  %-14s %-9s %6s  %5s %8s %8s %6s  %5s %8s %8s %6s" \
     group clock budget inputs layout Liberty diff outputs layout Liberty diff]
 foreach total $totals {
     lappend lines [format "  %-14s %-9s %6d  %5d %8.1f %8.1f %6.1f  %5d %8.1f %8.1f %6.1f" {*}$total]
+}
+lappend lines ""
+lappend lines "Worst setup and hold slack through the view at SS, budgets counted from this layout's reference"
+lappend lines "arrivals (as built) and from release 1.0.1's (core_clk 400.1 and 320.3 ps, aux_clk 157.1 and 127.2 ps) (ps):"
+lappend lines [format "  %-14s %-6s %9s %9s %9s %9s" group dir "setup" "hold" "setup 1.0.1" "hold 1.0.1"]
+foreach built $as_built dropped $drop_in {
+    lassign $built group direction setup hold
+    lassign $dropped - - old_setup old_hold
+    lappend lines [format "  %-14s %-6s %9.1f %9.1f %11.1f %10.1f" $group $direction $setup $hold $old_setup $old_hold]
 }
 lappend lines ""
 set failed [expr {[dict get $failures input] + [dict get $failures output]}]
