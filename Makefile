@@ -87,7 +87,7 @@ $(BUILD)/views.key: $(BUILD)/place.key FORCE
 	$(call stage_key,$< $(LAYOUT_HOOKS) flow/setup.tcl flow/write_def.tcl flow/picture.tcl,$(LAYOUT_SETTINGS) viewer="$(shell $(VIEWER) -version 2>&1 | head -1)")
 
 $(BUILD)/cts.key: $(BUILD)/place.key FORCE
-	$(call stage_key,$< $(LAYOUT_HOOKS) flow/setup.tcl flow/trunk.tcl flow/cts.tcl,$(LAYOUT_SETTINGS))
+	$(call stage_key,$< $(LAYOUT_HOOKS) flow/setup.tcl flow/trunk.tcl flow/scan_order.tcl flow/cts.tcl,$(LAYOUT_SETTINGS))
 
 $(BUILD)/route.key: $(BUILD)/cts.key FORCE
 	$(call stage_key,$< $(LAYOUT_HOOKS) flow/setup.tcl flow/trunk.tcl flow/route.tcl,$(LAYOUT_SETTINGS))

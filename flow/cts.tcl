@@ -25,8 +25,10 @@ set root_gates [root_gates]
 
 # Each root gate drives a whole slice or the shared logic, so it gets a strong
 # gate and stands at the centre of what it clocks: a slice gate at the centre
-# of its slice, the shared gate among the configuration registers.
-set root_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+# of its slice, the shared gate among the configuration registers. The x4
+# regular-threshold gate of release 1.0.1 gave the slowest edge of the tree
+# (43.2 ps at SS, at the first buffer behind a gate) and some 30 ps of delay.
+set root_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
 foreach gate $root_gates {
     $gate swapMaster $root_gate_master
     set net   [[$gate findITerm GCLK] getNet]
@@ -55,25 +57,79 @@ foreach gate $root_gates {
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# Buffers at most 50 um apart keep the wire's share of the 45 ps slew limit at
-# about a third on M3 to M5, and the slew aim of 36 ps leaves a fifth of the
-# limit to routing. The skew bound leaves 20 ps of the 60 ps limit to routing
-# and the corners; without it the builder spends skew on timing.
+# Release 1.0.1's tree took 224 ps from a root gate's input to the registers
+# at SS (run 15): 6 to 8 buffers below each gate, placed at most 50 um apart on
+# M3 to M5. Below the gates the buffers are now of the super-low threshold,
+# which cuts the delay of each stage by about a fifth, and stand up to 80 um
+# apart, which drops one or two stages on a 140 um slice. The buffers that
+# drive the register clusters, which hold most of the tree's internal power,
+# stay low-threshold: the super-low flavour takes 22% more power at each edge
+# in the TT tables and gained no delay at the leaves in the trials of run 15.
+# The slew aim of 36 ps at the registers leaves a fifth of the limit to
+# routing. The skew bound leaves 20 ps of the 60 ps limit to routing and the
+# corners; without it the builder spends skew on timing.
 estimate_parasitics -placement
 clock_tree_synthesis \
-    -buf_list                      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -buf_list                      {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
     -root_buf                      BUFx12f_ASAP7_75t_L \
-    -distance_between_buffers      50 \
+    -sink_clustering_buffer        {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -distance_between_buffers      80 \
     -sink_clustering_size          20 \
     -sink_clustering_max_diameter  25 \
     -max_slew                      36 \
     -max_skew                      40
+
+# The builder aims its slew at register clock pins only. The clock gates below
+# the root gates have up to 6.4 fF on their clock pins and were left at up to
+# 41.7 ps, which routed at 40.9 ps. A driver in the tree whose loads see more
+# than the aim takes the next size of its own kind and flavour. A slew limit
+# on the clock paths did the same job through the builder, but it chose gates
+# of the DC family with three times the clock pin load, for 5 mW more clock
+# power in run 15.
+proc size_tree_drivers {aim} {
+    set sizes   {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f}
+    set resized 0
+    for {set round 0} {$round < 3} {incr round} {
+        estimate_parasitics -placement
+        set drivers {}
+        foreach net [sta::find_all_clk_nets] {
+            foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                if {[get_property $pin slew_max] <= $aim} continue
+                foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                    dict set drivers [get_property [get_property $driver instance] full_name] 1
+                }
+            }
+        }
+        set changed 0
+        foreach name [dict keys $drivers] {
+            set inst [[ord::get_db_block] findInst $name]
+            if {$inst eq "NULL"} continue
+            if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> size flavour]} continue
+            set next [lsearch -exact $sizes $size]
+            if {$next < 0 || $next == [llength $sizes] - 1} continue
+            $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$next + 1}]]_ASAP7_75t_$flavour]
+            incr changed
+        }
+        incr resized $changed
+        if {!$changed} break
+    }
+    puts "cts: $resized tree drivers sized up for a slew of $aim ps at their loads"
+}
+size_tree_drivers 36
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Trunk layers
 # ----------------------------------------------------------------------------
 
 hold_trunk_layers
+
+# ----------------------------------------------------------------------------
+# Scan chains in clock-leaf order
+# ----------------------------------------------------------------------------
+
+source flow/scan_order.tcl
+order_scan_chains 16
 
 # ----------------------------------------------------------------------------
 # Timing repair behind the tree
@@ -89,11 +145,13 @@ estimate_parasitics -placement
 report_clock_skew -corner ss -digits 1 > $report_dir/cts_skew_before_repair.rpt
 
 # Sizing goes first here too: at 20 ps short on nine clock gate enables the
-# buffering pass alone added some 9,700 buffers.
+# buffering pass alone added some 9,700 buffers. The margin of 25 ps keeps
+# sign-off's setup slack at or above release 1.0.1's 26.9 ps: the layout's
+# own figure read 5 to 8 ps under sign-off's in runs 13 and 15.
 repair_design
 repair_test_nets
-repair_timing -setup -setup_margin 10 -skip_buffering
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 25 -skip_buffering
+repair_timing -setup -setup_margin 25
 repair_hold 5
 detailed_placement
 check_placement -verbose

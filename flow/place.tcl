@@ -35,14 +35,15 @@ buffer_ports -inputs -outputs
 # 75 ps limit at the slow corner from about 4 fF. The design repair buffered
 # behind such outputs rather than sizing the register, for five times the area
 # of the next drive strength, so the registers that miss the limit are sized
-# up first.
+# up first, to x3 at most (setup.tcl says why). The x2 and x3 sizes take the
+# same power at each clock edge as x1 in the TT tables.
 set slew_limit [sta::max_slew_check_limit]
 set sized      0
 foreach pin [get_pins -hierarchical */QN] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {![regexp {^SDFHx([0-9])_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> drive flavour]} continue
     if {[get_property $pin slew_max] <= 0.9 * $slew_limit} continue
-    foreach larger {2 3 4} {
+    foreach larger {2 3} {
         if {$larger <= $drive} continue
         $inst swapMaster [[ord::get_db] findMaster SDFHx${larger}_ASAP7_75t_$flavour]
         if {[get_property $pin slew_max] <= 0.9 * $slew_limit} break
@@ -50,6 +51,30 @@ foreach pin [get_pins -hierarchical */QN] {
     incr sized
 }
 puts "place: $sized registers sized up for the slew limit"
+
+# Drivers that still miss the limit take the low-threshold flavour of the same
+# cell before the repair buffers behind them. A repair buffer costs its own
+# internal power and input load at every toggle (0.31 uW each at the workload
+# in run 13's sign-off power), where the faster flavour of the driver costs a
+# few percent more of that cell's internal power and leakage of a few nW.
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_R$} $master -> base]} continue
+    if {[string match ICG* $master] || [$inst isDoNotTouch]} continue
+    set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+    if {$faster eq "NULL"} continue
+    set slow 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$pin ne "" && [get_property $pin slew_max] > $slew_limit} { set slow 1 }
+    }
+    if {!$slow} continue
+    $inst swapMaster $faster
+    incr swapped
+}
+puts "place: $swapped drivers over the slew limit swapped to the low-threshold flavour"
 repair_design
 
 # Repair buffers join no group. A buffer that serves only one CAM and already

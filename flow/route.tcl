@@ -36,7 +36,10 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_test_nets
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 25
+# Cells on paths with more slack than the margin give it back for power:
+# smaller sizes and higher thresholds
+repair_timing -recover_power 100 -setup_margin 25
 repair_hold 5
 detailed_placement
 global_route -end_incremental

@@ -57,6 +57,12 @@ foreach {corner tag} $corner_tags {
 # Weak drive strengths and flops without a scan equivalent, as in synthesis
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The largest scan flop takes 60% more internal power at each clock edge than
+# the x1 to x3 sizes (0.79 against 0.49 in the TT tables) and a third more
+# clock pin capacitance. Run 09's layout held 10,589 of them, sized for slew
+# and setup; the layout keeps to x3 and buffers where that does not suffice.
+set_dont_use [get_lib_cells SDFHx4_ASAP7_75t_*]
+
 # ----------------------------------------------------------------------------
 # Wire parasitics
 # ----------------------------------------------------------------------------
