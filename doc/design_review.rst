@@ -225,3 +225,72 @@ Specification, section 10).
        4.4)
      - ``test=ecc`` and DPC Unit Protocol Models, tracker pipeline model
 
+
+3 Release 1.1 review
+====================
+
+The plan of release 1.1 (clock tree and power recovery at the same outline)
+was reviewed before that work started. Its five findings were numbered R16 to
+R20 in that review; they are listed here as P16 to P20, apart from the
+findings R16 to R21 above. Run records are cited by their number in the run
+index.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P16
+     - The chip balances the block's pin against its fabric registers by the
+       block's mean insertion (359 ps at SS, 210 ps at FF in release 1.0.1).
+       With a shorter tree and the chip's branch left as it was, the block
+       captures early: fabric and configuration inputs lose the difference in
+       setup, and hold at FF loses it too. The port budgets and the hand-off
+       Liberty count from the new mean, so both pass regardless.
+     - serious
+     - The mean insertion is an interface figure that release 1.1 changes.
+       The integration notes give the new mean at SS and FF, the change from
+       release 1.0.1 and the re-balance the chip needs. (DPC Unit Integration
+       Notes, section 4)
+     - hand-off Liberty report, drop-in table; release record (run 16)
+   * - P17
+     - The trunk from the pin to the split is common to every ``core_clk``
+       path, so its derate is taken back. Removing two of its buffers would cut
+       some 40 to 50 ps from every sink, half the insertion target, with no
+       setup or enable-path slack gained.
+     - serious
+     - The insertion target applies to the delay from the root-level gates'
+       inputs to the sinks (mean and latest). The pin-to-gate part is reported
+       on its own.
+     - clock insertion report by part and by root gate, runs 15 and 16
+   * - P18
+     - In run 09, sizing 5,950 registers at placement removed about 3,940 slew
+       buffers but raised workload power by 1.6 mW. Repeating that lever
+       scores on the cell count and spends much of the power cut.
+     - serious
+     - Power rules where the two conflict; the count is reported with area.
+       Release 1.1 keeps the largest scan flop out of the layout for its clock
+       power, and buffers where x3 does not suffice.
+     - cell-kinds table with area and sign-off power by group, runs 15 and 16
+   * - P19
+     - The ECO repairs hold to a 5 ps margin and sign-off reads about 1.2 ps
+       lower, so a hold bar at release 1.0.1's +3.9 ps sits on the repair
+       floor and only a larger margin, with more hold cells, passes it for
+       sure.
+     - serious
+     - Hold at SS and FF at 0 or more in every mode, with the ECO's 5 ps
+       margin kept and the figure reported. Setup stays at +26.9 ps or more.
+     - sign-off slack in every mode and the ECO logs, run 16
+   * - P20
+     - The tree of release 1.0.1 was built to a 36 ps slew aim and a 40 ps
+       skew bound and routed at 43.2 and 41.7 ps. A tree that reads 39 ps at
+       the tree step would pass a 40 ps screen there and route over the
+       45 ps limit.
+     - serious
+     - A change is screened against release 1.0.1's own figures at the same
+       step; the targets apply to the routed, extracted layout only.
+     - stage table (tree step, global route, final) in runs 15 and 16
