@@ -97,7 +97,7 @@ if {[violations]} {
 
     detailed_route \
         -output_drc              $report_dir/eco_${mode}_drc.rpt \
-        -bottom_routing_layer    M1 \
+        -bottom_routing_layer    M2 \
         -top_routing_layer       M7 \
         -via_in_pin_bottom_layer M4 \
         -via_in_pin_top_layer    M4 \
@@ -137,7 +137,7 @@ if {$before} {
     begin_routing_trial
     detailed_route \
         -output_drc              $report_dir/eco_${mode}_drc.rpt \
-        -bottom_routing_layer    M1 \
+        -bottom_routing_layer    M2 \
         -top_routing_layer       M7 \
         -via_in_pin_bottom_layer M4 \
         -via_in_pin_top_layer    M4 \

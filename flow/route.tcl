@@ -61,9 +61,13 @@ check_antennas -report_file $report_dir/route_antenna_global.rpt
 # Vias onto the RAMs' M4 pins stay inside the pins. Without that the router
 # reached some pins from tracks beyond the pin edge and left spacing and
 # end-of-line violations against neighbouring pins and the RAM's supply bars.
+# Wires start on M2, and cell pins on M1 are reached by vias alone. A wire
+# that the router drew on M1 along a cell pin, entering and leaving it by two
+# vias, left M1 wider than the cell's V0 below it, which the sign-off deck's
+# rule V0.M1.AUX.3 fails (run 16).
 detailed_route \
     -output_drc              $report_dir/route_drc.rpt \
-    -bottom_routing_layer    M1 \
+    -bottom_routing_layer    M2 \
     -top_routing_layer       M7 \
     -via_in_pin_bottom_layer M4 \
     -via_in_pin_top_layer    M4 \
