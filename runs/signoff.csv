@@ -6,16 +6,16 @@ dpc_unit,bench_idle_end_ns,4092
 dpc_unit,bench_idle_start_ns,284
 dpc_unit,bench_workload_end_ns,4371
 dpc_unit,bench_workload_start_ns,182
-dpc_unit,cell_area_um2,19723.3
+dpc_unit,cell_area_um2,18549.7
 dpc_unit,core_area_um2,30815.8
 dpc_unit,die_area_um2,31599.9
 dpc_unit,excepted_endpoints,322
 dpc_unit,exceptions,22
-dpc_unit,hold_slack_ns,0.003939
+dpc_unit,hold_slack_ns,0.004307
 dpc_unit,max_delays_ns,0.952
 dpc_unit,period_ns,0.952
-dpc_unit,power_mw,120.358
-dpc_unit,setup_slack_ns,0.026933
+dpc_unit,power_mw,117.071
+dpc_unit,setup_slack_ns,0.041067
 dpc_unit,synth_cells,86030
 dpc_unit,timed_endpoints,155912
 dpc_unit,wire_length_um,697381
