@@ -256,7 +256,7 @@ index.
        The integration notes give the new mean at SS and FF, the change from
        release 1.0.1 and the re-balance the chip needs. (DPC Unit Integration
        Notes, section 4)
-     - hand-off Liberty report, drop-in table; release record (run 16)
+     - hand-off Liberty report, drop-in table; release record (run 17)
    * - P17
      - The trunk from the pin to the split is common to every ``core_clk``
        path, so its derate is taken back. Removing two of its buffers would cut
@@ -266,7 +266,7 @@ index.
      - The insertion target applies to the delay from the root-level gates'
        inputs to the sinks (mean and latest). The pin-to-gate part is reported
        on its own.
-     - clock insertion report by part and by root gate, runs 15 and 16
+     - clock insertion report by part and by root gate, runs 15 and 17
    * - P18
      - In run 09, sizing 5,950 registers at placement removed about 3,940 slew
        buffers but raised workload power by 1.6 mW. Repeating that lever
@@ -275,7 +275,7 @@ index.
      - Power rules where the two conflict; the count is reported with area.
        Release 1.1 keeps the largest scan flop out of the layout for its clock
        power, and buffers where x3 does not suffice.
-     - cell-kinds table with area and sign-off power by group, runs 15 and 16
+     - cell-kinds table with area and sign-off power by group, runs 15 and 17
    * - P19
      - The ECO repairs hold to a 5 ps margin and sign-off reads about 1.2 ps
        lower, so a hold bar at release 1.0.1's +3.9 ps sits on the repair
@@ -284,7 +284,7 @@ index.
      - serious
      - Hold at SS and FF at 0 or more in every mode, with the ECO's 5 ps
        margin kept and the figure reported. Setup stays at +26.9 ps or more.
-     - sign-off slack in every mode and the ECO logs, run 16
+     - sign-off slack in every mode and the ECO logs, run 17
    * - P20
      - The tree of release 1.0.1 was built to a 36 ps slew aim and a 40 ps
        skew bound and routed at 43.2 and 41.7 ps. A tree that reads 39 ps at
@@ -293,4 +293,4 @@ index.
      - serious
      - A change is screened against release 1.0.1's own figures at the same
        step; the targets apply to the routed, extracted layout only.
-     - stage table (tree step, global route, final) in runs 15 and 16
+     - stage table (tree step, global route, final) in runs 15 and 17

@@ -173,21 +173,22 @@ the M9 supply pins to the cells. That limit belongs to the block alone. The
 drop of the chip grid from the bumps to these pins comes on top of it and is
 budgeted by the chip.
 
-The sign-off IR report of run 09 gives the drops below. That analysis held the
-whole length of every M9 strap at the supply, and loaded the grid with the
-power of the workload run at TT, 120.4 mW per instance.
+The sign-off IR report of run 17 (release 1.1) gives the drops below. That
+analysis held the whole length of every M9 strap at the supply, and loaded the
+grid with the power of the workload run at TT, 117.1 mW per instance (120.4 mW
+in release 1.0.1).
 
 =====  ==========  ===============  =====
 Rail   Worst drop  Share of 0.70 V  Limit
 =====  ==========  ===============  =====
-VDD    7.38 mV     1.05%            2%
-VSS    7.24 mV     1.03%            2%
+VDD    7.35 mV     1.05%            2%
+VSS    7.22 mV     1.03%            2%
 =====  ==========  ===============  =====
 
 Both figures are estimates, because the RAM power in that run rests on the
 typical-only RAM model. Each RAM was loaded with its power from that model
 under the workload (5.2 mW for a queue RAM, 1.2 to 2.0 mW for a way RAM, 33.4
-mW for the twelve in the sign-off power run of the release 1.0 build) plus a
+mW for the twelve in the sign-off power runs of releases 1.0 and 1.1) plus a
 fixed 4 mW for each instance, 81.4 mW in all, where the DPC Unit Specification
 (section 7.3) states 40 mW. The figures are therefore on the high side. A chip grid that reaches the M9 straps only at their ends adds the
 drop along the straps themselves, which these figures do not contain. No
@@ -212,47 +213,79 @@ The two clocks are asynchronous and are not timed against each other. All
 crossings between them lie inside the block. Each clock drives a tree inside
 the block, and the chip tree ends at the pin.
 
-The insertion delays below belong to the final layout of run 09. The mean is
-the clock arrival of the sign-off report of run 09, the midpoint of early and
-late arrival over the registers of the clock, and the port budgets count from
-it. The earliest and latest sink arrivals were measured on the same layout in a
-timing session of one corner, with extracted parasitics, the Grade 1 derates
-and the ``BUFx2_ASAP7_75t_R`` driver of the constraints at the clock pin. The
-last column gives the minimum and maximum clock tree path of the hand-off
-Liberty view for a 40 ps edge at the pin.
+The insertion delays below belong to the final layout of release 1.1 (runs
+15 and 17). The mean is the clock arrival of the sign-off report of run 17,
+the midpoint of early and late arrival over the registers of the clock, and
+the port budgets count from it. The earliest and latest arrivals of
+``core_clk`` come from the project's insertion report (``make
+clock-insertion``): the late rising arrival at every register and RAM clock
+pin, in a timing session of one corner with extracted parasitics, the Grade 1
+derates and the ``BUFx2_ASAP7_75t_R`` driver of the constraints at the clock
+pin. The last column gives the minimum and maximum clock tree path of the
+hand-off Liberty view for a 40 ps edge at the pin.
 
 =============  ======  =========  =============  ===========  ======================
 Clock          Corner  Mean (ps)  Earliest (ps)  Latest (ps)  Liberty min, max (ps)
 =============  ======  =========  =============  ===========  ======================
-``core_clk``   SS      359.3      301.2          423.6        314.3, 373.4
-``core_clk``   FF      209.7      178.1          245.5        187.4, 219.7
-``aux_clk``    SS      141.1      125.9          157.7        127.4, 134.6
-``aux_clk``    FF      86.0       77.5           96.9         80.5, 86.0
+``core_clk``   SS      244.7      253.7          295.1        209.4, 259.2
+``core_clk``   FF      156.1      158.2          186.5        134.8, 167.2
+``aux_clk``    SS      118.6      --             --           110.9, 115.8
+``aux_clk``    FF      77.6       --             --           74.4, 78.6
 =============  ======  =========  =============  ===========  ======================
 
-The earliest and latest sinks are flip-flops at both corners, and none of these
-figures rests on the RAM model. The Liberty values carry no derate. They equal
-the earliest and latest arrivals that a session of the same layout gave with
-the derates removed and a 40 ps edge at the pin.
+The insertion report covers ``core_clk`` only, so ``aux_clk`` has no earliest
+and latest figure in this release. The Liberty values carry no derate and
+take the rising edge. The insertion report splits ``core_clk`` at the five
+root-level clock gates: at SS with derates the part from the pin to the gates
+is 105.3 ps on average and the part below them 168.4 ps on average and 189.2 ps
+at the latest; 2,610 registers of the ungated branch hang on the trunk.
+
+Release 1.1 shortened the tree, and the mean insertion is an interface figure:
+it moved from 359.3 ps to 244.7 ps at SS and from 209.7 ps to 156.1 ps at FF
+(``aux_clk``: 141.1 to 118.6 ps at SS, 86.0 to 77.6 ps at FF). A chip whose
+tree was balanced for release 1.0.1 must be balanced again: its branch to the
+fabric and port link registers must end 114.6 ps earlier at SS (53.6 ps at
+FF) against ``core_clk`` than before, or the ``core_clk`` pin's branch that
+much later. Left as it was, the block captures early against the chip: the
+hand-off Liberty view, timed at the budgets counted from release 1.0.1's
+reference arrivals, gives the worst slacks below at SS (run 17), against the
+same view timed as built.
+
+==============  ======  ==============  ==============  ==============  ==============
+Pins            Budget  Setup, built    Hold, built     Setup, 1.0.1    Hold, 1.0.1
+                        (in, out)       (in, out)       (in, out)       (in, out)
+==============  ======  ==============  ==============  ==============  ==============
+port side       380     145.6, 44.2     35.1, 74.3      20.0, 148.2     139.1, -51.2
+fabric links    475     51.7, 73.1      27.6, 54.8      -73.8, 177.0    131.6, -70.7
+completions     475     57.1, 85.0      40.4, 47.9      -68.5, 188.9    144.3, -77.6
+configuration   520     132.1, 68.9     52.1, 36.5      6.6, 172.9      156.1, -89.1
+triggers        4000    5814.6, 5692.3  37.1, 145.6     5790.8, 5712.2  56.9, 121.8
+==============  ======  ==============  ==============  ==============  ==============
+
+Unbalanced, the fabric and completion inputs miss setup by about 70 ps and
+the outputs miss hold by 50 to 90 ps. The block's sign-off holds for the
+balanced chip only.
+The drop-in figures were timed at SS only; at FF the mean moved by 53.6 ps,
+which outputs lose from their hold slack in the same way.
 
 The chip tree must allow for the following:
 
 * The port budgets of section 6.1 count from the mean arrival. The chip tree
   therefore clocks the registers of the fabric and of the port link layers at
   the time of that mean, which makes the tree end at ``core_clk`` one mean
-  insertion delay (359.3 ps at SS, 209.7 ps at FF) before its other sinks. Any
+  insertion delay (244.7 ps at SS, 156.1 ps at FF) before its other sinks. Any
   difference between the two comes out of the budgets. The registers behind the
-  pins lie within 17.9 ps of the mean at SS (port skew check of the sign-off
-  run of run 09).
+  pins lie within 16.4 ps of the mean at SS (port skew check of the sign-off
+  run of run 17).
 * The spread between earliest and latest sink is inside the block and is
   covered by its sign-off. The Liberty view gives it without derates, and the
   chip timing applies the chip derates to the clock tree path of the view.
-* The clock slew check of run 09 (worst 43.2 ps at SS against the 45 ps limit)
-  was made with the ``BUFx2_ASAP7_75t_R`` driver at each clock pin, which gives
-  an edge of 24.2 ps at ``core_clk`` and 27.7 ps at ``aux_clk`` at SS. The chip
-  tree must deliver an edge no slower than that. A 40 ps edge delays the tree
-  by about 10 ps at SS over an ideal one (Liberty view).
-* The clock pins load the chip tree with 2.49 fF (``core_clk``) and 2.96 fF
+* The clock slew check of run 17 (worst 39.0 ps at SS against the 45 ps
+  limit) was made with the ``BUFx2_ASAP7_75t_R`` driver at each clock pin,
+  which gives an edge of about 24 ps at ``core_clk`` at SS (run 09's figure).
+  The chip tree must deliver an edge no slower than that. A 40 ps edge delays
+  the tree by about 10 ps at SS over an ideal one (Liberty view).
+* The clock pins load the chip tree with 2.57 fF (``core_clk``) and 2.53 fF
   (``aux_clk``) at SS, as the Liberty view gives them.
 * Both instances take ``core_clk`` from one branch of the chip tree, since they
   share the fabric. No path runs between them, and the skew between their pins
@@ -404,7 +437,9 @@ ns clocks in these modes.
 
 ``scan_en`` and ``test_mode`` are held by case analysis in all three modes, and
 no timing report of sign-off covers their trees. Their delays, and those of the
-reset pins in the test modes, were measured on the final layout of run 09 at
+reset pins in the test modes, were measured on the final layout of run 09 (and
+not again on the release 1.1 layout, whose test trees come from the same
+scripts) at
 SS, in a timing session of the shift mode with the case analysis lifted and
 with the derates and the pin driver of the constraints. The settling time is
 the latest arrival at a load plus the setup time of that load, counted from the
@@ -427,8 +462,8 @@ From these figures each of the four signals changes only between 0.5 ns and 4
 ns after a rising edge of its clock at the pin (``aux_clk`` for ``aux_rst_n``,
 ``core_clk`` for the others). The upper bound is the test budget of the pins,
 after which the slowest signal still settles 5.1 ns before the next edge. The
-lower bound covers the latest register clock arrival (423.6 ps at SS, section
-4) less the earliest arrival of any of the four at a load (3.2 ps for
+lower bound covers the latest register clock arrival (295.1 ps at SS in
+release 1.1, 423.6 ps in release 1.0.1, section 4) less the earliest arrival of any of the four at a load (3.2 ps for
 ``test_mode`` at SS), so that no change reaches a register before the clock
 edge that it follows. ``test_mode`` is set before the first shift edge and held
 for the whole test.
@@ -520,7 +555,7 @@ chip reads them. The facts below bear on their use.
   model leaves out the bounds on the crossings into the synchronizers, which
   lie inside the block.
 
-The SS Liberty view of the release build (run 11) was timed at the budgets
+The SS Liberty view of the release 1.1 build (run 17) was timed at the budgets
 of section 6.1, counted from the same register clock arrival as in the
 layout, and compared with the layout at every timed pin of the functional
 mode. The table gives the budget and the worst setup slack of each group,
@@ -530,17 +565,17 @@ all in ps.
 Pins            Budget  Inputs, layout    Outputs, layout   Outputs, Liberty
                         and Liberty
 ==============  ======  ================  ================  ================
-port side       380     107.0 / 107.4     59.0              38.8
-fabric links    475     30.1 / 30.6       63.6              44.7
-completions     475     33.0 / 33.4       63.7              44.8
-configuration   520     50.1 / 50.5       119.0             100.4
-triggers        4000    5789.6 / 5790.2   5714.6            5694.6
+port side       380     145.1 / 145.6     59.9              44.2
+fabric links    475     51.7 / 51.7       89.1              73.1
+completions     475     56.6 / 57.1       99.9              85.0
+configuration   520     131.7 / 132.1     83.5              68.9
+triggers        4000    5814.2 / 5814.6   5713.2            5692.3
 ==============  ======  ================  ================  ================
 
 The comparison sets the chip's Grade 1 cell derates, as the chip does. The
 setup arcs of the inputs agree with the layout within 0.8 ps. The derated
-clock-to-output arcs agree with the layout's arrivals within 4 ps. At the
-outputs the view reads up to 31 ps less slack than the layout, because the
+clock-to-output arcs agree with the layout's arrivals within 3.4 ps. At the
+outputs the view reads up to 23 ps less slack than the layout, because the
 chip's timer cannot take back the pessimism of the clock tree that an output
 arc shares with the budget's reference register. The view is therefore
 conservative at every output.

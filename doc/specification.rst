@@ -736,14 +736,14 @@ Static IR drop is held to 2% per rail at TT (0.70 V), that is 14 mV, from
 the block's M9 pins to the cells. That limit is the block's own. The chip's
 drop from the bumps to those pins comes on top and is budgeted by chip
 integration. The grid was designed for half of the limit, 7 mV per rail, to
-leave room for the RAM power that is only estimated. The layout of run 09
-reads 7.38 mV (1.05%) on VDD and 7.24 mV (1.03%) on VSS, both at the queue
-RAM of port 1.
+leave room for the RAM power that is only estimated. The layout of release
+1.1 (run 17) reads 7.35 mV (1.05%) on VDD and 7.22 mV (1.03%) on VSS, both at
+the queue RAM of port 1 (7.38 and 7.24 mV in release 1.0.1).
 
 The requirements fix the macro loads at 4 mW for each tracker RAM and 2 mW
 for each queue RAM, 40 mW in all. Sign-off loads each RAM with two parts. The
 first is its power from the typical-only Liberty view at the workload's
-activity, 33.4 mW for the twelve in the release 1.0 build (run 11): 5.2 mW for
+activity, 33.4 mW for the twelve in the release 1.0 and 1.1 builds: 5.2 mW for
 each queue RAM, 1.8 to 2.0 mW for each way 0 RAM and 1.2 to 1.3 mW for each
 way 1 RAM. The second is the fixed macro power of the sign-off limits, 4 mW for
 every instance of the RAM master, queue RAMs included, 48 mW in all. The
@@ -758,33 +758,52 @@ buffers the trunk from the pin to the five root-level clock gates, and the
 flow holds every trunk net to M6 and M7. The clock tree script first places
 each root gate at the centroid of the clock pins that it drives. That puts
 each slice gate within 7 um east-west and 4 um north-south of its slice
-centre, and ``u_shared_gate`` among
-the ``dpc_cfg`` registers. In the release 1.0 build the trunk runs 65 um south
-through three buffers to a split near the block centre, 108.0 um east and
-79.7 um up. A west and an east branch leave the split for the slice gates, and
-a north branch for the shared gate.
+centre, and ``u_shared_gate`` among the ``dpc_cfg`` registers. The root gates
+are ``ICGx8DC`` cells of the super-low threshold. In the layout of release 1.1
+(runs 15 and 17) the trunk runs 63 um south from a buffer at the pin to a split near
+the block centre, 112.4 um east and 75.6 um up. A west and an east buffer,
+45 um to either side, each drive two slice gates, and the shared gate hangs
+on the west buffer through two more.
 
-The paths of the release 1.0 build are listed below. The path length is the
+The paths of the release 1.1 layout are listed below. The path length is the
 Manhattan distance from the pin through each buffer in turn to the gate.
 
 =================  =======  ===========  ==================
 Root-level gate    Buffers  Path length  Gate position
 =================  =======  ===========  ==================
-slice 0            5        152 um       34.4, 66.7 um
-slice 1            6        133 um       89.7, 67.8 um
-slice 2            6        142 um       133.5, 67.2 um
-slice 3            5        161 um       188.8, 66.7 um
-``u_shared_gate``  8        199 um       110.2, 116.9 um
+slice 0            3        153 um       34.4, 66.7 um
+slice 1            3        141 um       89.7, 67.8 um
+slice 2            3        148 um       132.1, 67.0 um
+slice 3            3        150 um       187.4, 67.0 um
+``u_shared_gate``  5        203 um       110.2, 116.1 um
 =================  =======  ===========  ==================
 
-The trunk holds 14 buffers on 15 nets and 432 um of wire, all of it on M6 and
-M7 save 3.9 um of pin access. On M7 (12.5 ohm/um, 0.15 fF/um) a wire's 10-90%
-rise is about 0.9 x R x C, so a segment of 100 um spends about 17 ps of the
-45 ps slew limit on the wire alone. The longest trunk net, from the split, is
-64 um and spends about 7 ps. Below the gates the tree builder keeps buffers at
-most 50 um apart on M3 to M5, where a 50 um segment spends about 13 ps on M3
-and 7 ps on M5. The worst clock slew of the release 1.0 build is 43.2 ps at SS,
-over every pin of the tree.
+The trunk holds 6 buffers on 7 nets and 382 um of wire, all of it on M6 and
+M7 (the layer check reads 0 um below M6). On M7 (12.5 ohm/um, 0.15 fF/um) a
+wire's 10-90% rise is about 0.9 x R x C, so a segment of 100 um spends about
+17 ps of the 45 ps slew limit on the wire alone; the longest trunk net, 63 um
+from the pin buffer to the split, spends about 7 ps. The trunk's buffers are
+``BUFx12f`` and ``BUFx16f``, of the low threshold at the pin and the super-low
+threshold after it.
+
+Below the root gates the tree builder places buffers of the super-low
+threshold up to 80 um apart on M3 to M5, and drives the clusters of at most 20
+register clock pins and 25 um span with buffers of the low threshold, aimed at
+a 36 ps edge at the registers. The builder aims that edge at register pins
+only, so the clock script then sizes up each tree buffer whose loads, such as
+the clock pins of the clock gates below the root gates, see more than 36 ps.
+In release 1.0.1 the tree below the gates took 232.4 ps on average and 262.1 ps
+at the latest at SS with the Grade 1 derates, with buffers at most 50 um
+apart; in release 1.1 it takes 168.4 ps and 189.2 ps (run 17). The worst clock
+slew over every pin of the tree is 39.0 ps at SS.
+
+Once the tree stands, each scan chain keeps its flip-flops, its head and its
+tail, and its middle is ordered anew: each next flip-flop is the nearest of
+the next 48 in the old order, where one on the same clock leaf counts as 8 um
+nearer. Shift paths then run between different clock leaves 7,479 times
+instead of 15,961, for 4% more chain length. Hold buffer chains that end on a
+scan input fell from 2,083 in release 1.0.1 to 525 (run 15's layout), with the
+shorter tree's lower skew.
 
 Each slice gate's enable, ``slice_clk_en``, is a register on the ungated
 branch. It is the OR of a valid link stage, busy queues, tracker or flush
@@ -795,7 +814,8 @@ valid, which is the wake-up cycle of section 4.8. The enable register is a
 leaf of the ungated branch, so its path to the gate, which is clocked at the
 root, loses the subtree's insertion delay. The register therefore drives its
 gate with no register between them, and in the release 1.0 build the placer
-put each enable register within 16 um of its gate. The shared gate opens for
+put each enable register within 16 um of its gate (not measured again in
+release 1.1, whose placement step is unchanged but for register sizes). The shared gate opens for
 a configuration request and while ``dpc_cfg`` is busy or in reset. Each RAM
 clock pin has a read gate and a write gate, enabled by that port's access.
 
@@ -805,7 +825,7 @@ The tree builder balances that branch and each gated subtree against each
 other, and the RAM clock pins behind their second gate level. Skew is held to
 60 ps over every ``core_clk`` sink, flip-flops and RAM clock pins, at each
 corner. The tree builder aims at 40 ps, which leaves 20 ps to routing and the
-corners, and the release 1.0 build reads 41.7 ps at SS. The clock root and
+corners, and the release 1.1 layout reads 37.3 ps at SS (run 17). The clock root and
 trunk, through the root-level gates, are routed on M6 and M7 only.
 
 8 Grade settings
