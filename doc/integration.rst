@@ -233,6 +233,8 @@ Clock          Corner  Mean (ps)  Earliest (ps)  Latest (ps)  Liberty min, max (
 ``aux_clk``    FF      77.6       --             --           74.4, 78.6
 =============  ======  =========  =============  ===========  ======================
 
+The mean takes the early arrival, with the early derate of 0.95, as well as the
+late one, so it reads below the earliest late arrival of the insertion report.
 The insertion report covers ``core_clk`` only, so ``aux_clk`` has no earliest
 and latest figure in this release. The Liberty values carry no derate and
 take the rising edge. The insertion report splits ``core_clk`` at the five
