@@ -17,6 +17,9 @@ Run  Stage reached                           WNS setup      TNS         Hold    
 09   sign-off on the rebuilt layout          +26.9 ps SS    0           +3.9 ps FF  --            --        114,379      31,600
 11   release build, SIGNOFF PASS             +26.9 ps SS    0           +3.9 ps FF  0             0         114,379      31,600
 13   release 1.0.1 build, SIGNOFF PASS       +26.9 ps SS    0           +3.9 ps FF  0             0         114,379      31,600
+15   release 1.1 layout, slack check         +39.8 ps SS    0           +3.7 ps FF  --            0 router  106,916      31,600
+16   release 1.1 build of 1e11a6b, FAIL      +39.8 ps SS    0           +3.7 ps FF  0             1 deck    106,916      31,600
+17   release 1.1 build, SIGNOFF PASS         +41.1 ps SS    0           +4.3 ps FF  0             0         106,920      31,600
 ===  ======================================  =============  ==========  ==========  ============  ========  ===========  =========
 
 Run 04 is the mutation check of the bench, run 08 gathers the hand-off views
@@ -25,10 +28,16 @@ project's rules, so none of them has layout figures. Run 09 recorded no
 overflow or router marker count, and its routing and DRC checks passed.
 Run 07 repeats the mutation check on the extended bench and has no layout
 figures either. Run 12 fixes most of the findings that run 10 listed, and its
-rebuilt layout equals the release 1.0 build, so it adds no row.
+rebuilt layout equals the release 1.0 build, so it adds no row. Run 14
+proves two surviving mutants equivalent and has no layout figures. Run 15
+gives the trials of release 1.1 and the sign-off slack and electrical checks
+of its layout; run 16 is the failed clean build of that layout, and run 17
+the release 1.1 build.
 
 Two files in this folder are generated. The sign-off command writes
-``signoff.csv`` when it runs with ``--record`` (runs 06 and 09).
+``signoff.csv`` when it runs with ``--record`` (runs 06, 09 and 17, the
+last with ``--only placement,power,drc,slack,ir,electrical`` on the release
+1.1 layout before its clean build).
 ``make readme-picture`` draws ``layout.png`` from the final DEF with
 ``flow/floorplan_picture.py``. The lines copied from the sign-off report of
 run 06 stand in that run's record.
