@@ -51,10 +51,10 @@ module dpc_cfg (
   localparam logic [31:0] DPC_HEADER_VALUE    = 32'h1401_001D;
   localparam logic [15:0] DPC_CAPABILITY      = 16'h0080;
   localparam logic [31:0] VENDOR_CAP_VALUE    = 32'h0010_000B;
-  localparam logic [31:0] VENDOR_HEADER_VALUE = 32'h0100_0001;
+  localparam logic [31:0] VENDOR_HEADER_VALUE = 32'h0101_0001;
 
   // Reset values
-  localparam logic [1:0]  TRIGGER_ENABLE_RESET = 2'b01;
+  localparam logic [1:0]  TRIGGER_ENABLE_RESET = 2'b00;
 
   // --------------------------------------------------------------------------
   // Ungated: reset stage, link stages, sequencer, gate enable
@@ -197,7 +197,9 @@ module dpc_cfg (
 
   // Slice controls
   // cfg_touch rises at the decode of a write to the port, two cycles ahead of
-  // the pulse, and falls at stage[5], two cycles after it.
+  // the pulse, and falls at stage[5], two cycles after it. A software trigger
+  // is judged on the Trigger Enable value after the same write, which the
+  // control register already holds at stage[2].
   for (genvar p = 0; p < 4; p++) begin : g_touch
     logic port_here;
 
@@ -216,7 +218,8 @@ module dpc_cfg (
         else if (stage[5]) begin
           cfg_touch[p] <= 1'b0;
         end
-        sw_trigger[p]   <= stage[2] && port_here && select_control && request_byte_enable[2] && request_trigger;
+        sw_trigger[p]   <= stage[2] && port_here && select_control && request_byte_enable[2] && request_trigger
+                           && trigger_enable[p] != 2'b00;
         status_clear[p] <= stage[2] && port_here && select_status && request_byte_enable[0] && request_data[0];
       end
     end

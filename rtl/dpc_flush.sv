@@ -15,6 +15,7 @@ module dpc_flush
   input  logic              trigger_error,
   input  logic              trigger_software,
   input  logic              trigger_ecc,
+  input  logic              dpc_enabled,
   input  logic              status_clear,
   input  logic              link_up,
 
@@ -106,7 +107,7 @@ module dpc_flush
       end
       STATE_FLUSH: begin
         if (walk_finished) begin
-          state_next = STATE_CONTAINED;
+          state_next = status_q ? STATE_CONTAINED : STATE_LINKDOWN;
         end
       end
       default: begin
@@ -117,6 +118,8 @@ module dpc_flush
     endcase
   end
 
+  // With DPC disabled a fall of link up still flushes the slice, but sets no
+  // status, so the flush ends in LINKDOWN
   logic start_flush;
 
   assign start_flush = state_q != STATE_FLUSH && state_next == STATE_FLUSH;
@@ -130,7 +133,7 @@ module dpc_flush
     end else begin
       state_q <= state_next;
       if (start_flush) begin
-        status_q <= 1'b1;
+        status_q <= trigger_down || dpc_enabled;
         if (trigger_link_down && state_q == STATE_RUN) begin
           reason_q     <= 2'b00;
           reason_ext_q <= 2'b00;

@@ -474,6 +474,7 @@ module dpc_port
     .trigger_error      (pending_error_q),
     .trigger_software   (sw_trigger || pending_software_q),
     .trigger_ecc        (queue_uncorrectable || tracker_uncorrectable),
+    .dpc_enabled        (trigger_enable != 2'b00),
     .status_clear       (status_clear || pending_clear_q),
     .link_up            (link_level),
     .egress_empty       (drain_done),
