@@ -220,7 +220,7 @@ package dpc_ref_pkg;
       cc[p]             = 1'b0;
       cc_prev[p]        = 1'b0;
       cc_cycle[p]       = -1000;
-      trigger_enable[p] = 2'b01;
+      trigger_enable[p] = 2'b00;
       unexpected_min[p] = 0;
       unexpected_max[p] = 0;
     endfunction
@@ -719,7 +719,7 @@ package dpc_ref_pkg;
           cc_cycle[p] = cycle;
         end
         cc[p] = data[18];
-        if (data[22])
+        if (data[22] && data[17:16] != 2'b00)
           begin_containment(p);
       end
       if (dword == 'h52 && enables[1:0] != 0) begin
@@ -737,7 +737,7 @@ package dpc_ref_pkg;
         'h40:    return 32'h1401001D;
         'h41:    return {13'd0, cc[p], trigger_enable[p], 16'h0080};
         'h50:    return 32'h0010000B;
-        'h51:    return 32'h01000001;
+        'h51:    return 32'h01010001;
         default: return 32'h0;
       endcase
     endfunction
