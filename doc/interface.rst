@@ -363,9 +363,12 @@ write of 1 to DPC Software Trigger     RUN, LINKDOWN  contains     ignored
 uncorrectable ECC error                RUN, LINKDOWN  contains     contains
 =====================================  =============  ===========  ==========================
 
-In FLUSH and CONTAINED a trigger changes nothing, as in release 1.1. This
-holds for an uncorrectable ECC error during a flush without status too: that
-flush still ends in LINKDOWN with the status clear.
+In FLUSH and CONTAINED a trigger changes nothing, with one exception. An
+uncorrectable ECC error found while the slice flushes without status sets DPC
+Trigger Status with reason 00, raises ``aux_contained`` and holds the link
+Disabled. The flush goes on unchanged and ends in CONTAINED (section 6.5).
+During a flush that already has status an error changes nothing, and the
+first reason stands.
 
 The Trigger Enable value in force when a trigger is decided in the core domain
 decides its outcome (section 6.4). A later write changes neither a running
@@ -435,6 +438,35 @@ or later, and on the old value when c1 is A-1 or earlier. At c1 = A either
 outcome is correct. A fall of link up is judged on the new value when c1 is
 edge A or later, and on the old value when c1 is A-2 or earlier. At c1 = A-1
 either outcome is correct.
+
+6.5 ECC error at the end of a flush without status
+--------------------------------------------------
+
+The end state of a flush is taken from DPC Trigger Status as it is set at the
+finishing edge itself, so a slice never sits in LINKDOWN with the status set.
+Take F as the ``core_clk`` edge at which the slice leaves FLUSH, one edge after
+the last synthesized completion of the walk has been handed to the answer
+buffer. An error is found at edge E when the slice's state registers sample the
+uncorrectable flag of a queue or tracker read at E. Its outcome at the pins for
+a flush that started without status (a fall of link up at Trigger Enable 00) is
+given below.
+
+===========  ============================================================  ======
+Edge E       Outcome                                                       Flushes
+===========  ============================================================  ======
+F-3 to F-1   status 1 with reason 00 from E, the walk goes on, CONTAINED    1
+             at F
+F            status 1 with reason 00 and CONTAINED, both at F              1
+F+1, F+2     LINKDOWN with status 0 from F, then a second flush with        2
+             status and reason 00 from E, which finds nothing
+             outstanding and ends in CONTAINED
+none         LINKDOWN with status 0 at F, then RUN once link up is seen      1
+===========  ============================================================  ======
+
+In each case with status, ``aux_contained`` rises within four ``aux_clk``
+edges of the status, the port holds its link Disabled, and a write of 1 to DPC
+Trigger Status then releases the slice (section 6.3). At every edge each
+outstanding request still receives exactly one terminating completion.
 
 7 Ordering and shared resources
 ===============================

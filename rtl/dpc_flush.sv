@@ -78,6 +78,7 @@ module dpc_flush
   logic              trigger_down;
   logic              walk_finished;
   logic              release_now;
+  logic              status_late;
   logic [3:0]        answer_free;
 
   // --------------------------------------------------------------------------
@@ -107,7 +108,7 @@ module dpc_flush
       end
       STATE_FLUSH: begin
         if (walk_finished) begin
-          state_next = status_q ? STATE_CONTAINED : STATE_LINKDOWN;
+          state_next = status_q || status_late ? STATE_CONTAINED : STATE_LINKDOWN;
         end
       end
       default: begin
@@ -119,10 +120,13 @@ module dpc_flush
   end
 
   // With DPC disabled a fall of link up still flushes the slice, but sets no
-  // status, so the flush ends in LINKDOWN
+  // status, so the flush ends in LINKDOWN. An uncorrectable ECC error found
+  // while such a flush runs sets the status (reason 00) and lets the flush go
+  // on; the end state counts an error found at the finishing edge itself.
   logic start_flush;
 
   assign start_flush = state_q != STATE_FLUSH && state_next == STATE_FLUSH;
+  assign status_late = state_q == STATE_FLUSH && !status_q && trigger_ecc;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -147,6 +151,10 @@ module dpc_flush
           reason_q     <= 2'b00;
           reason_ext_q <= 2'b00;
         end
+      end else if (status_late) begin
+        status_q     <= 1'b1;
+        reason_q     <= 2'b00;
+        reason_ext_q <= 2'b00;
       end else if (release_now) begin
         status_q     <= 1'b0;
         reason_q     <= 2'b00;
