@@ -451,17 +451,17 @@ uncorrectable flag of a queue or tracker read at E. Its outcome at the pins for
 a flush that started without status (a fall of link up at Trigger Enable 00) is
 given below.
 
-===========  ============================================================  ======
+===========  ============================================================  =======
 Edge E       Outcome                                                       Flushes
-===========  ============================================================  ======
-F-3 to F-1   status 1 with reason 00 from E, the walk goes on, CONTAINED    1
+===========  ============================================================  =======
+F-3 to F-1   status 1 with reason 00 from E, the walk goes on, CONTAINED   1
              at F
 F            status 1 with reason 00 and CONTAINED, both at F              1
-F+1, F+2     LINKDOWN with status 0 from F, then a second flush with        2
+F+1, F+2     LINKDOWN with status 0 from F, then a second flush with       2
              status and reason 00 from E, which finds nothing
              outstanding and ends in CONTAINED
-none         LINKDOWN with status 0 at F, then RUN once link up is seen      1
-===========  ============================================================  ======
+none         LINKDOWN with status 0 at F, then RUN once link up is seen    1
+===========  ============================================================  =======
 
 In each case with status, ``aux_contained`` rises within four ``aux_clk``
 edges of the status, the port holds its link Disabled, and a write of 1 to DPC
