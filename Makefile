@@ -78,7 +78,7 @@ $(BUILD)/floorplan.key: $(BUILD)/synth.key FORCE
 	$(call stage_key,$< $(LAYOUT_HOOKS) flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl,$(LAYOUT_SETTINGS))
 
 $(BUILD)/scan.key: $(BUILD)/floorplan.key FORCE
-	$(call stage_key,$< $(LAYOUT_HOOKS) flow/setup.tcl flow/scan.tcl,$(LAYOUT_SETTINGS))
+	$(call stage_key,$< $(LAYOUT_HOOKS) flow/setup.tcl flow/scan.tcl flow/spares.tcl,$(LAYOUT_SETTINGS))
 
 $(BUILD)/place.key: $(BUILD)/scan.key FORCE
 	$(call stage_key,$< $(LAYOUT_HOOKS) flow/setup.tcl flow/place.tcl,$(LAYOUT_SETTINGS))

@@ -199,6 +199,7 @@ slice_layer[SHARED] = style("#bbbbbb")
 ram_layer           = style("#303030", "#000000")
 cam_layer           = style("#000000", "#000000", pattern=1, width=3)
 die_layer           = style("#000000", "#606060", pattern=1, width=1)
+spare_layer         = style("#ffffff", "#000000", width=1)
 
 # Pin groups by interface
 pin_groups = [
@@ -256,6 +257,19 @@ for name, box in macros.items():
 for name, rectangles in regions.items():
     for rectangle in rectangles:
         top.shapes(cam_layer).insert(db.Box(*rectangle))
+
+# Spare groups, each as a square over its cells
+spare_group = re.compile(r"^spare_(\d\d_\d\d|aux)_")
+spare_boxes = {}
+for name, box in cells.items():
+    found = spare_group.match(name)
+    if found:
+        spare_boxes[found.group(1)] = spare_boxes.get(found.group(1), db.Box()) + box
+for box in spare_boxes.values():
+    centre = box.center()
+    half   = um(1.8)
+    top.shapes(spare_layer).insert(db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
+print(f"floorplan_picture: {len(spare_boxes)} spare groups", file=sys.stderr)
 
 # ----------------------------------------------------------------------------
 # Pins as ticks on the die edge
@@ -322,7 +336,8 @@ for port, centres in sorted(ram_centres.items()):
 
 # Legend
 rows = [
-    [(slice_layer[SHARED], "shared logic"), (ram_layer, "RAM"), (cam_layer, "CAM region")],
+    [(slice_layer[SHARED], "shared logic"), (ram_layer, "RAM"), (cam_layer, "CAM region"),
+     (spare_layer, "spare group")],
     [(pin_layer[label], label) for label, pattern, colour in pin_groups],
 ]
 row_y -= row_pitch + 1.0

@@ -41,6 +41,7 @@ set slew_limit [sta::max_slew_check_limit]
 set sized      0
 foreach pin [get_pins -hierarchical */QN] {
     set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[string match spare_* [$inst getName]]} continue
     if {![regexp {^SDFHx([0-9])_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> drive flavour]} continue
     if {[get_property $pin slew_max] <= 0.9 * $slew_limit} continue
     foreach larger {2 3} {
@@ -61,7 +62,7 @@ set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*)_ASAP7_75t_R$} $master -> base]} continue
-    if {[string match ICG* $master] || [$inst isDoNotTouch]} continue
+    if {[string match ICG* $master] || [$inst isDoNotTouch] || [string match spare_* [$inst getName]]} continue
     set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
     if {$faster eq "NULL"} continue
     set slow 0

@@ -35,8 +35,17 @@ foreach inst [$block getInsts] {
     if {$group ne "NULL"} { $group addInst $inst }
     incr swapped
 }
-global_connect
 puts "scan: $swapped flops swapped for scan flops"
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Spare groups stand fixed before the first placement, so that the placer works
+# round them and the chains take their flops like any other
+source flow/spares.tcl
+place_spare_groups
+global_connect
 
 # Constraints name pins of the flops, so they are read once the swap is done
 read_sdc constraints/func.sdc
@@ -48,6 +57,8 @@ read_sdc constraints/func.sdc
 # Chains are ordered by location, so the cells need rough places first
 set_routing_layers -signal M2-M7
 global_placement -density 0.70
+place_aux_spares
+global_connect
 
 # ----------------------------------------------------------------------------
 # Chains
