@@ -7,9 +7,8 @@ HANDOFF_REPORTS  := $(HANDOFF)/reports
 HANDOFF_SCRATCH  := build/h_handoff
 HANDOFF_CHECKS   := $(HANDOFF_SCRATCH)/checks
 HANDOFF_READBACK := $(HANDOFF_SCRATCH)/readback
-# Release 1.2 is handed off from the functional ECO's layout
-HANDOFF_BUILD    ?= build/eco1
-HANDOFF_DESIGN   ?= $(HANDOFF_BUILD)/design.json
+HANDOFF_BUILD    ?= $(BUILD)
+HANDOFF_DESIGN   ?= design.json
 HANDOFF_DB       := $(HANDOFF_BUILD)/7_eco.odb
 
 # TT is the power corner of the flow and of sign-off

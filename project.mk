@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: ci bench bench-verilator tracker-unit model mutant-proofs flow-gate cell-kinds signoff signoff-run \
-        signoff-run-eco1 readme-picture
+        spare-report readme-picture
 
 # ----------------------------------------------------------------------------
 # Tests
@@ -54,18 +54,22 @@ cell-kinds: $(BUILD)/7_eco.odb
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Rebuilds release 1.1 and holds it to its recorded digests, runs functional
-# ECO 1 on its layout for release 1.2, then the sign-off command on both
-# configurations, one at a time, the project's scripts on the ECO layout and
-# the hand-off of release 1.2. Every part runs, and the target fails at the
-# end if any part failed.
+# Sign-off of the layout, then the bench in both simulators with the check that
+# the new cases fail on release 1.2's RTL, the project's own checks on the
+# layout, the equivalence proof, the next-state comparison with release 1.2's
+# RTL, the boundary table of release 1.2, the spare report and the hand-off.
+# Every part runs, and the target fails at the end if any part failed.
 signoff: all
 	@status=0; \
-	$(MAKE) --no-print-directory check-release-digests || status=1; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory eco1-final || status=1; \
-	$(MAKE) --no-print-directory signoff-run-eco1 || status=1; \
-	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	$(MAKE) --no-print-directory bench || status=1; \
+	$(MAKE) --no-print-directory bench-verilator || status=1; \
+	$(MAKE) --no-print-directory ecc-revert-check || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory equivalence || status=1; \
+	$(MAKE) --no-print-directory next-state-compare || status=1; \
+	$(MAKE) --no-print-directory check-boundary || status=1; \
+	$(MAKE) --no-print-directory spare-report || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory handoff-readback || status=1; \
 	exit $$status
@@ -73,8 +77,10 @@ signoff: all
 signoff-run:
 	signoff run signoff/dpc_unit.toml -j 8
 
-signoff-run-eco1: $(ECO1_SOURCES) $(ECO1_FINAL_VIEWS)
-	signoff run signoff/dpc_unit_eco1.toml -j 8
+# Spare cells by kind and slice, and how far each cell site lies from a group
+spare-report: $(BUILD)/6_final.def
+	@python3 scripts/spare_report.py $< --expect-groups 96 > $(REPORTS)/spares.txt; \
+	status=$$?; cat $(REPORTS)/spares.txt; exit $$status
 
 # ----------------------------------------------------------------------------
 # Records
@@ -82,5 +88,5 @@ signoff-run-eco1: $(ECO1_SOURCES) $(ECO1_FINAL_VIEWS)
 
 # The README's layout picture, written from the final DEF: slices, RAMs, CAM
 # regions and pin edges, without the supply grid and routing
-readme-picture: $(ECO1)/6_final.def
+readme-picture: $(BUILD)/6_final.def
 	python3 flow/floorplan_picture.py $< runs/layout.png > $(LOGS)/readme_png.log 2>&1

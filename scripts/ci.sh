@@ -26,15 +26,10 @@ step() {
     fi
 }
 
-# Sign-off's function checks on release 1.2: the ECO's patched RTL and bench,
-# which take the place of release 1.1's frozen ones
-step eco_sources make eco1-sources
-step function signoff run signoff/dpc_unit_eco1.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
-
-# The patched bench's runs in the four-state simulator
-step bench make eco1-bench
-
-# The unit bench of the tracker
+# Sign-off's function checks, the bench in the four-state simulator and the
+# unit bench of the tracker
+step function signoff run signoff/dpc_unit.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
+step bench make bench
 step tracker_unit make tracker-unit
 
 # The flow at full size through detailed routing, with its own gate
@@ -49,11 +44,6 @@ step floorplan make check-floorplan
 
 # The last netlist of the flow against the RTL
 step equivalence make equivalence
-
-# The functional ECO on the routed release 1.1 layout, and its netlist against
-# the patched RTL
-step eco_layout make eco1-netlist
-step eco_equivalence make eco1-equivalence
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
