@@ -45,10 +45,15 @@ repair buffers and sizes            48 buffers, 31 new cells sized
 A first version of the patch also set the status when an uncorrectable
 error was found during a flush without status. Its load enable differed from
 that of the reason registers, with which ``status_q`` shares a clock gate,
-so the patched synthesis gave ``status_q`` a gate of its own, which the
-frozen clock tree does not allow. That rule was left out: in FLUSH a trigger
-changes nothing, as in release 1.1, and the specification says so (section
-6.1). The bench case ``ecc_off/ecc_in_uncontained_flush`` checks this.
+and the patched synthesis gave ``status_q`` a gate of its own. The cone copy
+pairs the clock gates of the two netlists by the registers that each one
+clocks, so it finds no gate of the layout for a new group and stops. That
+was a limit of the cone copy, not of the layout: the shared gate cell could
+have stayed where it was with only its enable cone changed, and no clock net
+would have moved. The rule was left out of release 1.2: in FLUSH a trigger
+changes nothing, as in release 1.1, and release 1.2's edition of the
+interface specification says so (section 6.1). The bench case
+``ecc_off/ecc_in_uncontained_flush`` checks this.
 
 2 Layout
 ========
@@ -275,27 +280,30 @@ each changed window (``make eco1-windows``). The drc check ran on the ECO
 layout with seed 0 (the whole run) and seeds 1 to 14 (``make
 eco1-drc-seeds``, each with its own ``--out``, the later ones beside the
 release build of run 19); every run passed, with no marker beyond the stock
-rules. The changed windows read after each draw:
+rules. The window list gives, for each draw, the changed windows that it
+read, those that no earlier draw had read, and the total read by that draw
+and all before it:
 
-====  ======  =====================
-Seed  Result  Changed windows read
-====  ======  =====================
-0     PASS    --
-1     PASS    --
-2     PASS    36 with seed 1
-3     PASS    --
-4     PASS    61 with seeds 0 to 3
-5     PASS    --
-6     PASS    72 with seeds 0 to 5
-7     PASS    --
-8     PASS    78 with seeds 0 to 7
-9     PASS    --
-10    PASS    82 with seeds 0 to 9
-11    PASS    85 with seeds 0 to 10
-12    PASS    87 with seeds 0 to 11
-13    PASS    --
-14    PASS    89 with seeds 0 to 13
-====  ======  =====================
+====  ======  ============  ========  ================
+Seed  Result  Changed read  New       Read by seeds 0
+                                      to this one
+====  ======  ============  ========  ================
+0     PASS    15            15        15
+1     PASS    18            13        28
+2     PASS    22            16        44
+3     PASS    23            9         53
+4     PASS    21            8         61
+5     PASS    18            4         65
+6     PASS    23            7         72
+7     PASS    22            3         75
+8     PASS    22            3         78
+9     PASS    24            3         81
+10    PASS    18            1         82
+11    PASS    18            3         85
+12    PASS    20            2         87
+13    PASS    19            1         88
+14    PASS    20            1         89
+====  ======  ============  ========  ================
 
 The 12 windows still unread after seeds 0 to 14, by column and row from the
 lower left: (3, 6) (6, 3) (8, 4) (8, 6) (8, 7) (12, 11) (14, 5) (14, 6)

@@ -53,7 +53,9 @@ record check now compares them with the rows that run 18 wrote.
 2 Project checks on the ECO layout
 ==================================
 
-The project's checks on the ECO layout in the same build, each as in run 18:
+The project's checks on the ECO layout in the same build passed, each as in
+run 18. The equivalence proof of the ECO's final netlist against the patched
+RTL ended with exit status 0, and the other checks printed the lines below.
 
 .. code-block:: text
 
@@ -66,7 +68,6 @@ The project's checks on the ECO layout in the same build, each as in run 18:
    x_check_unknown_cycles 0 PASS
    x_check_unknown_cycles 0 PASS
    scan_shift_errors 0 PASS
-   eqcheck_exit 0 PASS
    PASS revert check, 9 variants
    eco_scope PASS 17 of 26999 points differ, 17 expected, 0 unexpected, 0 missing, 0 undecided, 27 s
    release_1_1_digests PASS
