@@ -331,11 +331,11 @@ here as E21 to E25.
        registers would refuse; a set wider than bit 0 of Trigger Enable would
        not fail when an intended register stayed the same.
      - serious
-     - The set is named from the patch (``eco/01_dpc_control/sinks.txt``):
-       Trigger Enable bit 0 of each port, the Software Trigger pulses, read
-       data bit 16, and each slice's ``status_q`` and ``state_q[0]``. The
-       check fails when one of them does not differ and when anything else
-       does.
+     - The set is named from the patch (``eco/01_dpc_control/sinks.txt`` of
+       release 1.2): Trigger Enable bit 0 of each port, the Software Trigger
+       pulses, read data bit 16, and each slice's ``status_q`` and
+       ``state_q[0]``. The check fails when one of them does not differ and
+       when anything else does.
      - next-state scope check with its failing cases, run 18
    * - E23
      - Every core reset clears Trigger Enable again, so the core-reset run's
@@ -370,3 +370,90 @@ here as E21 to E25.
        seeds, and every window that holds changed shapes is listed with the
        runs that read it; a window left unread is stated.
      - window list and seeds in run 18
+
+
+5 Release 1.3 review
+====================
+
+The plan of release 1.3 (a base-layer revision with spare cells in the layout,
+the ECC rule that release 1.2 left open, and a metal-only ECO stage rehearsed
+on the spares) was reviewed before that work started. Its five findings keep
+their numbers R26 to R30 from that review, which no finding above uses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R26
+     - The spare stage adds scan flip-flops that synthesis never made, two in
+       each group and two by the aux logic. The project's equivalence proof
+       stops when the flip-flops of the netlist differ from the registers
+       that synthesis kept, and the next-state comparison counts each spare
+       as an unexpected point, so CI and ``make signoff`` fail on a correct
+       build.
+     - serious
+     - Both scripts leave out a ``spare_*`` flip-flop only while its D input
+       is tied and its output reaches nothing but a scan input. (DPC Unit
+       Integration Notes, section 10)
+     - ``make spare-cases``: plain spares pass both checks, and a spare flop
+       with D from logic or with its output on logic fails both
+   * - R27
+     - At Trigger Enable 00 a link fall flushes the slice while completions
+       race the walk. The end state was chosen from the status before the
+       edge at which the walk finishes, so an uncorrectable error found on
+       that edge set the status while the slice entered LINKDOWN, with the
+       link held and ``aux_contained`` high. A status clear releases only
+       from CONTAINED and no other trigger acts at 00, so the port stayed
+       lost until a core reset.
+     - serious
+     - The end state is taken from the status as set at the finishing edge,
+       that edge's error included. The outcome of an error at each core edge
+       from three before to two after the finishing edge is specified. (DPC
+       Unit Interface Specification, sections 6.1 and 6.5)
+     - ``test=ecc_edge`` (error at each edge from F-3 to F+2 and none, each
+       followed by a status clear and a release), run NN
+   * - R28
+     - Sign-off's rtl check alone took 1,400 to 2,000 s in runs 06, 17 and
+       18. Run as part of the flow that CI runs (1,517 s in release 1.1), the
+       early logic checks on the first placed database with spares would take
+       CI to about 50 minutes.
+     - serious
+     - The logic checks on the first placed database with spares are a
+       development run of their own, made once with their own ``--out``. CI
+       keeps its steps and its 30-minute aim.
+     - CI time in the release 1.3 record, run NN
+   * - R29
+     - The next-state comparison needed release 1.2's final netlist. No
+       target of the release 1.3 tree builds it once ``rtl/`` changes and the
+       ECO 1 configuration leaves, and netlists are not committed, so the
+       check could not run on a clean clone.
+     - serious
+     - The comparison is made between release 1.2's RTL (release 1.1's
+       ``rtl/`` from git with the release 1.2 patch) and release 1.3's, both
+       synthesized by the release script. Sign-off's equiv and rtl checks
+       prove the final netlist against release 1.3's RTL. Drop-in slacks are
+       given against release 1.2's recorded hand-off figures. (DPC Unit
+       Integration Notes, section 4)
+     - ``make next-state-compare`` in ``make signoff`` on a clean clone, run
+       NN; ``make next-state-cases`` (revision field left out, one change too
+       many)
+   * - R30
+     - The ECO scripts that stay remove and refill fill and add repair
+       buffers, so sign-off's frozen ``base_layers`` item fails on any ECO
+       that they make. With one spare group per 25 um, a slice's cone of
+       release 1.2's size (up to 41 cells, 13 of them buffers) finds about two
+       groups within 20 um, which hold 4 buffers.
+     - serious
+     - The spare grid goes to about 18 um pitch with a hold buffer in each
+       group, and a metal-only ECO stage maps changed cones onto spares
+       only, with a [frozen] table that keeps ``base_layers``, pins and
+       outline. The stage is rehearsed on a copy of the release 1.3 layout
+       with a change in all four slices (the Software Trigger acting at every
+       Trigger Enable value). (DPC Unit Integration Notes, section 10)
+     - rehearsal record (spares used by kind, longest new net, timing
+       through the spares, frozen and equivalence results), run NN
