@@ -14,8 +14,8 @@ block's pins: signals, transfer rules, descriptor and header formats,
 registers, reset behaviour and the outcome wherever two requests meet on one
 resource.
 
-This edition describes release 1.2. Its differences from release 1.1 are listed
-in section 10.
+This edition describes release 1.3. Its differences from release 1.2 are listed
+in section 11, and those of release 1.2 from release 1.1 in section 10.
 
 In the tables below ``P`` is the port number, 0 to 3.
 
@@ -286,7 +286,7 @@ Offset   Register and bits               Access   Reset       Function
 0x108    [2:1] DPC Trigger Reason        RO       0           see below
 0x108    [6:5] Trigger Reason Extension  RO       0           see below
 0x140    Vendor Capability Header        RO       0x0010000B  ID 0x000B, version 1, next 0
-0x144    Vendor Header                   RO       0x01010001  ID 1, revision 1, length 0x10
+0x144    Vendor Header                   RO       0x01020001  ID 1, revision 2, length 0x10
 0x148    [15:0] Port ID                  RW       0           completer ID of synthesized completions
 0x148    [16] Flush Busy                 RO       0           the flush engine is running
 0x148    [17] Link Up                    RO       --          ``aux_link_up`` as seen by the core
@@ -335,9 +335,10 @@ State       Entered on
 RUN         link up seen in LINKDOWN, or a release while the link is up
 FLUSH       a fall of link up in RUN at any Trigger Enable value, or a trigger
             that contains the port in RUN or LINKDOWN
-CONTAINED   end of a flush with DPC Trigger Status 1
-LINKDOWN    reset, end of a flush with DPC Trigger Status 0, or a release while
-            the link is down
+CONTAINED   end of a flush with DPC Trigger Status 1 at the finishing edge
+            (section 6.5)
+LINKDOWN    reset, end of a flush with DPC Trigger Status 0 at the finishing
+            edge, or a release while the link is down
 ==========  ===================================================================
 
 A trigger is a fall of link up, a rise of ``aux_err_trigger``, a write of 1 to
@@ -347,21 +348,25 @@ at once and starts a flush, which ends in CONTAINED. In LINKDOWN such a flush
 finds nothing outstanding. A fall of link up with DPC disabled starts the same
 flush but sets no status. DPC Trigger Status, the reason and ``aux_contained``
 stay 0, and the port does not hold its link Disabled. At the end of the flush
-the slice goes to LINKDOWN, and then to RUN once link up is seen high. Either
-flush gives every outstanding request one terminating completion (section
-6.2).
+the slice goes to LINKDOWN, and then to RUN once link up is seen high, unless
+an uncorrectable ECC error was found during the flush (below). Either flush
+gives every outstanding request one terminating completion (section 6.2).
 
 The outcome of each trigger is listed below.
 
-=====================================  =============  ===========  ==========================
-Trigger                                Acts in        DPC enabled  DPC disabled
-=====================================  =============  ===========  ==========================
-fall of link up                        RUN            contains     flush without status, then
-                                                                   LINKDOWN
-rise of ``aux_err_trigger``            RUN, LINKDOWN  contains     ignored
-write of 1 to DPC Software Trigger     RUN, LINKDOWN  contains     ignored
-uncorrectable ECC error                RUN, LINKDOWN  contains     contains
-=====================================  =============  ===========  ==========================
+=====================================  ==============  ====================  ====================
+Trigger                                Acts in         DPC enabled           DPC disabled
+=====================================  ==============  ====================  ====================
+fall of link up                        RUN             contains              flush without
+                                                                             status, then
+                                                                             LINKDOWN
+rise of ``aux_err_trigger``            RUN, LINKDOWN   contains              ignored
+write of 1 to DPC Software Trigger     RUN, LINKDOWN   contains              ignored
+uncorrectable ECC error                RUN, LINKDOWN   contains              contains
+uncorrectable ECC error                FLUSH without   sets status, reason   sets status, reason
+                                       status          00, the flush ends    00, the flush ends
+                                                       in CONTAINED          in CONTAINED
+=====================================  ==============  ====================  ====================
 
 In FLUSH and CONTAINED a trigger changes nothing, with one exception. An
 uncorrectable ECC error found while the slice flushes without status sets DPC
@@ -503,6 +508,8 @@ configuration access and trigger in one cycle           the trigger acts first; 
 write of DPC Trigger Enable and a trigger               the value in force when the core decides the trigger
                                                         acts (section 6.4)
 clear of Trigger Status during the flush                ignored
+uncorrectable ECC error and the end of a flush          the status as set at the finishing edge, that edge's
+without status                                          error included, decides the end state (section 6.5)
 ports                                                   fully independent; their relative order is free
 ======================================================  ========================================================
 
@@ -576,7 +583,8 @@ samples ``aux_link_up`` low, and number it among the ``core_clk`` edges after
 LINKDOWN and takes no trigger. At the third edge or later the fall starts a
 flush, which is judged on the DPC Trigger Enable value as section 6.4 gives
 it. That value is the reset value 00, so the flush sets no status and ends in
-LINKDOWN, unless a write of the field has already taken effect. At the second
+LINKDOWN, unless a write of the field has already taken effect or an
+uncorrectable ECC error is found during the flush (section 6.5). At the second
 edge either outcome is correct, because the core synchronizer may take the
 level one edge later.
 
@@ -594,7 +602,8 @@ for them that arrive later are dropped as unexpected.
 Queue words, way entries and CAM entries are each one (64,57) SEC-DED
 codeword. A single-bit error is corrected and counted in Corrected ECC
 Errors. A double-bit error in a word that the slice uses is an uncorrectable
-error and triggers containment of that slice.
+error and triggers containment of that slice. In FLUSH it acts only while the
+flush runs without status (section 6.1).
 
 10 Changes from release 1.1
 ===========================
@@ -613,3 +622,22 @@ DPC Software Trigger at 00            contains       ignored
 ECC error in a flush without status   no such flush  changes nothing, the flush ends in LINKDOWN
 Vendor Header                         0x01000001     0x01010001 (revision 1)
 ====================================  =============  ============================================
+
+11 Changes from release 1.2
+===========================
+
+Release 1.3 closes the one rule that release 1.2 left open, for an
+uncorrectable ECC error found during a flush without status, and raises the
+revision field of the Vendor Header. It adds no port, pin, register bit or
+state. The behaviour that differs from release 1.2 is listed below.
+
+====================================  ================================  ===============================================
+Behaviour                             Release 1.2                       Release 1.3
+====================================  ================================  ===============================================
+ECC error in a flush without status   changes nothing, the flush ends   sets DPC Trigger Status with reason 00, raises
+                                      in LINKDOWN                       ``aux_contained`` and holds the link Disabled.
+                                                                        The flush ends in CONTAINED (section 6.1)
+ECC error at the finishing edge of    not counted, the flush ends in    counted, the flush ends in CONTAINED
+such a flush                          LINKDOWN                          (section 6.5)
+Vendor Header                         0x01010001 (revision 1)           0x01020001 (revision 2)
+====================================  ================================  ===============================================
