@@ -54,6 +54,19 @@ less once the 0.9 ps shift of the budgets' reference arrival is taken out,
 and the ECO connects no scan pin, so the 16 chains keep their flops and
 order (run 18).
 
+Release 1.3 is a base-layer revision. It has the function of release 1.2
+with the rule for an uncorrectable ECC error during a flush without status
+closed (DPC Unit Interface Specification, section 11), and keeps the
+outline, pins, pin order, macro places, clocks and grade settings of release
+1.2. Its layout is built anew with spare cells placed in it, so that a later
+change can be made in the metal layers alone (section 10). The placement and
+clock tree are new, so the clock insertion and the port slacks of a drop-in
+differ from release 1.2's (section 4). Figures below that cite run 19 or an
+earlier run were measured on the layouts of earlier releases. The pins,
+outline and supply pins hold for release 1.3 as given, while the clock, scan
+chain, IR and hand-off figures of those runs have not been measured again on
+its layout unless a section says so.
+
 2 Pins
 ======
 
@@ -312,6 +325,41 @@ The chip tree must allow for the following:
 * ``aux_clk`` has budgets of 4 ns at the pins, which leaves its balance against
   the aux registers of the ports loose.
 
+Release 1.3 builds its placement and clock tree anew, with the spare flip-flops
+as ordinary sinks (section 10), so its mean insertion is an interface figure
+again. The table gives it against release 1.2's recorded figures (the mean of
+run 18, and the earliest and latest of run 17, which release 1.2 keeps within
+0.1 ps).
+
+=============  ======  ====================  ====================  ====================
+Clock          Corner  Release 1.2 (ps)      Release 1.3 (ps)      Change (ps)
+=============  ======  ====================  ====================  ====================
+``core_clk``   SS      mean 244.8            (figure from run NN)  (figure from run NN)
+``core_clk``   SS      earliest 253.7        (figure from run NN)  (figure from run NN)
+``core_clk``   SS      latest 295.1          (figure from run NN)  (figure from run NN)
+``core_clk``   FF      mean 156.1            (figure from run NN)  (figure from run NN)
+``aux_clk``    SS      mean 118.6            (figure from run NN)  (figure from run NN)
+``aux_clk``    FF      mean 77.6             (figure from run NN)  (figure from run NN)
+=============  ======  ====================  ====================  ====================
+
+A chip balanced for release 1.2 that takes release 1.3 as a drop-in sees the
+change of the mean as an early or late capture at every pin. The SS Liberty
+view of release 1.3, timed at the budgets counted from release 1.2's reference
+arrivals, gives the worst slacks below, against release 1.2's hand-off view
+timed as built (the built columns of the release 1.0.1 drop-in table above,
+which release 1.2 keeps within 0.1 ps, run 19). All figures are in ps.
+
+==============  ======  ==============  ==============  ====================  ====================
+Pins            Budget  Setup, 1.2      Hold, 1.2       Setup, 1.3 drop-in    Hold, 1.3 drop-in
+                        (in, out)       (in, out)       (in, out)             (in, out)
+==============  ======  ==============  ==============  ====================  ====================
+port side       380     145.6, 44.2     35.1, 74.3      (figure from run NN)  (figure from run NN)
+fabric links    475     51.7, 73.1      27.6, 54.8      (figure from run NN)  (figure from run NN)
+completions     475     57.1, 85.0      40.4, 47.9      (figure from run NN)  (figure from run NN)
+configuration   520     132.1, 68.9     52.1, 36.5      (figure from run NN)  (figure from run NN)
+triggers        4000    5814.6, 5692.3  37.1, 145.6     (figure from run NN)  (figure from run NN)
+==============  ======  ==============  ==============  ====================  ====================
+
 5 Resets
 ========
 
@@ -431,7 +479,8 @@ them on each rising edge. A level must therefore hold for at least one
   port (DPC Unit Protocol Models, decisions taken in the models). After a
   release the link trains again and ``aux_link_up[P]`` rises. A flush that a
   link fall starts with DPC disabled leaves it low, and the link is not held
-  in Disabled.
+  in Disabled, unless an uncorrectable ECC error is found during that flush
+  (section 6.5).
 
 6.4 Configuration and the two instances
 ---------------------------------------
@@ -441,17 +490,24 @@ them on each rising edge. A level must therefore hold for at least one
   instance (section 5.1). Each instance completes its requests one at a time
   and in order.
 * Software tells the releases apart by the Vendor Header at offset 0x144,
-  which reads 0x01010001 (revision 1) in release 1.2 and 0x01000001
-  (revision 0) in release 1.1 (section 5.2).
-* DPC Trigger Enable resets to 00 in release 1.2 (01 in release 1.1). The
-  firmware enables DPC on each port by writing 01, 10 or 11 to the field after
-  every ``core_rst_n``. Until then neither ``aux_err_trigger`` nor a DPC
+  which reads 0x01020001 (revision 2) in release 1.3, 0x01010001 (revision
+  1) in release 1.2 and 0x01000001 (revision 0) in release 1.1 (section
+  5.2).
+* DPC Trigger Enable resets to 00 in releases 1.2 and 1.3 (01 in release
+  1.1). The firmware enables DPC on each port by writing 01, 10 or 11 to the
+  field after every ``core_rst_n``. Until then neither ``aux_err_trigger`` nor a DPC
   Software Trigger acts (section 5.2).
 * With DPC disabled a fall of ``aux_link_up`` flushes the port without
   containing it, and every outstanding request still receives its terminating
   completion (section 6.1). This keeps a port whose software leaves DPC
   disabled from staying contained after its first link fall until the next
   reset.
+* In release 1.3 an uncorrectable ECC error found during that flush sets DPC
+  Trigger Status with reason 00, and the flush ends in CONTAINED with
+  ``aux_contained`` high and the link held Disabled (sections 6.1 and 6.5).
+  After a link fall at Trigger Enable 00 the firmware must therefore read
+  DPC Trigger Status, and when it is set, clear it by writing 1, or the port
+  stays contained. In release 1.2 such an error changed nothing.
 * An uncorrectable ECC error contains the port at every Trigger Enable value,
   because its queue or tracker can no longer be trusted (section 6.1).
   Software must therefore service DPC Trigger Status even with DPC disabled.
@@ -572,11 +628,13 @@ internal timing.
 9 Making and reading back the hand-off views
 ============================================
 
-``make handoff`` copies the views of section 8 from the functional ECO's
-build of release 1.2 (``build/eco1``) into ``build/handoff``, writes the timing, power, IR and clock reports with the
-grade settings in their headers, and adds a README that names the build and
-the grade settings. ``make handoff-readback`` then reads the views back as the
-chip reads them. The facts below bear on their use.
+``make handoff`` copies the views of section 8 from the flow's own build
+(``build/flow``) into ``build/handoff``, writes the timing, power, IR and
+clock reports with the grade settings in their headers, and adds a README
+that names the build and the grade settings. Release 1.2 was handed off from
+the functional ECO's build (``build/eco1``) in the same way. ``make
+handoff-readback`` then reads the views back as the chip reads them. The
+facts below bear on their use.
 
 * Each Liberty view is written by ``flow/views.tcl`` in a session that loads
   its own corner alone, with that corner's parasitics. With several corners
@@ -643,3 +701,119 @@ M9 supply grid     41 wires, 533 via shapes and 123 pin shapes as in the DEF
 The chip's GDS merge must therefore place the memory's own layout into the
 cell ``fakeregfile_128x64``. Cuts, labels and the layers below M8 are not
 compared, because sign-off's DRC and LVS read them.
+
+10 Spare cells
+==============
+
+Release 1.3 holds groups of spare cells for a change in the metal layers
+alone. A metal-only change may rewire the spares and the existing cells, but
+adds, removes and moves no cell, fill included. Sign-off's frozen check holds
+the base layers, the pins and the outline of such a change to the released
+layout. The spares are not in the RTL and are not counted among the
+synthesized cells. The flow places them as fixed instances after the macros
+and the power grid and before the standard cells, so the placer works round
+them and the scan chains take their flip-flops like any other.
+
+10.1 Groups and their cells
+---------------------------
+
+The groups stand on a grid of 12 columns by 8 rows over the core, one grid
+point every 18.5 um east-west and 17.3 um north-south. Each group takes the
+free place nearest its grid point in two adjacent rows, off the macros, their
+halos and the RAM pin strips. A group that falls in a CAM region is placed
+inside it and joins the region's fence, because the CAM control is a likely
+target of a change. A group is named ``spare_<column>_<row>`` by its grid
+point, with two digits each, and each of its cells adds its kind and, where a
+group has two of a kind, an index (``spare_03_05_buf_1``).
+
+Each group holds the 21 regular-threshold cells below.
+
+=======  =======================  =====  ==================================================
+Kind     Cell                     Count  Connections as placed
+=======  =======================  =====  ==================================================
+flop     ``SDFHx1_ASAP7_75t_R``   2      D on the tie-low cell, clock on ``core_clk``,
+                                         scan enable on ``scan_en``, scan input and
+                                         output in a chain
+inv      ``INVx1_ASAP7_75t_R``    1      inputs on the tie-low cell, output open
+invx3    ``INVx3_ASAP7_75t_R``    1      inputs on the tie-low cell, output open
+buf      ``BUFx2_ASAP7_75t_R``    2      inputs on the tie-low cell, output open
+bufx4    ``BUFx4_ASAP7_75t_R``    1      inputs on the tie-low cell, output open
+hold     ``HB1xp67_ASAP7_75t_R``  1      inputs on the tie-low cell, output open
+and2     ``AND2x2_ASAP7_75t_R``   2      inputs on the tie-low cell, output open
+and3     ``AND3x1_ASAP7_75t_R``   1      inputs on the tie-low cell, output open
+or2      ``OR2x2_ASAP7_75t_R``    1      inputs on the tie-low cell, output open
+nand2    ``NAND2x1_ASAP7_75t_R``  1      inputs on the tie-low cell, output open
+nor2     ``NOR2x1_ASAP7_75t_R``   1      inputs on the tie-low cell, output open
+ao21     ``AO21x1_ASAP7_75t_R``   1      inputs on the tie-low cell, output open
+oa21     ``OA21x2_ASAP7_75t_R``   1      inputs on the tie-low cell, output open
+ao22     ``AO22x1_ASAP7_75t_R``   1      inputs on the tie-low cell, output open
+aoi22    ``AOI22x1_ASAP7_75t_R``  1      inputs on the tie-low cell, output open
+xor2     ``XOR2x1_ASAP7_75t_R``   1      inputs on the tie-low cell, output open
+tielo    ``TIELOx1_ASAP7_75t_R``  1      drives the logic inputs and flop D inputs of its
+                                         group
+tiehi    ``TIEHIx1_ASAP7_75t_R``  1      output open, for a change that needs a constant 1
+=======  =======================  =====  ==================================================
+
+Every logic input of a group and the D input of each of its flip-flops hang
+on the group's own tie-low net (``spare_<column>_<row>_tielo_net``), so a
+change cuts one short wire to free an input. A logic output is open until a
+change uses it.
+
+Two more scan flip-flops and a tie-low cell (``spare_aux_flop_0``,
+``spare_aux_flop_1`` and ``spare_aux_tielo``) sit by the aux flip-flops,
+with their clock on ``aux_clk``, D on their tie-low cell and their scan pins
+in chain 15.
+
+10.2 Spare flip-flops
+---------------------
+
+Each core spare flip-flop is an ordinary sink of the ``core_clk`` tree, on
+the ungated branch of its slice, so a change that uses one leaves the clock
+tree as it is. The flop is clocked in every cycle, and a change that needs a
+register with a load enable builds the enable from spare logic at its D
+input. The spare flip-flops stay in the scan chains when they are used, so
+ATPG covers them and the chains keep their order. They lengthen the chains of
+section 7.3, and release 1.3's chain lengths are (figure from run NN).
+
+The project's equivalence proof and next-state comparison leave out a
+``spare_*`` flip-flop only while its D input is tied and its output reaches
+nothing but a scan input. Once a change uses a spare flop, both checks take
+it in like any other register.
+
+10.3 Placement figures
+----------------------
+
+The spare report (``make spare-report``) counts the spare cells by kind and
+slice and measures the Manhattan distance from every standard-cell site to
+the centre of its nearest group. Its figures for release 1.3 are listed
+below.
+
+=============================================  ==========================
+Figure                                         Release 1.3
+=============================================  ==========================
+groups placed, of the 96 grid points           (figure from run NN)
+spare cells, aux cells included                (figure from run NN)
+greatest distance from a site to a group       (figure from run NN)
+sites farther than 20 um from a group          (figure from run NN)
+=============================================  ==========================
+
+10.4 Rehearsal of a metal-only change
+-------------------------------------
+
+The metal-only ECO stage maps a patched netlist's changed cones onto spare
+cells alone, and fixes hold and slew with spare buffers. It is rehearsed
+once on a copy of the release 1.3 layout with a change that touches all four
+slices (the DPC Software Trigger acting at every Trigger Enable value). The
+rehearsal is not released. Its results are listed below.
+
+=============================================  ==========================
+Figure                                         Rehearsal
+=============================================  ==========================
+spare cells used, by kind                      (figure from run NN)
+longest new net                                (figure from run NN)
+worst setup through the spares, SS             (figure from run NN)
+worst hold through the spares, FF              (figure from run NN)
+sign-off frozen check (base layers, pins,      (figure from run NN)
+outline)
+sign-off equivalence check                     (figure from run NN)
+=============================================  ==========================
