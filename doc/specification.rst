@@ -467,7 +467,9 @@ Step  Action
 
 A completion that reaches the tracker after the walk has retired its entry
 misses and is dropped, so each request sees one terminating completion. In
-FLUSH and CONTAINED further triggers change nothing. Link-down is taken as an
+FLUSH and CONTAINED further triggers change nothing, apart from an
+uncorrectable ECC error during a flush without status, which sets the status
+with reason 00 and lets the flush end in CONTAINED. Link-down is taken as an
 event, a fall of link up. A release while the link is down enters LINKDOWN,
 where NP requests are answered and nothing is sent to the port, so the link can
 retrain after the first clear.
