@@ -14,6 +14,7 @@ set block [ord::get_db_block]
 # after the step; synthesized cells keep the netlist's names.
 set kinds {
     {taps                     {^TAPCELL}                    master}
+    {spares                   {^spare_}                     name}
     {clock_tree               {^(clkbuf|clkload|cts)}       name}
     {port_buffers             {^(input|output)[0-9]}        name}
     {test_net_repair          {^(scan_enable|test_mode)}    name}
@@ -66,7 +67,7 @@ set total      0
 set total_area 0.0
 set repair      0
 set repair_area 0.0
-foreach label {synthesized macros taps clock_tree port_buffers test_net_repair
+foreach label {synthesized spares macros taps clock_tree port_buffers test_net_repair
                slew_and_load_repair setup_repair_buffers setup_repair_logic hold_buffers} {
     set count [value_of $counts $label 0]
     set area  [value_of $areas $label 0.0]

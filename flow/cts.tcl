@@ -148,9 +148,13 @@ report_clock_skew -corner ss -digits 1 > $report_dir/cts_skew_before_repair.rpt
 # buffering pass alone added some 9,700 buffers. The margin of 25 ps keeps
 # sign-off's setup slack at or above release 1.0.1's 26.9 ps: the layout's
 # own figure read 5 to 8 ps under sign-off's in runs 13 and 15.
+#
+# The sizing pass also keeps its buffers: with the spare cells in the layout
+# its rebuffering step took out 1,257 buffers and put in 6,042, where release
+# 1.1's pass had taken the same step back.
 repair_design
 repair_test_nets
-repair_timing -setup -setup_margin 25 -skip_buffering
+repair_timing -setup -setup_margin 25 -skip_buffering -skip_buffer_removal
 repair_timing -setup -setup_margin 25
 repair_hold 5
 detailed_placement
