@@ -1,5 +1,5 @@
 # ============================================================================
-# eco1.tcl  Functional ECO 1 on the routed release database
+# eco_cells.tcl  Functional ECO with new cells on a routed database
 # ============================================================================
 
 source flow/setup.tcl
@@ -12,6 +12,7 @@ hold_test_ports
 
 set report_dir $::env(REPORT_DIR)
 set rules      $::env(PLATFORM_DIR)/rcx_patterns.rules
+set prefix     $::env(ECO_PREFIX)
 set block      [ord::get_db_block]
 
 set_routing_layers -signal M2-M7 -clock M3-M5
@@ -56,7 +57,7 @@ foreach inst $eco_new_cells {
         if {[$iterm isInputSignal] || [$iterm isOutputSignal]} { touch [$iterm getNet] }
     }
 }
-puts "eco1: [llength $eco_new_cells] cells added, [llength $eco_moved_pins] register inputs moved"
+puts "eco_cells: [llength $eco_new_cells] cells added, [llength $eco_moved_pins] register inputs moved"
 
 # ----------------------------------------------------------------------------
 # Dead logic
@@ -125,8 +126,8 @@ foreach net [lsort -unique $dead_nets] {
         incr dead_count
     }
 }
-puts "eco1: [llength $removed] dead cells removed, $dead_count dead nets removed"
-set file [open $report_dir/eco1_removed.txt w]
+puts "eco_cells: [llength $removed] dead cells removed, $dead_count dead nets removed"
+set file [open $report_dir/cells_removed.txt w]
 foreach name [lsort $removed] {
     puts $file "$name [lindex [dict get $start $name] 0]"
 }
@@ -206,13 +207,13 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] { $net setDoNotTouch 0 }
 foreach inst $held_insts { $inst setDoNotTouch 1 }
 foreach net $held_nets { $net setDoNotTouch 1 }
-puts "eco1: [llength $added] cells added in all, [dict size $touched] nets routed again"
+puts "eco_cells: [llength $added] cells added in all, [dict size $touched] nets routed again"
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
-set file [open $report_dir/eco1_nets.txt w]
+set file [open $report_dir/cells_nets.txt w]
 foreach name [lsort [dict keys $touched]] {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
@@ -220,11 +221,11 @@ foreach name [lsort [dict keys $touched]] {
     if {[dict exists $lost $name] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 close $file
-puts "eco1: [dict size $lost] nets that lost a pin are routed again whole"
+puts "eco_cells: [dict size $lost] nets that lost a pin are routed again whole"
 global_route -end_incremental
 
 detailed_route \
-    -output_drc              $report_dir/eco1_drc.rpt \
+    -output_drc              $report_dir/cells_drc.rpt \
     -bottom_routing_layer    M2 \
     -top_routing_layer       M7 \
     -via_in_pin_bottom_layer M4 \
@@ -240,26 +241,29 @@ write_db $::env(STAGE_DB)
 # Reports
 # ----------------------------------------------------------------------------
 
-check_routing $report_dir/eco1_drc_final.rpt
+check_routing $report_dir/cells_drc_final.rpt
 extract_for_timing $rules
 
-set file [open $report_dir/eco1_cells.txt w]
+set file [open $report_dir/cells_placed.txt w]
 foreach inst $added {
     set box [$inst getBBox]
     puts $file [format "%s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
         [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
 }
 close $file
+set file [open $report_dir/eco_cells.txt w]
+foreach inst $added { puts $file [$inst getName] }
+close $file
 
-report_checks -corner ss -path_delay max -through [get_cells -quiet eco1_*] -group_path_count 200 \
-    -fields {slew cap fanout} -digits 1 > $report_dir/eco1_new_setup_ss.rpt
-report_checks -corner ff -path_delay min -through [get_cells -quiet eco1_*] -group_path_count 200 \
-    -digits 1 > $report_dir/eco1_new_hold_ff.rpt
-report_checks -corner ss -path_delay min -through [get_cells -quiet eco1_*] -group_path_count 200 \
-    -digits 1 > $report_dir/eco1_new_hold_ss.rpt
-report_checks -corner ss -path_delay max -group_path_count 5 -digits 1 > $report_dir/eco1_setup_ss.rpt
-report_checks -corner ff -path_delay min -group_path_count 5 -digits 1 > $report_dir/eco1_hold_ff.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco1_electrical.rpt
-report_worst_slack -max -digits 1 >  $report_dir/eco1_summary.txt
-report_worst_slack -min -digits 1 >> $report_dir/eco1_summary.txt
-report_tns -max -digits 1         >> $report_dir/eco1_summary.txt
+report_checks -corner ss -path_delay max -through [get_cells -quiet ${prefix}_*] -group_path_count 200 \
+    -fields {slew cap fanout} -digits 1 > $report_dir/cells_new_setup_ss.rpt
+report_checks -corner ff -path_delay min -through [get_cells -quiet ${prefix}_*] -group_path_count 200 \
+    -digits 1 > $report_dir/cells_new_hold_ff.rpt
+report_checks -corner ss -path_delay min -through [get_cells -quiet ${prefix}_*] -group_path_count 200 \
+    -digits 1 > $report_dir/cells_new_hold_ss.rpt
+report_checks -corner ss -path_delay max -group_path_count 5 -digits 1 > $report_dir/cells_setup_ss.rpt
+report_checks -corner ff -path_delay min -group_path_count 5 -digits 1 > $report_dir/cells_hold_ff.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/cells_electrical.rpt
+report_worst_slack -max -digits 1 >  $report_dir/cells_summary.txt
+report_worst_slack -min -digits 1 >> $report_dir/cells_summary.txt
+report_tns -max -digits 1         >> $report_dir/cells_summary.txt
