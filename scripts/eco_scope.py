@@ -12,6 +12,8 @@ import time
 from collections import defaultdict
 from pathlib import Path
 
+from spare_flops import Spares
+
 LIB_GROUPS  = ("INVBUF", "SIMPLE", "AO", "OA", "SEQ")
 LIB_FLAVOURS = ("RVT", "LVT", "SLVT")
 MACRO       = "fakeregfile_128x64"
@@ -411,6 +413,7 @@ class Design:
         self.assigns     = []
         self.counts      = defaultdict(int)
         self.clock_ports = set()
+        self.spares      = []
         self.read(cells, macro_pins)
 
     def net(self, name):
@@ -437,6 +440,14 @@ class Design:
         self.driver = {}
         self.cell_of = {}
 
+        # Spare flip-flops with D tied and read only by scan inputs are left
+        # out, and their outputs read as constants; any other spare stops the
+        # comparison by name
+        spares = Spares(instances, cells, ports)
+        if spares.faults:
+            raise ValueError(f"{self.path}: " + "; ".join(spares.faults))
+        self.spares = sorted(spares.left_out)
+
         def drive(net, source):
             if net.startswith("1'b"):
                 return
@@ -454,6 +465,11 @@ class Design:
         flops  = []
         macros = []
         for master, name, pins in instances:
+            if name in spares.left_out:
+                for bit in spares.left_out[name]:
+                    drive(bit, ("spare", name))
+                    self.assigns.append((self.net(bit), "1'b0"))
+                continue
             if master == MACRO:
                 macros.append((name, pins))
                 for pin, bits in pins.items():
@@ -594,7 +610,7 @@ class Design:
     def on_clock(self, net):
         for _ in range(256):
             source = self.driver.get(net)
-            if source is None or source[0] in ("macro", "flop"):
+            if source is None or source[0] in ("macro", "flop", "spare"):
                 return False
             if source[0] == "gate":
                 return True
@@ -790,6 +806,7 @@ def main():
         f" inputs of {old.counts['macro']} macros",
         f"registers        {old.counts['flop']} old, {new.counts['flop']} new",
         f"clock gates      {old.counts['gate']} old, {new.counts['gate']} new, folded into the next state",
+        f"spare flops      {len(old.spares)} old, {len(new.spares)} new, left out (D tied, read by scan inputs only)",
         f"reading          {read_seconds:.0f} s",
         f"comparison       {compare_seconds:.0f} s",
         f"total            {seconds:.0f} s",
