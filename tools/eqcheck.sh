@@ -45,11 +45,22 @@ while read -r key value; do
     grep -q "^$key *$value\$" tools/eqcheck_job.yaml || fail "the hints need '$key $value', which the job lacks"
 done < <(sed -n 's/^# the job needs //p' "$work/in/hints/hints.lec")
 
+# Spare flip-flops
+# A spare_* flop is left out only while its D is tied and its output reaches
+# scan inputs alone, and it becomes a tie-low cell in the copy; any other
+# spare flop stops the proof here, by name.
+python3 scripts/spare_flops.py "$work/snapshot/netlist.v" --lib-dir "$lib_dir" \
+    --write "$work/snapshot/without_spares.v" > "$work/spares.log" 2>&1
+spare_status=$?
+grep "^FAIL" "$work/spares.log"
+grep "^spare_flops " "$work/spares.log" || fail "no verdict on the spare flip-flops, see $work/spares.log"
+[ $spare_status -eq 0 ] || fail "a spare flip-flop is not a plain spare, see $work/spares.log"
+
 # Netlist and hints of one synthesis run
 # Hints of another run leave most registers without a partner and the search
 # ends without an answer, so the flip-flops of the netlist are held against
 # the registers that the synthesis kept.
-python3 - "$work/snapshot/netlist.v" "$work/in/hints/ladder.txt" <<'PYTHON' || fail "the netlist and $synth_dir come from different synthesis runs"
+python3 - "$work/snapshot/without_spares.v" "$work/in/hints/ladder.txt" <<'PYTHON' || fail "the netlist and $synth_dir come from different synthesis runs"
 import re, sys
 text = open(sys.argv[1]).read()
 flops = {name.lstrip("\\") for name in re.findall(r"^\s*(?:SDF|DFF|DHL|DLL|ASYNC_DFF)\w*_ASAP7_75t_\w+\s+(\S+)", text, re.M)}
@@ -105,7 +116,7 @@ done
 # Netlist copy
 # Scan outputs become inner wires. Fill and tap cells of every flavour go, so
 # that the job can refuse any other instance that the checker would drop.
-python3 - "$work/snapshot/netlist.v" "$work/in/netlist.v" $mode <<'PYTHON' || fail "netlist copy not written"
+python3 - "$work/snapshot/without_spares.v" "$work/in/netlist.v" $mode <<'PYTHON' || fail "netlist copy not written"
 import re, sys
 text = open(sys.argv[1]).read()
 header = re.search(r"module\s+dpc_unit\s*\((.*?)\);", text, re.S)
