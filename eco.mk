@@ -54,20 +54,29 @@ metal-eco:
 	done; } > $(ECO_BUILD)/reports/metal_eco_final.rpt
 	@sed -n '3,9p' $(ECO_BUILD)/reports/metal_eco_final.rpt
 
-# The routed start, its netlists and DEF are copied, so that the ECO keeps the
-# start it was made on. The copy is never built here: rebuilding the release
+# The routed start, its netlists, DEF and GDS are copied, so that the ECO
+# keeps the start it was made on; the key is taken from the copy itself. A
+# start whose final views are older than its database is still being built
+# and is refused. The copy is never built here: rebuilding the release
 # layout is the flow's own target.
 ECO_START_FILES := 7_eco.odb 1_synth.v 6_final.v 6_final.def 6_final.gds
 ECO_START_COPY  := $(addprefix $(ECO_BUILD)/start/,$(ECO_START_FILES))
 
 $(ECO_BUILD)/start.key: FORCE
 	$(eco_folder)
-	@mkdir -p $(@D)
-	$(call stage_key,$(addprefix $(ECO_START)/,$(ECO_START_FILES)),start=$(ECO_START))
+	@for file in 6_final.v 6_final.def 6_final.gds; do \
+	    if [ $(ECO_START)/7_eco.odb -nt $(ECO_START)/$$file ]; then \
+	        echo "FAIL $(ECO_START)/$$file is older than its database"; exit 1; fi; \
+	done
+	@rm -rf $(ECO_BUILD)/start.new
+	@mkdir -p $(ECO_BUILD)/start.new
+	@cp $(addprefix $(ECO_START)/,$(ECO_START_FILES)) $(ECO_BUILD)/start.new/
+	@{ printf '%s\n' start=$(ECO_START); cd $(ECO_BUILD)/start.new && cat $(ECO_START_FILES); } | sha256sum > $@.new
+	@if cmp -s $@.new $@ && [ -d $(ECO_BUILD)/start ]; then rm -rf $@.new $(ECO_BUILD)/start.new; \
+	else rm -rf $(ECO_BUILD)/start; mv $(ECO_BUILD)/start.new $(ECO_BUILD)/start; mv $@.new $@; echo "key changed: $@"; fi
 
 $(ECO_START_COPY) &: $(ECO_BUILD)/start.key
-	@mkdir -p $(ECO_BUILD)/start
-	cp $(addprefix $(ECO_START)/,$(ECO_START_FILES)) $(ECO_BUILD)/start/
+	touch $(ECO_START_COPY)
 
 # ----------------------------------------------------------------------------
 # Patched sources

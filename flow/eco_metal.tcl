@@ -134,19 +134,24 @@ proc centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# The nearest free spare of the first master in the list that has one within
-# the reach, else the nearest of any; a miss of the reach is recorded
+# The free spare nearest to any of the points, of the first master in the
+# list that has one within the reach, else the nearest of any; a miss of the
+# reach is recorded
 set reach     [ord::microns_to_dbu $::env(SPARE_REACH)]
 set shortages {}
 
-proc nearest_spare {masters x y what} {
+proc nearest_spare {masters points what} {
     set best {}
     foreach master $masters {
         foreach inst [$::block getInsts] {
             if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne $master} continue
             if {![spare_free $inst]} continue
             lassign [centre $inst] spare_x spare_y
-            set gap [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+            set gap [expr {1 << 40}]
+            foreach point $points {
+                lassign $point x y
+                set gap [expr {min($gap, abs($spare_x - $x) + abs($spare_y - $y))}]
+            }
             lappend best [list $gap $inst $master]
         }
         set best [lsort -integer -index 0 $best]
@@ -154,6 +159,7 @@ proc nearest_spare {masters x y what} {
     }
     if {![llength $best]} { error "eco_metal: no free spare of $masters left for $what" }
     lassign [lindex $best 0] gap inst master
+    lassign [lindex $points 0] x y
     lappend ::shortages [format "slice %d: no free %s within %.0f um of (%.2f, %.2f) for %s, nearest %.2f um away" \
         [slice_of $x] [join $masters " or "] [ord::dbu_to_microns $::reach] [ord::dbu_to_microns $x] \
         [ord::dbu_to_microns $y] $what [ord::dbu_to_microns $gap]]
@@ -175,6 +181,34 @@ proc slice_of {x} {
 extract_for_timing $rules
 set hold_before  [expr {[sta::worst_slack_cmd min] * 1e12}]
 set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
+
+# Slews of the standing nets that the edits name, so that a net already over
+# the limit at the start is told apart from one that the ECO put over it
+proc worst_slew {net_name} {
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $net_name]] {
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew]} { set worst [expr {max($worst, $slew)}] }
+    }
+    return $worst
+}
+
+set start_slew {}
+set file [open $::env(ECO_EDITS)]
+foreach line [split [read $file] "\n"] {
+    if {![regexp {^(spare_connect|sink_move) \{(\S+)\} (\S+) \{(\S+)\}} $line - command name pin net_name]} continue
+    set inst  [$block findInst $name]
+    set names [list $net_name]
+    if {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL" && [[$inst findITerm $pin] getNet] ne "NULL"} {
+        lappend names [[[$inst findITerm $pin] getNet] getName]
+    }
+    foreach net_name $names {
+        if {[$block findNet $net_name] ne "NULL" && ![dict exists $start_slew $net_name]} {
+            dict set start_slew $net_name [worst_slew $net_name]
+        }
+    }
+}
+close $file
 
 set sinks {}
 global_route -start_incremental
@@ -211,10 +245,12 @@ route_touched 0
 # Hold is judged at each moved register input at SS and FF with the repair
 # margin of the flow, slew at every pin of a touched net against the data
 # limit of the grade constraints. A hold miss gets a hold buffer (a BUFx2
-# where none is free) in front of the register input. A slew miss gets a BUFx4
-# in front of the loads: of a new net all of them, of a standing net only the
-# spares that the ECO hung on it, so that its own paths keep their timing.
-# Each round is routed and extracted again.
+# where none is free) next to the register input. A slew miss gets a BUFx4
+# next to the net's driver, which then drives only the short way to it: the
+# buffer takes all loads of a new net, and of a standing net only the spares
+# that the ECO hung on it, so that its own paths keep their timing. A net
+# that a repair buffer drives is not buffered again. Each round is routed and
+# extracted again.
 set hold_margin 5
 set slew_limit  75.0
 set buffers     {}
@@ -239,66 +275,86 @@ proc hold_misses {} {
 
 proc slew_misses {} {
     set misses {}
+    set ::slew_left {}
     foreach name [dict keys $::touched] {
         set net [$::block findNet $name]
         if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] < 2} continue
-        foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
-            set slew [get_property $pin slew_max]
-            if {[string is double -strict $slew] && $slew > $::slew_limit} {
-                lappend misses $net
-                puts [format "eco_metal: slew %.1f ps at %s" $slew [get_full_name $pin]]
-                break
-            }
+        set slew [worst_slew $name]
+        if {$slew <= $::slew_limit} continue
+        set before [expr {[dict exists $::start_slew $name] ? [dict get $::start_slew $name] : 0.0}]
+        if {$slew <= $before + 0.5} {
+            puts [format "eco_metal: slew %.1f ps on %s, as at the start" $slew $name]
+            continue
         }
+        lappend misses $net
+        lappend ::slew_left [format "%s %.1f ps (%.1f ps at the start)" $name $slew $before]
+        puts [format "eco_metal: slew %.1f ps on %s, %.1f ps at the start" $slew $name $before]
     }
     return $misses
 }
 
-proc buffer_in_front {iterms masters what} {
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-        lassign [$iterm getAvgXY] found pin_x pin_y
-        incr x $pin_x
-        incr y $pin_y
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
     }
-    set count [llength $iterms]
-    set spare [nearest_spare $masters [expr {$x / $count}] [expr {$y / $count}] $what]
-    set net   [[lindex $iterms 0] getNet]
+    return NULL
+}
+
+proc buffer_spare {net loads masters points what} {
+    set spare [nearest_spare $masters $points $what]
     set name  ${::prefix}_net_buffer_[llength $::buffers]
     reconnect [$spare findITerm A] $net
-    foreach iterm $iterms { reconnect $iterm [eco_net $name] }
+    foreach iterm $loads { reconnect $iterm [eco_net $name] }
     reconnect [$spare findITerm Y] [eco_net $name]
     lappend ::buffers [$spare getName]
-    puts "eco_metal: [$spare getName] ([[$spare getMaster] getName]) in front of $what"
+    puts "eco_metal: [$spare getName] ([[$spare getMaster] getName]) on $what"
 }
 
 foreach round {1 2 3} {
     set hold [hold_misses]
     set slew [slew_misses]
     if {![llength $hold] && ![llength $slew]} break
+    set count [llength $buffers]
     global_route -start_incremental
     foreach iterm $hold {
-        buffer_in_front [list $iterm] {HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R} [$iterm getName]
+        lassign [$iterm getAvgXY] found x y
+        buffer_spare [$iterm getNet] [list $iterm] {HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R} [list [list $x $y]] \
+            [$iterm getName]
     }
     foreach net $slew {
-        set standing [expr {![dict exists $created [$net getName]]}]
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            if {$standing && ![string match spare_* [[$iterm getInst] getName]]} continue
-            lappend loads $iterm
-        }
-        if {![llength $loads]} {
-            puts "eco_metal: slew of [$net getName] has no spare load to take off, left as it is"
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || [[$driver getInst] getName] in $buffers} {
+            puts "eco_metal: slew of [$net getName] is left, its driver is a port or a repair buffer"
             continue
         }
-        buffer_in_front $loads {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R} [$net getName]
+        # A standing net keeps its own pins, and the buffer goes as near to
+        # any of them as a spare stands
+        set standing [expr {![dict exists $created [$net getName]]}]
+        set loads {}
+        set points {}
+        foreach iterm [$net getITerms] {
+            set is_spare [string match spare_* [[$iterm getInst] getName]]
+            if {[$iterm isInputSignal] && (!$standing || ($is_spare && [[$iterm getInst] getName] ni $buffers))} {
+                lappend loads $iterm
+            } elseif {$iterm eq $driver || $standing} {
+                lassign [$iterm getAvgXY] found x y
+                lappend points [list $x $y]
+            }
+        }
+        if {![llength $loads]} {
+            puts "eco_metal: slew of [$net getName] has no spare load left to take off"
+            continue
+        }
+        buffer_spare $net $loads {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R} $points [$net getName]
+    }
+    if {[llength $buffers] == $count} {
+        global_route -end_incremental
+        break
     }
     route_touched $round
 }
 set hold_left [llength [hold_misses]]
-set slew_left [llength [slew_misses]]
+slew_misses
 
 # ----------------------------------------------------------------------------
 # Base layers
@@ -351,7 +407,8 @@ puts $report "cells          [dict size $start] at the start, [llength [$block g
 puts $report "register inputs moved  [llength $sinks]"
 puts $report "nets rerouted  [dict size $touched] ([dict size $created] new)"
 puts $report "hold buffers and slew buffers  [llength $buffers]"
-puts $report "hold misses left  $hold_left, slew misses left  $slew_left"
+puts $report "hold misses left  $hold_left, slew misses left  [llength $slew_left]"
+foreach line $slew_left { puts $report "  slew $line" }
 puts $report [format "worst hold     %.1f ps before, %.1f ps after (func mode, every corner)" $hold_before \
     [expr {[sta::worst_slack_cmd min] * 1e12}]]
 puts $report [format "worst setup    %.1f ps before, %.1f ps after (func mode, every corner)" $setup_before \
@@ -416,4 +473,4 @@ foreach entry [lsort -real -decreasing -index 0 $lengths] {
 puts $report ""
 
 close $report
-puts "eco_metal: [llength $used] spares used, [dict size $touched] nets rerouted, $hold_left hold and $slew_left slew misses left"
+puts "eco_metal: [llength $used] spares used, [dict size $touched] nets rerouted, $hold_left hold and [llength $slew_left] slew misses left"

@@ -21,6 +21,8 @@ The assign step gives each mapped cell the free spare of its master whose
 pins lie nearest, by Manhattan distance, to the pins that the cell connects
 to: existing pins of the layout nets, the register inputs it feeds and the
 spares already given to its neighbours. Cells next to the registers go first.
+A cone input joins its layout net or a copy of it behind buffers, wherever a
+pin lies nearest.
 A spare is free while every input is on a tie cell's net and no output has a
 load. Where no free spare of the master lies within the reach of the cell's
 place, the shortage is reported with its slice. The edits are written as
@@ -37,6 +39,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from eco_cones import FORMULAS, Netlist, read_directions, read_functions  # noqa: E402
 
 TIE = re.compile(r"^TIE(LO|HI)")
+BUFFER = re.compile(r"^(BUFx|HB\d)")
 GROUP = re.compile(r"^(spare_(?:\d+_\d+|[a-z]+))_")
 CONSTANTS = {"1'b0": 0, "1'h0": 0, "1'b1": 1, "1'h1": 1}
 # Kept for hold and slew repair in the layout script, never for logic
@@ -213,6 +216,26 @@ class Layout:
             points.append(self.ports[net][:2])
         return points
 
+    def copies(self, net):
+        """The net and the nets that buffers repeat it on, which carry the same value."""
+        found = [net]
+        queue = [net]
+        while queue:
+            current = queue.pop()
+            for instance, _ in self.netlist.loads.get(current, []):
+                if GROUP.match(instance) or not BUFFER.match(self.netlist.cells.get(instance, "")):
+                    continue
+                for pin in self.netlist.out_pins[instance]:
+                    copy = self.netlist.pins[instance][pin]
+                    if copy not in found:
+                        found.append(copy)
+                        queue.append(copy)
+        return found
+
+    def taps(self, net):
+        """Pins where a new load can join the value of a net, with their nets."""
+        return [(point, copy) for copy in self.copies(net) for point in self.net_points(copy)]
+
     def slice_of(self, point):
         width = (self.core_high - self.core_low) / self.slices
         return min(self.slices - 1, max(0, int((point[0] - self.core_low) / width)))
@@ -220,10 +243,6 @@ class Layout:
 
 def distance(first, second):
     return abs(first[0] - second[0]) + abs(first[1] - second[1])
-
-
-def nearest(points, target):
-    return min(points, key=lambda point: distance(point, target))
 
 
 def centroid(points):
@@ -383,12 +402,17 @@ def assign_step(args):
     for port, sinks in outputs.items():
         feeds[source_of(port)] += sinks
 
-    # Sink positions and starting places
     sink_points = {net: [layout.pin(*sink) for sink in sinks] for net, sinks in feeds.items()}
-    input_points = {net: layout.net_points(layout_net_name) for net, layout_net_name in inputs.items()}
-    for net, points in input_points.items():
-        if not points:
+
+    # A cone input may join its layout net or any buffered copy of it, at the
+    # pin nearest to the spare
+    input_taps = {net: layout.taps(layout_net_name) for net, layout_net_name in inputs.items()}
+    for net, taps in input_taps.items():
+        if not taps:
             fail(f"layout net {inputs[net]} has no placed pin")
+
+    def nearest_tap(net, point):
+        return min(input_taps[net], key=lambda tap: (distance(tap[0], point), tap[1]))
 
     def pins_of(cell):
         return {pin: source_of(net) for pin, net in mapped.pins[cell].items()}
@@ -398,24 +422,31 @@ def assign_step(args):
         for pin, net in pins_of(cell).items():
             if pin not in mapped.out_pins[cell]:
                 readers[net].append(cell)
+    # Places grow from the registers back through the cone; an input counts
+    # by its tap nearest to the place found so far, since a buffered net can
+    # span the die
     place = {}
-    for _ in range(4):
+    for _ in range(6):
         for cell in cells:
+            anchor = place.get(cell)
             points = []
             for pin, net in pins_of(cell).items():
                 if pin in mapped.out_pins[cell]:
                     points += sink_points.get(net, [])
                     points += [place[reader] for reader in readers[net] if reader in place]
-                elif net in input_points:
-                    anchor = place.get(cell)
-                    points.append(nearest(input_points[net], anchor) if anchor else centroid(input_points[net]))
+                elif net in input_taps:
+                    if anchor:
+                        points.append(nearest_tap(net, anchor)[0])
                 elif net in mapped.drivers and mapped.drivers[net][0] in place:
                     points.append(place[mapped.drivers[net][0]])
             if points:
                 place[cell] = centroid(points)
     for cell in cells:
         if cell not in place:
-            fail(f"mapped cell {cell} connects to nothing placed")
+            taps = [point for pin, net in pins_of(cell).items() if net in input_taps for point, _ in input_taps[net]]
+            if not taps:
+                fail(f"mapped cell {cell} connects to nothing placed")
+            place[cell] = centroid(taps)
 
     # Depth from the registers: cells that feed them first
     depth = {}
@@ -451,8 +482,8 @@ def assign_step(args):
                     ends = sink_points.get(net, []) + [taken[reader][1] for reader in readers[net] if reader in taken]
                     ends += [place[reader] for reader in readers[net] if reader not in taken]
                     total += sum(distance(point, end) for end in ends)
-                elif net in input_points:
-                    total += distance(point, nearest(input_points[net], point))
+                elif net in input_taps:
+                    total += distance(point, nearest_tap(net, point)[0])
                 elif net in mapped.drivers:
                     driver = mapped.drivers[net][0]
                     total += distance(point, taken[driver][1] if driver in taken else place[driver])
@@ -474,7 +505,10 @@ def assign_step(args):
         spare = taken[cell][0]
         group = GROUP.match(spare).group(1)
         for pin, net in sorted(pins_of(cell).items()):
-            target = layout_net(net)
+            if net in input_taps:
+                target = nearest_tap(net, layout.pin(spare, pin))[1]
+            else:
+                target = layout_net(net)
             if target in CONSTANTS:
                 level = "L" if CONSTANTS[target] == 0 else "H"
                 tie, tie_net = ties.get(group, {}).get(level, (None, None))
