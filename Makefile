@@ -75,7 +75,7 @@ $(BUILD)/synth.key: grade-check FORCE
 	$(call stage_key,$(RTL) $(SYNTH_SCRIPT) $(CONSTRAINTS),$(SYNTH_SETTINGS))
 
 $(BUILD)/floorplan.key: $(BUILD)/synth.key FORCE
-	$(call stage_key,$< $(LAYOUT_HOOKS) flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl,$(LAYOUT_SETTINGS))
+	$(call stage_key,$< $(LAYOUT_HOOKS) flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl signoff/boundary_release_1_2.txt,$(LAYOUT_SETTINGS))
 
 $(BUILD)/scan.key: $(BUILD)/floorplan.key FORCE
 	$(call stage_key,$< $(LAYOUT_HOOKS) flow/setup.tcl flow/scan.tcl flow/spares.tcl,$(LAYOUT_SETTINGS))
@@ -202,5 +202,6 @@ FORCE:
 
 include checks.mk
 include eco.mk
+include compare.mk
 include project.mk
 include handoff.mk

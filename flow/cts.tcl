@@ -118,6 +118,68 @@ proc size_tree_drivers {aim} {
 size_tree_drivers 36
 detailed_placement
 
+# A leaf driver at the largest size whose loads still see more than the aim
+# gets a twin that takes the half of its loads farther east, and the driver
+# before it is sized again for the added load. Timing repair sizes clock
+# gates up to the DC family after the tree is built, and in release 1.3's first
+# layout one leaf buffer came to drive seven of them at 40.3 ps, where release
+# 1.1's own tree had given each such gate a leaf of its own.
+proc split_tree_drivers {aim} {
+    set block [ord::get_db_block]
+    estimate_parasitics -placement
+    set split 0
+    foreach net [sta::find_all_clk_nets] {
+        set over 0
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            if {[get_property $pin slew_max] > $aim} { set over 1 }
+        }
+        if {!$over} continue
+        set db_net [$block findNet [get_full_name $net]]
+        if {$db_net eq "NULL"} continue
+        set driver ""
+        set loads  {}
+        foreach iterm [$db_net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { lappend loads $iterm }
+        }
+        if {$driver eq "" || [llength $loads] < 2} continue
+        set leaf 1
+        foreach iterm $loads {
+            if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { set leaf 0 }
+        }
+        if {!$leaf} continue
+        set master [$driver getMaster]
+        if {![regexp {^BUFx16f_ASAP7_75t_(L|SL)$} [$master getName]]} continue
+
+        set sorted {}
+        foreach iterm $loads {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sorted [list $iterm $x $y]
+        }
+        set sorted [lsort -integer -index 1 $sorted]
+        set moved  [lrange $sorted [expr {[llength $sorted] / 2}] end]
+        set x 0
+        set y 0
+        foreach entry $moved {
+            incr x [lindex $entry 1]
+            incr y [lindex $entry 2]
+        }
+        set twin [odb::dbInst_create $block $master "[$driver getName]_split"]
+        $twin setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+        $twin setPlacementStatus PLACED
+        [$twin findITerm A] connect [[$driver findITerm A] getNet]
+        set twin_net [odb::dbNet_create $block "[$db_net getName]_split"]
+        $twin_net setSigType CLOCK
+        [$twin findITerm Y] connect $twin_net
+        foreach entry $moved {
+            set iterm [lindex $entry 0]
+            $iterm disconnect
+            $iterm connect $twin_net
+        }
+        incr split
+    }
+    puts "cts: $split tree drivers at the largest size split in two for a slew of $aim ps"
+}
+
 # ----------------------------------------------------------------------------
 # Trunk layers
 # ----------------------------------------------------------------------------
@@ -157,6 +219,12 @@ repair_test_nets
 repair_timing -setup -setup_margin 25 -skip_buffering -skip_buffer_removal
 repair_timing -setup -setup_margin 25
 repair_hold 5
+
+# The timing repair sized clock gates up, so the tree's drivers are sized for
+# their loads once more
+size_tree_drivers 36
+split_tree_drivers 36
+size_tree_drivers 36
 detailed_placement
 check_placement -verbose
 

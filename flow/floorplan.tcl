@@ -225,15 +225,8 @@ for {set port 0} {$port < 4} {incr port} {
 # Pins
 # ----------------------------------------------------------------------------
 
-proc port_names {pattern} {
-    set names {}
-    foreach port [get_ports $pattern] { lappend names [get_name $port] }
-    return $names
-}
-
 set die_top     [expr {$die_height}]
 set centre      [expr {$die_width / 2}]
-set centre_half 8.0
 
 # Core clock at the north edge centre, where the trunk starts. The pin lies on
 # an M5 track, wholly inside the die, at the one-track width that the layer's
@@ -241,24 +234,38 @@ set centre_half 8.0
 set clock_x [expr {0.012 + 0.048 * round(($centre - 0.012) / 0.048)}]
 place_pin -pin_name core_clk -layer M5 -location [list $clock_x [expr {$die_top - 0.2}]] -pin_size {0.024 0.4}
 
-# Port links south, fabric links north, each under its own slice
-for {set port 0} {$port < 4} {incr port} {
-    set x_low  [expr {$margin + $port * $slice_width}]
-    set x_high [expr {$x_low + $slice_width}]
-    set_io_pin_constraint -pin_names [port_names port${port}_*] -region bottom:$x_low-$x_high
-    if {$port == 1} { set x_high [expr {$centre - $centre_half}] }
-    if {$port == 2} { set x_low  [expr {$centre + $centre_half}] }
-    set_io_pin_constraint -pin_names [port_names fabric${port}_*] -region top:$x_low-$x_high
+# Every other signal pin stands where release 1.2 placed it, as the boundary
+# table written from that release's final DEF gives it, so that the chip's
+# routing to the block does not change with a base-layer revision. The pin
+# placer put 1,576 of the 1,813 pins elsewhere once the netlist changed.
+set pin_table [open signoff/boundary_release_1_2.txt]
+set pin_units 0
+set placed    0
+while {[gets $pin_table line] >= 0} {
+    switch -- [lindex $line 0] {
+        units {
+            set pin_units [lindex $line 2]
+        }
+        pin {
+            lassign $line - name index layer x_low y_low x_high y_high x y
+            if {$name in {VDD VSS} || $name eq "core_clk"} continue
+            place_pin -pin_name $name -layer $layer \
+                -location [list [expr {($x + ($x_low + $x_high) / 2.0) / $pin_units}] \
+                                [expr {($y + ($y_low + $y_high) / 2.0) / $pin_units}]] \
+                -pin_size [list [expr {double($x_high - $x_low) / $pin_units}] \
+                                [expr {double($y_high - $y_low) / $pin_units}]]
+            incr placed
+        }
+    }
 }
-
-# Configuration and core reset at the north centre
-set_io_pin_constraint -pin_names [concat [port_names cfg_*] core_rst_n] \
-    -region top:[expr {$centre - $centre_half}]-[expr {$centre + $centre_half}]
-
-# Aux, scan and test pins on the west edge
-set_io_pin_constraint -pin_names [port_names {aux_* scan_* test_mode}] -region left:*
-
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+close $pin_table
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![llength [$bterm getBPins]]} {
+        error "floorplan: pin [$bterm getName] has no place in the boundary table"
+    }
+}
+puts "floorplan: $placed pins placed from the boundary table"
 
 # ----------------------------------------------------------------------------
 # Power grid
