@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: ci bench bench-verilator tracker-unit model mutant-proofs flow-gate cell-kinds signoff signoff-run \
-        spare-report readme-picture
+        spare-report drc-seeds drc-windows readme-picture
 
 # ----------------------------------------------------------------------------
 # Tests
@@ -81,6 +81,24 @@ signoff-run:
 spare-report: $(BUILD)/6_final.def
 	@python3 scripts/spare_report.py $< --expect-groups 96 > $(REPORTS)/spares.txt; \
 	status=$$?; cat $(REPORTS)/spares.txt; exit $$status
+
+# Sign-off's DRC reads 69 of the die's 345 windows in each run, and each seed
+# draws others. The seeds run on the final layout, each in a folder of its own,
+# beside other work; the windows that they and the whole sign-off run read are
+# then listed.
+DRC_SEEDS   ?= 1 2 3 4 5 6 7 8 9 10
+DRC_THREADS ?= 4
+
+drc-seeds: $(BUILD)/6_final.gds
+	@status=0; for seed in $(DRC_SEEDS); do \
+	    signoff run signoff/dpc_unit.toml --only drc --seed $$seed -j $(DRC_THREADS) \
+	        --out build/signoff/drc_seed$$seed > build/signoff/drc_seed$$seed.log 2>&1 || status=1; \
+	    grep "drc  \|SIGNOFF" build/signoff/drc_seed$$seed.log; \
+	done; exit $$status
+
+drc-windows: $(BUILD)/6_final.def
+	python3 scripts/drc_windows.py $< $(wildcard build/signoff/dpc_unit) \
+	    $(sort $(wildcard build/signoff/drc_seed[0-9] build/signoff/drc_seed[0-9][0-9]))
 
 # ----------------------------------------------------------------------------
 # Records
