@@ -44,15 +44,19 @@ eco-sources: $(ECO_SOURCES)
 eco-synth:   $(ECO_SYNTH)
 eco-cones:   $(ECO_BUILD)/edit/cones.json
 
-# The metal-only report takes the slack through the spares from one-corner
-# sessions on the final parasitics, as sign-off times them
+# The metal-only report joins the layout session's report, the mapping's
+# and the slack through the spares from one-corner sessions on the final
+# parasitics, as sign-off times them
 metal-eco:
 	@$(MAKE) --no-print-directory eco-sources eco-final eco-paths ECO_KIND=metal
-	@{ cat $(ECO_BUILD)/reports/metal_eco.rpt; for corner in ss ff; do \
+	@{ cat $(ECO_BUILD)/reports/metal_eco.rpt; \
+	    echo "Mapping onto spares (scripts/eco_spares.py)"; sed 's/^/  /' $(SPARES)/assign.rpt; echo; \
+	    for corner in ss ff; do \
 	    echo "Paths through the spares at $$corner, func mode, extracted (scripts/eco_paths.tcl)"; \
 	    grep "^cell \|^worst " $(ECO_BUILD)/paths/func_$$corner.log | sed 's/^/  /'; echo; \
 	done; } > $(ECO_BUILD)/reports/metal_eco_final.rpt
 	@sed -n '3,9p' $(ECO_BUILD)/reports/metal_eco_final.rpt
+	@grep -A1 "^  shortages" $(ECO_BUILD)/reports/metal_eco_final.rpt
 
 # The routed start, its netlists, DEF and GDS are copied, so that the ECO
 # keeps the start it was made on; the key is taken from the copy itself. A
@@ -208,7 +212,7 @@ $(ECO_BUILD)/7_eco.odb: $(ECO_BUILD)/layout.key $(ECO_BUILD)/start/7_eco.odb
 	@mkdir -p $(ECO_BUILD)/reports $(ECO_BUILD)/logs
 	echo $(ECO_KIND) > $(ECO_BUILD)/kind.txt
 	START_DB=$(ECO_BUILD)/start/7_eco.odb ECO_EDITS=$(ECO_EDITS) ECO_PREFIX=$(ECO_PREFIX) \
-	    SPARE_REACH=$(SPARE_REACH_UM) SPARE_REPORT=$(SPARES)/assign.rpt REPORT_DIR=$(ECO_BUILD)/reports STAGE_DB=$@ \
+	    SPARE_REACH=$(SPARE_REACH_UM) REPORT_DIR=$(ECO_BUILD)/reports STAGE_DB=$@ \
 	    $(LAYOUT_CMD) $(ECO_LAYOUT_TCL) > $(ECO_BUILD)/logs/7_eco.log 2>&1
 
 # Final views from the ECO database, by the release's own scripts. The
@@ -274,7 +278,7 @@ eco-paths: $(ECO_FINAL_SESSION)
 metal-eco-case: $(ECO_BUILD)/start/7_eco.odb
 	@mkdir -p $(ECO_BUILD)/case
 	@if START_DB=$(ECO_BUILD)/start/7_eco.odb ECO_EDITS=tests/cases/metal_eco_moved_cell.tcl ECO_PREFIX=$(ECO_PREFIX) \
-	    SPARE_REACH=$(SPARE_REACH_UM) SPARE_REPORT=/dev/null REPORT_DIR=$(ECO_BUILD)/case \
+	    SPARE_REACH=$(SPARE_REACH_UM) REPORT_DIR=$(ECO_BUILD)/case \
 	    STAGE_DB=$(ECO_BUILD)/case/7_eco.odb \
 	    $(LAYOUT_CMD) flow/eco_metal.tcl > $(ECO_BUILD)/case/7_eco.log 2>&1; then \
 	    echo "FAIL metal_eco_moved_cell passed a moved cell"; exit 1; fi

@@ -441,19 +441,9 @@ foreach inst $used {
         [slice_of $x] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 puts $report ""
-# Shortages of the mapping come from its own report, those of the buffers
-# from this session
-set mapping_shortages {}
-set file [open $::env(SPARE_REPORT)]
-foreach line [split [read $file] "\n"] {
-    if {[string match "  slice *" $line]} { lappend mapping_shortages [string trim $line] }
-}
-close $file
-set all_shortages [concat [lmap line $mapping_shortages { set line "mapping, $line" }] \
-                          [lmap line $shortages { set line "buffers, $line" }]]
-puts $report "Spares short within [ord::dbu_to_microns $reach] um"
-puts $report "  [llength $all_shortages] shortages"
-foreach line $all_shortages { puts $report "  $line" }
+puts $report "Spare buffers short within [ord::dbu_to_microns $reach] um"
+puts $report "  [llength $shortages] shortages"
+foreach line $shortages { puts $report "  $line" }
 puts $report ""
 
 # Longest nets
