@@ -82,12 +82,15 @@ clock_tree_synthesis \
 # The builder aims its slew at register clock pins only. The clock gates below
 # the root gates have up to 6.4 fF on their clock pins and were left at up to
 # 41.7 ps, which routed at 40.9 ps. A driver in the tree whose loads see more
-# than the aim takes the next size of its own kind and flavour. A slew limit
+# than the aim takes the next size of its own kind and flavour, a clock gate
+# of the RTL too: release 1.3's first layouts left a RAM read gate at x1
+# before a BUFx12f, at 40.3 ps. A slew limit
 # on the clock paths did the same job through the builder, but it chose gates
 # of the DC family with three times the clock pin load, for 5 mW more clock
 # power in run 15.
 proc size_tree_drivers {aim} {
-    set sizes   {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f}
+    set sizes      {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f}
+    set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
     set resized 0
     for {set round 0} {$round < 3} {incr round} {
         estimate_parasitics -placement
@@ -104,10 +107,17 @@ proc size_tree_drivers {aim} {
         foreach name [dict keys $drivers] {
             set inst [[ord::get_db_block] findInst $name]
             if {$inst eq "NULL"} continue
-            if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> size flavour]} continue
-            set next [lsearch -exact $sizes $size]
-            if {$next < 0 || $next == [llength $sizes] - 1} continue
-            $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$next + 1}]]_ASAP7_75t_$flavour]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|SL)$} $master -> size flavour]} {
+                set ladder $sizes
+            } elseif {[regexp {^(ICGx[1-5])_ASAP7_75t_(R|L|SL)$} $master -> size flavour]} {
+                set ladder $gate_sizes
+            } else {
+                continue
+            }
+            set next [lsearch -exact $ladder $size]
+            if {$next < 0 || $next == [llength $ladder] - 1} continue
+            $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$next + 1}]]_ASAP7_75t_$flavour]
             incr changed
         }
         incr resized $changed

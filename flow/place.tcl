@@ -123,11 +123,12 @@ detailed_placement
 # The first timing pass sizes and rebuilds logic without buffering. Left to
 # itself, the repair took back its sizing step and buffered instead, adding
 # some 32,000 buffers for the same end slack; sized first, it needed under
-# a thousand.
+# a thousand. It keeps the buffers that it finds too: its rebuffering step
+# swapped 1,587 buffers for 5,802 on release 1.3's netlist.
 estimate_parasitics -placement
 repair_design
 repair_test_nets
-repair_timing -setup -setup_margin 0 -skip_buffering
+repair_timing -setup -setup_margin 0 -skip_buffering -skip_buffer_removal
 repair_timing -setup -setup_margin 0
 repair_design
 repair_test_nets
