@@ -15,6 +15,20 @@ def   = "$layout/6_final.def"
 gds   = "$layout/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Extra bench
+# ----------------------------------------------------------------------------
+
+# design.json holds the twelve runs that sign-off allows. These runs of the
+# same bench cover the Trigger Enable rules and uncorrectable errors during a
+# flush, and count for coverage and the mutants.
+[[extra_bench]]
+top      = "dpc_tb"
+files    = ["tb/dpc_fault_pkg.sv", "tb/dpc_ref_pkg.sv", "tb/dpc_tb.sv"]
+plusargs = ["+test=enable_reset +seed=13", "+test=enable_off +seed=15", "+test=link_off +seed=17",
+            "+test=ecc_off +seed=19", "+test=enable_race +seed=21", "+test=ecc_flush +seed=23",
+            "+test=ecc_edge +seed=25", "+test=ecc_reason +seed=27"]
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 

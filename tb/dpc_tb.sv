@@ -304,6 +304,12 @@ module dpc_tb;
   string        case_name;
   int           case_errors;
 
+  // Cycles at which the monitor saw port_in_ready change. While nothing is
+  // offered on portP_in_, each is one after the edge at which the slice
+  // entered or left FLUSH.
+  int           in_ready_changes [4][$];
+  logic [3:0]   in_ready_last;
+
   // --------------------------------------------------------------------------
   // Outputs in core reset
   // --------------------------------------------------------------------------
@@ -525,6 +531,10 @@ module dpc_tb;
 
     if (!in_reset) begin
       for (int p = 0; p < 4; p++) begin
+
+        if (port_in_ready[p] !== in_ready_last[p])
+          in_ready_changes[p].push_back(cycle);
+        in_ready_last[p] = port_in_ready[p];
 
         // port ingress accepted
         if (port_in_valid[p] && port_in_ready[p])
@@ -1107,7 +1117,12 @@ module dpc_tb;
   // given traffic until the flip is taken: ingress posted (0), egress posted (1) or a completion
   // for an unused key that reads both way RAMs (2).
   task automatic inject(input int p, input string ram, input int word, input bit [63:0] mask, input int poke);
-    int start = cycle;
+    int start;
+
+    // one injection at a time, since ports may inject in parallel
+    while (dpc_fault_pkg::inject)
+      @(posedge core_clk);
+    start = cycle;
     dpc_fault_pkg::target    = $sformatf("g_port[%0d].u_port.%s", p, ram);
     dpc_fault_pkg::address   = word[6:0];
     dpc_fault_pkg::flip_mask = mask;
@@ -2627,10 +2642,10 @@ module dpc_tb;
     // register map at reset
     for (int p = 0; p < 4; p++) begin
       expect_reg(p, DW_CAP_HEADER, 32'hFFFF_FFFF, 32'h1401_001D, "reset value");
-      expect_reg(p, DW_CONTROL,    32'hFFFF_FFFF, 32'h0001_0080, "reset value");
+      expect_reg(p, DW_CONTROL,    32'hFFFF_FFFF, 32'h0001_0080, "after the enable write");
       expect_reg(p, DW_STATUS,     32'hFFFF_FFFF, 32'h0,         "reset value");
       expect_reg(p, DW_VENDOR_CAP, 32'hFFFF_FFFF, 32'h0010_000B, "reset value");
-      expect_reg(p, DW_VENDOR_HDR, 32'hFFFF_FFFF, 32'h0101_0001, "reset value");
+      expect_reg(p, DW_VENDOR_HDR, 32'hFFFF_FFFF, VENDOR_HEADER, "reset value");
       expect_reg(p, DW_PORT,       32'hFFFF_FFFF, 32'h0002_0000, "reset value");
       expect_reg(p, DW_COUNTERS,   32'hFFFF_FFFF, 32'h0,         "reset value");
       expect_reg(p, 'h00,          32'hFFFF_FFFF, 32'h0,         "unimplemented");
@@ -2642,7 +2657,7 @@ module dpc_tb;
     cfg_write(1, DW_COUNTERS, 4'hF, 32'hFFFF_FFFF);
     cfg_write(1, 'h43, 4'hF, 32'hFFFF_FFFF);
     expect_reg(1, DW_CAP_HEADER, 32'hFFFF_FFFF, 32'h1401_001D, "read-only");
-    expect_reg(1, DW_VENDOR_HDR, 32'hFFFF_FFFF, 32'h0101_0001, "read-only");
+    expect_reg(1, DW_VENDOR_HDR, 32'hFFFF_FFFF, VENDOR_HEADER, "read-only");
     expect_reg(1, DW_COUNTERS, 32'hFFFF_FFFF, 32'h0, "read-only");
     expect_reg(1, 'h43, 32'hFFFF_FFFF, 32'h0, "unimplemented");
 
@@ -2964,10 +2979,10 @@ module dpc_tb;
     case_begin("vendor_header");
     for (int p = 0; p < 4; p++) begin
       expect_reg(p, DW_VENDOR_CAP, 32'hFFFF_FFFF, 32'h0010_000B, "Vendor Capability Header");
-      expect_reg(p, DW_VENDOR_HDR, 32'hFFFF_FFFF, 32'h0101_0001, "Vendor Header");
+      expect_reg(p, DW_VENDOR_HDR, 32'hFFFF_FFFF, VENDOR_HEADER, "Vendor Header");
     end
     cfg_write(2, DW_VENDOR_HDR, 4'hF, 32'h0);
-    expect_reg(2, DW_VENDOR_HDR, 32'hFFFF_FFFF, 32'h0101_0001, "Vendor Header read-only");
+    expect_reg(2, DW_VENDOR_HDR, 32'hFFFF_FFFF, VENDOR_HEADER, "Vendor Header read-only");
     case_end();
 
     case_begin("first_read_after_reset");
@@ -3314,7 +3329,7 @@ module dpc_tb;
   endtask
 
   // Uncorrectable errors with DPC disabled: a lookup of a live way entry, and
-  // the walk of a flush that a link fall started
+  // the walk of a flush that a link fall started, which the error contains
   task automatic test_ecc_off();
     int key;
     bring_up(4'hF, 1'b0);
@@ -3379,10 +3394,11 @@ module dpc_tb;
     aux_contained_seen[1] = 0;
     trigger_link_down(1);
     wait_answered(4'b0010, 2000, "walk over a double error at 00");
-    // An uncorrectable error found by a flush without status changes nothing:
-    // the flush still ends in LINKDOWN with the status clear
-    check_flush_uncontained(1, "ECC in a flush at 00");
+    wait_flush_done(1, 1000);
+    expect_reg(1, DW_STATUS, 32'h67, 32'h01, "ECC in a flush at 00");
+    expect_reg(1, DW_PORT, 32'h0007_0000, 32'h0, "ECC in a flush at 00");
     held[1].delete();
+    release_port(1, 0);
     link_up_port(1);
     dev_mode[1] = 0;
     case_end();
@@ -3516,6 +3532,425 @@ module dpc_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Uncorrectable errors during a flush
+  // --------------------------------------------------------------------------
+
+  localparam logic [63:0] DOUBLE_ERROR = 64'h0000_0200_0000_0008;
+
+  // Edge sweep of a flush without status. Ten reads take both ways of
+  // EDGE_SET and every CAM entry, so the walk's last answer comes from the
+  // last CAM entry, just before F. The error is a double-bit upset in a real
+  // queue word. Of eleven posted descriptors from the port held back by a
+  // low fabricP_in_ready, the fabricP_in_ register, its skid register and the
+  // tracker's eight-entry buffer take ten, and the eleventh waits unread in
+  // the eleventh ingress word after a reset, which takes the upset. The first
+  // queue read after fabricP_in_ready rises takes that word, and the state
+  // registers see its error a fixed number of edges later, so the edge of
+  // the rise sets the edge of the error. Nothing else in the flush depends
+  // on the rise. The flush start S and its end F are seen at port_in_ready.
+  localparam int EDGE_SET        = 77;
+  localparam int EDGE_READS      = 2 + CAM_ENTRIES;
+  localparam int EDGE_PAST_QUEUE = 10;
+  localparam int EDGE_WORD       = 64 + EDGE_PAST_QUEUE;
+  localparam int EDGE_FIRST      = -3;
+  localparam int EDGE_LAST       = 2;
+
+  function automatic string edge_name(int offset);
+    if (offset == 0)
+      return "F";
+    return $sformatf("F%s%0d", (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset);
+  endfunction
+
+  function automatic dpc_request find_request(int p, int key);
+    for (int i = 0; i < model.requests[p].size(); i++)
+      if (model.requests[p][i].key == key && model.requests[p][i].state inside {REQ_QUEUED, REQ_SENT})
+        return model.requests[p][i];
+    return null;
+  endfunction
+
+  // A flush of port p with 32 reads outstanding at the device and an
+  // uncorrectable error found in its drain (the word of a queued read) or in
+  // its walk (a live way entry). The trigger is a link fall at Trigger Enable
+  // 00 (0), a software trigger at 01 (1) or an aux_err_trigger rise at 01
+  // (2). The reads sit in 32 consecutive sets from `base`, and their partial
+  // and last completions wait in the ingress queue. The walk passes a set
+  // every two cycles and the lookups take a completion every two cycles, so
+  // letting the completions go about 2 * base - 24 cycles after the flush
+  // start makes them meet the walk near the middle of those sets.
+  task automatic flush_with_error(input int p, input int trigger, input bit in_walk, input bit [31:0] status,
+                                  input string what);
+    dpc_request reqs [$];
+    dpc_request damaged;
+    int base = rand_range(16, 80);
+    int error_set = base + 40;
+    int start;
+    int real_before = model.real_terminations[p];
+    int partial_before = model.headers_after_partial[p];
+    int walk_before = model.headers_walk[p];
+
+    cfg_write(p, DW_CONTROL, 4'b0100, (trigger == 0) ? 32'h0 : 32'h0001_0000);
+    dev_mode[p] = 1;
+    held[p].delete();
+    for (int i = 0; i < 32; i++) begin
+      int key = key_for_set(base + i, (p << 12) | i | 19'h6_0000 | (trigger << 8) | (in_walk << 11));
+      eg_txq[p].push_back('{make_np(0, key, $urandom_range(7), $urandom_range(7), $urandom_range(127),
+                                    rand_range(130, 500)), 0});
+    end
+    if (in_walk)
+      eg_txq[p].push_back('{make_read(p, key_for_set(error_set, 19'h6_7000 | (p << 4) | trigger), 64), 0});
+    wait_sent(p, 32 + in_walk, 2000, what);
+    for (int i = 0; i < 32; i++)
+      reqs.push_back(held[p][i]);
+
+    // the upset of a live way entry, taken by lookups of an unused key
+    if (in_walk) begin
+      damaged = held[p][32];
+      inject(p, "u_tracker.u_way0_ram", error_set, DOUBLE_ERROR, 2);
+      inject(p, "u_tracker.u_way1_ram", error_set, DOUBLE_ERROR, 2);
+      damaged.corrupt = 1;
+      wait_senders_empty(4'(1 << p), 500);
+      wait_cycles(40);
+    end
+    held[p].delete();
+
+    fabric_in_ready_mode[p] = 1;
+    foreach (reqs[i]) begin
+      int bytes = np_bytes(reqs[i].desc);
+      int lower = int'(reqs[i].desc[19:13]);
+      int total = ((lower & 3) + bytes + 3) / 4;
+      int first = rand_range(1, total - 1);
+      int delivered = 4 * first - (lower & 3);
+      in_txq[p].push_back('{make_cpl(0, reqs[i].key, lower, bytes, first), cycle});
+      in_txq[p].push_back('{make_cpl(0, reqs[i].key, (lower + delivered) % 128, bytes - delivered, total - first), cycle});
+    end
+    wait_cycles(150);
+
+    // With the port's NP credit withheld and the egress queue empty, six
+    // reads wait in egress words 0 to 5 in order, and word 2 takes the upset
+    if (!in_walk) begin
+      int keys [6];
+      port_np_low[p] = 1;
+      wait_cycles(8);
+      for (int i = 0; i < 6; i++) begin
+        keys[i] = key_for_set(error_set + i, 19'h6_8000 | (p << 4) | trigger);
+        eg_txq[p].push_back('{make_read(p, keys[i], 32), 0});
+      end
+      wait_senders_empty(4'(1 << p), 300);
+      wait_cycles(20);
+      damaged = find_request(p, keys[2]);
+      if (damaged == null || model.queued_requests(p) != 6)
+        model.error($sformatf("port %0d %s: %0d reads queued, expected 6", p, what, model.queued_requests(p)));
+      inject(p, "u_queue.u_ram", 2, DOUBLE_ERROR, 1);
+      if (damaged != null)
+        damaged.corrupt = 1;
+      wait_senders_empty(4'(1 << p), 300);
+      wait_cycles(20);
+    end
+
+    expect_reg(p, DW_STATUS, 32'hFFFF_FFFF, 32'h0, {what, ", before the trigger"});
+    aux_contained_seen[p] = 0;
+    in_ready_changes[p].delete();
+    case (trigger)
+      0:       trigger_link_down(p);
+      1:       trigger_software(p);
+      default: trigger_error(p);
+    endcase
+    start = cycle;
+    while (in_ready_changes[p].size() == 0 && cycle - start < 200)
+      @(negedge core_clk);
+    if (in_ready_changes[p].size() == 0)
+      model.error($sformatf("port %0d %s: no flush start seen", p, what));
+    wait_cycles(2 * base - 24 + rand_range(0, 12) - 6);
+    fabric_in_ready_mode[p] = 0;
+    wait_answered(4'(1 << p), 4000, what);
+    wait_senders_empty(4'(1 << p), 2000);
+    wait_flush_done(p, 2000);
+    expect_reg(p, DW_STATUS, 32'h67, status, what);
+    expect_reg(p, DW_PORT, 32'h0005_0000, 32'h0, what);
+    port_np_low[p] = 0;
+    $display("port %0d %s: %0d real terminations, %0d walk headers, %0d after a partial completion", p, what,
+             model.real_terminations[p] - real_before, model.headers_walk[p] - walk_before,
+             model.headers_after_partial[p] - partial_before);
+    if (model.real_terminations[p] == real_before || model.headers_walk[p] == walk_before ||
+        model.headers_after_partial[p] == partial_before)
+      model.error($sformatf("port %0d %s: completions did not meet the walk", p, what));
+
+    // Contained: link up changes nothing, reads are answered, posted requests dropped
+    if (trigger == 0) begin
+      aux_drive_link(p, 1'b1);
+      wait_cycles(SETTLE_CYCLES);
+      expect_reg(p, DW_STATUS, 32'h67, status, {what, ", link up while contained"});
+      expect_reg(p, DW_PORT, 32'h0007_0000, 32'h0002_0000, {what, ", link up while contained"});
+      if (check_aux_contained && !aux_contained[p])
+        model.error($sformatf("port %0d %s: aux_contained low with the link up while contained", p, what));
+    end
+    eg_txq[p].push_back('{random_read(p), 0});
+    eg_txq[p].push_back('{make_posted(p), 0});
+    wait_answered(4'(1 << p), 300, {what, ", read while contained"});
+    release_port(p, 1);
+    if (damaged != null)
+      damaged.state = REQ_LOST;
+    dev_mode[p] = 0;
+  endtask
+
+  task automatic test_ecc_flush();
+    bring_up(4'hF, 1'b0);
+    dev_ur_pct = 0;
+    case_begin("drain_error_link_fall");
+    fork
+      flush_with_error(0, 0, 0, 32'h01, "drain error in a flush at 00");
+      flush_with_error(2, 0, 0, 32'h01, "drain error in a flush at 00");
+    join
+    case_end();
+    case_begin("walk_error_link_fall");
+    fork
+      flush_with_error(1, 0, 1, 32'h01, "walk error in a flush at 00");
+      flush_with_error(3, 0, 1, 32'h01, "walk error in a flush at 00");
+    join
+    case_end();
+    for (int p = 0; p < 4; p++)
+      eg_txq[p].push_back('{random_read(p), 0});
+    quiet_all(3000);
+    for (int p = 0; p < 4; p++)
+      check_unexpected(p);
+  endtask
+
+  // An error during a flush that has status leaves the first reason
+  task automatic test_ecc_reason();
+    bring_up(4'hF, 1'b0);
+    dev_ur_pct = 0;
+    case_begin("software_reason_kept");
+    fork
+      flush_with_error(0, 1, 1, 32'h27, "walk error after a software trigger");
+      flush_with_error(1, 1, 0, 32'h27, "drain error after a software trigger");
+    join
+    case_end();
+    case_begin("error_reason_kept");
+    fork
+      flush_with_error(2, 2, 0, 32'h05, "drain error after an error trigger");
+      flush_with_error(3, 2, 1, 32'h05, "walk error after an error trigger");
+    join
+    case_end();
+    for (int p = 0; p < 4; p++)
+      eg_txq[p].push_back('{random_read(p), 0});
+    quiet_all(3000);
+    for (int p = 0; p < 4; p++)
+      check_unexpected(p);
+  endtask
+
+  // One link fall at Trigger Enable 00 on port p after a fresh reset, with
+  // or without the upset, and fabricP_in_ready rising `rise` edges after the
+  // flush start S. Returns F - S, the edges from F to a second flush (0 for
+  // none), and the register `dword` as a read sees it at edge S + probe (a
+  // read accepted at edge A reports edge A + 1). With error_at given, the
+  // error is known to be found at edge S + error_at, and aux_contained must
+  // stay low until then and be high four aux_clk edges later.
+  task automatic edge_step(input int p, input bit upset, input int rise, input int dword, input int probe,
+                           input int error_at, output int flush_edges, output int linkdown_edges,
+                           output bit [31:0] sample);
+    int start;
+    int flush_start;
+    int headers_after;
+    string what;
+
+    what = upset ? $sformatf("edge sweep, rise %0d", rise) : "edge sweep, no error";
+    flush_edges    = 0;
+    linkdown_edges = 0;
+    sample         = '1;
+
+    // the reset must not fall at a core_clk edge, where the monitor may see it before the outputs
+    @(negedge core_clk);
+    bring_up(4'hF, 1'b0);
+    dev_mode[p] = 1;
+    held[p].delete();
+    conflict_fill(p, EDGE_SET, EDGE_READS, 19'h7_1000 + (p << 8));
+    wait_sent(p, EDGE_READS, 500, what);
+    held[p].delete();
+
+    fabric_in_ready_mode[p] = 1;
+    for (int i = 0; i <= EDGE_PAST_QUEUE; i++)
+      in_txq[p].push_back('{make_posted(p), 0});
+    wait_senders_empty(4'(1 << p), 300);
+    wait_cycles(30);
+    if (upset) begin
+      model.in_fifo[p][EDGE_PAST_QUEUE].uncorrectable = 1;
+      inject(p, "u_queue.u_ram", EDGE_WORD, DOUBLE_ERROR, 1);
+      wait_senders_empty(4'(1 << p), 300);
+      wait_cycles(30);
+    end
+
+    if (in_ready_last[p] !== 1'b1)
+      model.error($sformatf("port %0d %s: port%0d_in_ready low before the link fall", p, what, p));
+    in_ready_changes[p].delete();
+    aux_contained_seen[p] = 0;
+    trigger_link_down(p);
+    start = cycle;
+    while (in_ready_changes[p].size() == 0 && cycle - start < 200)
+      @(negedge core_clk);
+    if (in_ready_changes[p].size() == 0) begin
+      model.error($sformatf("port %0d %s: no flush start seen", p, what));
+      flush_start = cycle;
+    end else
+      flush_start = in_ready_changes[p][0] - 1;
+
+    fork
+      begin
+        while (cycle < flush_start + rise)
+          @(negedge core_clk);
+        fabric_in_ready_mode[p] = 0;
+      end
+      if (error_at > 0) begin
+        while (cycle < flush_start + error_at)
+          @(negedge core_clk);
+        if (aux_contained_seen[p])
+          model.error($sformatf("port %0d %s: aux_contained high before the error", p, what));
+        repeat (4) @(posedge aux_clk);
+        #1;
+        if (aux_contained[p] !== 1'b1)
+          model.error($sformatf("port %0d %s: aux_contained low four aux_clk edges after the error", p, what));
+      end
+      if (probe > 0) begin
+        int accept = flush_start + probe - 1;
+        int index;
+        if (cycle > accept - 2)
+          model.error($sformatf("port %0d %s: probe read needed at cycle %0d, now %0d", p, what, accept - 2, cycle));
+        while (cycle < accept - 2)
+          @(negedge core_clk);
+        index = cfg_queue(0, p, dword, 4'hF, 0);
+        cfg_wait(index, sample);
+        if (cfg_accept_cycle[index] != accept)
+          model.error($sformatf("port %0d %s: probe read accepted at cycle %0d, expected %0d", p, what,
+                                cfg_accept_cycle[index], accept));
+      end
+    join
+
+    while (in_ready_changes[p].size() < 2 && cycle - start < 3000)
+      @(negedge core_clk);
+    if (in_ready_changes[p].size() < 2)
+      model.error($sformatf("port %0d %s: the flush did not end", p, what));
+    else
+      flush_edges = in_ready_changes[p][1] - 1 - flush_start;
+    wait_cycles(60);
+    if (in_ready_changes[p].size() > 2)
+      linkdown_edges = in_ready_changes[p][2] - in_ready_changes[p][1];
+    headers_after = headers_seen[p];
+
+    wait_answered(4'(1 << p), 1000, what);
+    if (upset) begin
+      wait_flush_done(p, 2000);
+      expect_reg(p, DW_STATUS, 32'h67, 32'h01, what);
+      expect_reg(p, DW_PORT, 32'h0007_0000, 32'h0, what);
+      release_port(p, 0);
+    end else
+      check_flush_uncontained(p, what);
+    link_up_port(p);
+    if (headers_seen[p] != headers_after)
+      model.error($sformatf("port %0d %s: %0d synthesized completions after the end of the walk", p, what,
+                            headers_seen[p] - headers_after));
+    dev_mode[p] = 0;
+  endtask
+
+  // State and status of a slice at edge F + offset after a link fall at 00,
+  // with no error or with an error found at edge F + error_edge, as the
+  // specification gives them: mask and value of the read of `dword`
+  function automatic bit [63:0] edge_expected(bit upset, int error_edge, int offset, int dword);
+    bit flushing;
+    bit linkdown;
+    bit status;
+    flushing = offset < 0 || (upset && error_edge > 0 && offset >= error_edge);
+    linkdown = !flushing && (!upset || offset < error_edge);
+    status   = upset && offset >= error_edge;
+    if (dword == DW_STATUS)
+      return {32'h67, 31'd0, status};
+    return {32'h0007_0000, 13'd0, linkdown, 1'b0, flushing, 16'd0};
+  endfunction
+
+  // Each step repeats the same flush, so a probe read at one edge per step
+  // samples State and Trigger Status at every edge of the window; the steps'
+  // F - S and second flush starts are compared to show that they repeat
+  task automatic edge_case(input bit upset, input int error_edge, input int rise, input int width, inout int step);
+    int first = upset ? ((error_edge < 0) ? error_edge : 0) - 1 : -1;
+    int last  = upset ? ((error_edge > 0) ? error_edge : 0) : 0;
+    bit hold_seen [int];
+    bit flush_seen [int];
+    bit status_seen [int];
+    string states = "";
+    string statuses = "";
+    for (int offset = first; offset <= last; offset++)
+      for (int kind = 0; kind < 2; kind++) begin
+        int dword = kind ? DW_STATUS : DW_PORT;
+        int flush_edges;
+        int linkdown_edges;
+        bit [31:0] sample;
+        bit [63:0] expected = edge_expected(upset, error_edge, offset, dword);
+        edge_step(step % 4, upset, rise, dword, width + offset, upset ? width + error_edge : 0, flush_edges,
+                  linkdown_edges, sample);
+        step++;
+        if (flush_edges != width)
+          model.error($sformatf("error at %s: flush of %0d edges, %0d without an error", edge_name(error_edge),
+                                flush_edges, width));
+        if (linkdown_edges != ((upset && error_edge > 0) ? error_edge : 0))
+          model.error($sformatf("error at %s: second flush %0d edges after F", edge_name(error_edge), linkdown_edges));
+        if ((sample & expected[63:32]) != expected[31:0])
+          model.error($sformatf("error at %s: register dword %03h reads %08h at %s, expected %08h under mask %08h",
+                                edge_name(error_edge), dword, sample, edge_name(offset), expected[31:0],
+                                expected[63:32]));
+        if (kind)
+          status_seen[offset] = sample[0];
+        else begin
+          hold_seen[offset]  = sample[18];
+          flush_seen[offset] = sample[16];
+        end
+      end
+    for (int offset = first; offset <= last; offset++) begin
+      if (hold_seen[offset] && status_seen[offset])
+        model.error($sformatf("error at %s: the slice is in LINKDOWN with Trigger Status set at %s",
+                              edge_name(error_edge), edge_name(offset)));
+      states = {states, flush_seen[offset] ? "F" : hold_seen[offset] ? "L" : "C"};
+      statuses = {statuses, status_seen[offset] ? "1" : "0"};
+    end
+    $display("%s: %s to %s, state %s, Trigger Status %s", upset ? {"error at ", edge_name(error_edge)} : "no error",
+             edge_name(first), edge_name(last), states, statuses);
+  endtask
+
+  task automatic test_ecc_edge();
+    int width;
+    int lag;
+    int flush_edges;
+    int step = 1;
+    bit [31:0] sample;
+
+    case_begin("edge_none");
+    edge_step(0, 1'b0, 1, DW_STATUS, 0, 0, width, lag, sample);
+    if (lag != 0 || width < 256)
+      model.error($sformatf("no error: flush of %0d edges, second flush %0d edges after F", width, lag));
+    edge_case(1'b0, 0, width, width, step);
+    case_end();
+
+    // A rise at F finds the error at F + lag, where its second flush starts,
+    // so a rise at F + edge - lag puts the error at F + edge
+    case_begin("edge_calibration");
+    edge_step(step % 4, 1'b1, width, DW_STATUS, 0, 0, flush_edges, lag, sample);
+    step++;
+    if (flush_edges != width || lag < 1 || lag > 40)
+      model.error($sformatf("calibration: flush of %0d edges, second flush %0d edges after F", flush_edges, lag));
+    $display("edge sweep: flush of %0d edges, error found %0d edges after a rise of fabricP_in_ready at F", width, lag);
+    case_end();
+
+    for (int error_edge = EDGE_FIRST; error_edge <= EDGE_LAST; error_edge++) begin
+      if (error_edge < 0)
+        case_begin($sformatf("edge_m%0d", -error_edge));
+      else if (error_edge > 0)
+        case_begin($sformatf("edge_p%0d", error_edge));
+      else
+        case_begin("edge_0");
+      edge_case(1'b1, error_edge, width + error_edge - lag, width, step);
+      case_end();
+    end
+    quiet_all(2000);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run control
   // --------------------------------------------------------------------------
 
@@ -3625,6 +4060,9 @@ module dpc_tb;
       "link_off":    test_link_off();
       "ecc_off":     test_ecc_off();
       "enable_race": test_enable_race();
+      "ecc_flush":   test_ecc_flush();
+      "ecc_edge":    test_ecc_edge();
+      "ecc_reason":  test_ecc_reason();
       default:       model.error($sformatf("unknown test %s", test_name));
     endcase
     check_no_corrected((test_name == "ecc") ? 4'b1101 : 4'b1111, "at the end");
