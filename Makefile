@@ -203,5 +203,6 @@ FORCE:
 include checks.mk
 include eco.mk
 include compare.mk
+include function.mk
 include project.mk
 include handoff.mk
