@@ -175,15 +175,16 @@ foreach {group clock budget patterns} $groups {
 # ----------------------------------------------------------------------------
 
 # ----------------------------------------------------------------------------
-# Drop-in into a chip balanced for release 1.0.1
+# Drop-in into a chip balanced for release 1.2
 # ----------------------------------------------------------------------------
 
 # The chip balances its fabric and port registers against the block's mean
-# insertion. A chip built for release 1.0.1 clocks them at the reference
-# arrivals of that release's layout, so the budgets are set again from those,
-# and each group's worst setup and hold slack through the view is given as
-# built and as such a drop-in. These are figures, not a verdict.
-set previous_release {core_clk {400.109 320.266} aux_clk {157.097 127.214}}
+# insertion. A chip built for release 1.2 clocks them at the reference
+# arrivals of that release's layout, as its hand-off report gives them, so the
+# budgets are set again from those, and each group's worst setup and hold
+# slack through the view is given as built and as such a drop-in. These are
+# figures, not a verdict.
+set previous_release {core_clk {273.7 217.4} aux_clk {133.3 107.3}}
 proc port_slacks {groups reference} {
     set result {}
     foreach {group clock budget patterns} $groups {
@@ -250,8 +251,8 @@ foreach total $totals {
 }
 lappend lines ""
 lappend lines "Worst setup and hold slack through the view at SS, budgets counted from this layout's reference"
-lappend lines "arrivals (as built) and from release 1.0.1's (core_clk 400.1 and 320.3 ps, aux_clk 157.1 and 127.2 ps) (ps):"
-lappend lines [format "  %-14s %-6s %9s %9s %9s %9s" group dir "setup" "hold" "setup 1.0.1" "hold 1.0.1"]
+lappend lines "arrivals (as built) and from release 1.2's (core_clk 273.7 and 217.4 ps, aux_clk 133.3 and 107.3 ps) (ps):"
+lappend lines [format "  %-14s %-6s %9s %9s %9s %9s" group dir "setup" "hold" "setup 1.2" "hold 1.2"]
 foreach built $as_built dropped $drop_in {
     lassign $built group direction setup hold
     lassign $dropped - - old_setup old_hold
