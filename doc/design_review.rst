@@ -416,7 +416,8 @@ their numbers R26 to R30 from that review, which no finding above uses.
        from three before to two after the finishing edge is specified. (DPC
        Unit Interface Specification, sections 6.1 and 6.5)
      - ``test=ecc_edge`` (error at each edge from F-3 to F+2 and none, each
-       followed by a status clear and a release), run NN
+       followed by a status clear and a release) and ``make
+       ecc-revert-check``, run 22
    * - R28
      - Sign-off's rtl check alone took 1,400 to 2,000 s in runs 06, 17 and
        18. Run as part of the flow that CI runs (1,517 s in release 1.1), the
@@ -426,7 +427,8 @@ their numbers R26 to R30 from that review, which no finding above uses.
      - The logic checks on the first placed database with spares are a
        development run of their own, made once with their own ``--out``. CI
        keeps its steps and its 30-minute aim.
-     - CI time in the release 1.3 record, run NN
+     - logic checks on the first placed database with spares, run 20;
+       CI time in the release 1.3 record, run 22
    * - R29
      - The next-state comparison needed release 1.2's final netlist. No
        target of the release 1.3 tree builds it once ``rtl/`` changes and the
@@ -440,7 +442,7 @@ their numbers R26 to R30 from that review, which no finding above uses.
        given against release 1.2's recorded hand-off figures. (DPC Unit
        Integration Notes, section 4)
      - ``make next-state-compare`` in ``make signoff`` on a clean clone, run
-       NN; ``make next-state-cases`` (revision field left out, one change too
+       22; ``make next-state-cases`` (revision field left out, one change too
        many)
    * - R30
      - The ECO scripts that stay remove and refill fill and add repair
@@ -456,4 +458,4 @@ their numbers R26 to R30 from that review, which no finding above uses.
        with a change in all four slices (the Software Trigger acting at every
        Trigger Enable value). (DPC Unit Integration Notes, section 10)
      - rehearsal record (spares used by kind, longest new net, timing
-       through the spares, frozen and equivalence results), run NN
+       through the spares, frozen and equivalence results), run 21

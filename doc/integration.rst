@@ -345,20 +345,29 @@ Clock          Corner  Release 1.2 (ps)      Release 1.3 (ps)      Change (ps)
 A chip balanced for release 1.2 that takes release 1.3 as a drop-in sees the
 change of the mean as an early or late capture at every pin. The SS Liberty
 view of release 1.3, timed at the budgets counted from release 1.2's reference
-arrivals, gives the worst slacks below, against release 1.2's hand-off view
-timed as built (the built columns of the release 1.0.1 drop-in table above,
-which release 1.2 keeps within 0.1 ps, run 19). All figures are in ps.
+arrivals (``core_clk`` 273.7 and 217.4 ps, ``aux_clk`` 133.3 and 107.3 ps, as
+release 1.2's hand-off report gives them in run 19), gives the worst slacks
+below, against release 1.2's hand-off view timed as built (run 19). All
+figures are in ps.
 
 ==============  ======  ==============  ==============  ====================  ====================
 Pins            Budget  Setup, 1.2      Hold, 1.2       Setup, 1.3 drop-in    Hold, 1.3 drop-in
                         (in, out)       (in, out)       (in, out)             (in, out)
 ==============  ======  ==============  ==============  ====================  ====================
-port side       380     145.6, 44.2     35.1, 74.3      (figure from run NN)  (figure from run NN)
-fabric links    475     51.7, 73.1      27.6, 54.8      (figure from run NN)  (figure from run NN)
-completions     475     57.1, 85.0      40.4, 47.9      (figure from run NN)  (figure from run NN)
-configuration   520     132.1, 68.9     52.1, 36.5      (figure from run NN)  (figure from run NN)
-triggers        4000    5814.6, 5692.3  37.1, 145.6     (figure from run NN)  (figure from run NN)
+port side       380     146.5, 44.8     36.1, 75.3      133.3, 77.3           41.7, 67.1
+fabric links    475     52.6, 73.3      28.6, 55.7      50.0, 63.4            24.1, 60.8
+completions     475     58.0, 85.9      41.4, 48.8      54.3, 65.9            37.2, 44.4
+configuration   520     133.0, 69.9     53.2, 37.4      123.8, 121.6          56.6, 40.8
+triggers        4000    5814.5, 5692.2  37.1, 145.6     5841.6, 5658.3        9.7, 183.2
 ==============  ======  ==============  ==============  ====================  ====================
+
+Release 1.3's own reference arrivals are 273.5 and 217.1 ps for ``core_clk``
+and 174.1 and 142.9 ps for ``aux_clk``, so a chip balanced for release 1.2
+sees ``core_clk`` within 0.3 ps. The aux tree now reaches 27 flops, the two
+spare flops among them, and its reference register is a status synchronizer
+stage, 40.8 ps later than release 1.2's. The aux pins' budgets of 4 ns leave
+all but the trigger inputs' hold (9.7 ps) far from a miss. The figures are
+those of the hand-off report of run 22.
 
 5 Resets
 ========
@@ -773,7 +782,8 @@ tree as it is. The flop is clocked in every cycle, and a change that needs a
 register with a load enable builds the enable from spare logic at its D
 input. The spare flip-flops stay in the scan chains when they are used, so
 ATPG covers them and the chains keep their order. They lengthen the chains of
-section 7.3, and release 1.3's chain lengths are (figure from run NN).
+section 7.3: in release 1.3 chains 0 to 13 hold 1,624 flops, chain 14
+holds 1,614 and the aux chain 15 holds 25 (run 20).
 
 The project's equivalence proof and next-state comparison leave out a
 ``spare_*`` flip-flop only while its D input is tied and its output reaches
@@ -791,10 +801,10 @@ below.
 =============================================  ==========================
 Figure                                         Release 1.3
 =============================================  ==========================
-groups placed, of the 96 grid points           (figure from run NN)
-spare cells, aux cells included                (figure from run NN)
-greatest distance from a site to a group       (figure from run NN)
-sites farther than 20 um from a group          (figure from run NN)
+groups placed, of the 96 grid points           96 (run 20)
+spare cells, aux cells included                2,019 (run 20)
+greatest distance from a site to a group       28.1 um (run 20)
+sites farther than 20 um from a group          13,973 of 1,802,348 (0.78%, run 20)
 =============================================  ==========================
 
 10.4 Rehearsal of a metal-only change
@@ -806,14 +816,20 @@ once on a copy of the release 1.3 layout with a change that touches all four
 slices (the DPC Software Trigger acting at every Trigger Enable value). The
 rehearsal is not released. Its results are listed below.
 
-=============================================  ==========================
-Figure                                         Rehearsal
-=============================================  ==========================
-spare cells used, by kind                      (figure from run NN)
-longest new net                                (figure from run NN)
-worst setup through the spares, SS             (figure from run NN)
-worst hold through the spares, FF              (figure from run NN)
-sign-off frozen check (base layers, pins,      (figure from run NN)
-outline)
-sign-off equivalence check                     (figure from run NN)
-=============================================  ==========================
+=============================================  ============================================
+Figure                                         Rehearsal (run 21)
+=============================================  ============================================
+spare cells used, by kind                      AND3x1 4, AND2x2 1, NOR2x1 2, INVx1 1, BUFx4 4
+cells added, removed, moved                    0, 0, 0
+nets routed again                              35
+longest new net                                54.3 um
+worst setup through the spares, SS             +319.8 ps
+worst hold through the spares, FF              +86.7 ps
+sign-off frozen check                          pass: base layers, pins and outline unchanged
+sign-off equivalence checks                    equiv and rtl pass
+=============================================  ============================================
+
+No kind ran out within 20 um of its cone. An x1 spare cannot drive a net from
+one group to the next within the 75 ps slew limit, so the stage buffers such
+nets with the group's BUFx4 or BUFx2 at the driver. Spare flip-flops are not
+yet used by the stage: a change that needs a new register stops it by name.
