@@ -329,17 +329,22 @@ Release 1.3 builds its placement and clock tree anew, with the spare flip-flops
 as ordinary sinks (section 10), so its mean insertion is an interface figure
 again. The table gives it against release 1.2's recorded figures (the mean of
 run 18, and the earliest and latest of run 17, which release 1.2 keeps within
-0.1 ps).
+0.1 ps). The means are sign-off's clock arrivals and the earliest and latest
+arrivals are the derated figures of ``make clock-insertion``, both of the
+release 1.3 layout (runs 20 and 22). The ``core_clk`` tree keeps its
+insertion within 1 ps. The ``aux_clk`` tree, which now reaches the two aux
+spare flops too, arrives 37.8 ps later at SS, well inside the 4 ns budgets of
+the aux pins.
 
 =============  ======  ====================  ====================  ====================
 Clock          Corner  Release 1.2 (ps)      Release 1.3 (ps)      Change (ps)
 =============  ======  ====================  ====================  ====================
-``core_clk``   SS      mean 244.8            (figure from run NN)  (figure from run NN)
-``core_clk``   SS      earliest 253.7        (figure from run NN)  (figure from run NN)
-``core_clk``   SS      latest 295.1          (figure from run NN)  (figure from run NN)
-``core_clk``   FF      mean 156.1            (figure from run NN)  (figure from run NN)
-``aux_clk``    SS      mean 118.6            (figure from run NN)  (figure from run NN)
-``aux_clk``    FF      mean 77.6             (figure from run NN)  (figure from run NN)
+``core_clk``   SS      mean 244.8            mean 244.1            -0.7
+``core_clk``   SS      earliest 253.7        earliest 253.7        0.0
+``core_clk``   SS      latest 295.1          latest 295.0          -0.1
+``core_clk``   FF      mean 156.1            mean 155.7            -0.4
+``aux_clk``    SS      mean 118.6            mean 156.4            +37.8
+``aux_clk``    FF      mean 77.6             mean 98.9             +21.3
 =============  ======  ====================  ====================  ====================
 
 A chip balanced for release 1.2 that takes release 1.3 as a drop-in sees the
