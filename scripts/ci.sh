@@ -26,9 +26,16 @@ step() {
     fi
 }
 
-# Sign-off's function checks, the bench in the four-state simulator and the
-# unit bench of the tracker
-step function signoff run signoff/dpc_unit.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
+# Sign-off's function checks run in the background, beside the flow: the two
+# share no file, and their threads (7 and 8) fill the machine's 15 cores. One
+# after the other, on an idle machine, the function checks took 1,210 s and
+# the other steps 1,188 s, 2,405 s in all (run 22), over the 30-minute aim.
+function_log=build/ci/function.log
+function_start=$SECONDS
+signoff run signoff/dpc_unit.toml --only lock,design,bench,coverage,mutants -j 7 \
+    --out build/signoff/ci > "$function_log" 2>&1 &
+function_pid=$!
+
 step bench make bench
 step tracker_unit make tracker-unit
 
@@ -44,6 +51,17 @@ step floorplan make check-floorplan
 
 # The last netlist of the flow against the RTL
 step equivalence make equivalence
+
+# The function checks' own exit status decides their step
+if wait "$function_pid"; then
+    passed=$((passed + 1))
+    echo "PASS  function  $((SECONDS - function_start)) s from the start, beside the steps above"
+else
+    failed=$((failed + 1))
+    failures+=(function)
+    echo "FAIL  function  $((SECONDS - function_start)) s  (last lines of $function_log below)"
+    tail -n 25 "$function_log" | sed 's/^/      /'
+fi
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
