@@ -8,10 +8,13 @@ Usage: drc_windows.py FINAL_DEF RUN_FOLDER [RUN_FOLDER ...]
 
 The die is cut into columns and rows of at most 10 um, as the DRC check cuts
 it. Each run folder is the output folder of one sign-off run with its drc
-check; drc/ holds the window layouts, and a window layout is placed by the
-centre of its first via layer's shapes. The run's own verdict on drc is read
-from its report. Exit 1 while a window is unread, on a run whose drc check
-did not pass, or when a run holds no window.
+check; drc/ holds the window layouts. A window layout holds whole rails and
+straps that cross it, but its vias are cut to the window and a small halo,
+and the supply grid puts vias over the RAMs too, so a window is placed by the
+centre of the box around its vias on V1 to V7. A window whose via box is under
+half a window wide or high can't be placed, and fails. The run's own verdict
+on drc is read from its report. Exit 1 while a window is unread, on a run
+whose drc check did not pass, or when a run holds no window.
 """
 import json
 import math
@@ -22,7 +25,8 @@ import sys
 import klayout.db as db
 
 WINDOW_UM = 10.0
-VIA_LAYERS = [(21, 0), (25, 0), (18, 0)]
+# V1 to V7 in the kit's GDS layer map
+VIA_LAYERS = [(21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0), (75, 0)]
 
 
 def fail(message):
@@ -66,16 +70,17 @@ def main():
             layout = db.Layout()
             layout.read(os.path.join(folder, name))
             cell = layout.top_cell()
-            box = None
+            vias = db.Region()
             for layer, datatype in VIA_LAYERS:
                 index = layout.find_layer(layer, datatype)
                 if index is not None:
-                    region = db.Region(cell.begin_shapes_rec(index))
-                    if region.count():
-                        box = region.bbox().to_dtype(layout.dbu)
-                        break
-            if box is None:
+                    vias += db.Region(cell.begin_shapes_rec(index))
+            if vias.is_empty():
                 fail(f"{folder}/{name} has no via shapes to place it by")
+            box = vias.bbox().to_dtype(layout.dbu)
+            if box.width() < step_x / 2 or box.height() < step_y / 2:
+                fail(f"{folder}/{name}: its vias span {box.width():.2f} x {box.height():.2f} um, "
+                     f"under half a window, so it can't be placed")
             square = (min(columns - 1, int((box.center().x - left) // step_x)),
                       min(rows - 1, int((box.center().y - bottom) // step_y)))
             if square not in read:
