@@ -21,7 +21,7 @@ budget_s=${EQUIVALENCE_BUDGET_S:-900}
 
 fail() {
     echo "FAIL $*"
-    echo "eqcheck_exit ${status:-n/a} FAIL"
+    echo "equivalence_exit ${status:-n/a} FAIL"
     exit 1
 }
 
@@ -175,4 +175,4 @@ for line in report["assumes"]:
         count = int(found.group(1)) + int(found.group(2))
 print(count)')
 [ "$dropped" = "0" ] || fail "the checker dropped $dropped instances, see $work/report.json"
-echo "eqcheck_exit 0 PASS"
+echo "equivalence_exit 0 PASS"
