@@ -46,11 +46,11 @@ run_case() {
     "$equivalence" "$folder/netlist.v" "$synth_dir" "$folder/equivalence" > "$folder/equivalence.log" 2>&1
     local equivalence_status=$?
     tail -1 "$folder/scope.log" | cut -c1-200 | sed 's/^/    scope        /'
-    grep "^FAIL spare\|eqcheck_exit" "$folder/equivalence.log" | cut -c1-200 | sed 's/^/    equivalence  /'
+    grep "^FAIL spare\|equivalence_exit" "$folder/equivalence.log" | cut -c1-200 | sed 's/^/    equivalence  /'
 
     if [ -z "$wrong" ]; then
         if [ $scope_status -eq 0 ] && grep -q "^eco_scope PASS 0 of" "$folder/scope.log" \
-            && [ $equivalence_status -eq 0 ] && grep -q "eqcheck_exit 0 PASS" "$folder/equivalence.log"; then
+            && [ $equivalence_status -eq 0 ] && grep -q "equivalence_exit 0 PASS" "$folder/equivalence.log"; then
             verdict pass "$name"
         else
             verdict fail "$name" "a netlist with plain spares was refused (scope $scope_status, equivalence $equivalence_status)"
