@@ -147,7 +147,19 @@ Repair cells by kind: slew and load 11,921, setup buffers 485, setup logic
 1,363, hold 2,422. The hold buffers rose from 2,278, mostly on the shift
 paths into and out of the spare flops.
 
-5 Open
+5 Sign-off
+==========
+
+A whole sign-off run on this layout with ``--record`` renewed the rows of
+``dpc_unit`` in ``runs/signoff.csv`` (3,945 s at 8 threads, beside other
+work). It ended with ``SIGNOFF PASS dpc_unit: 28 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults, record``: setup +42.8 ps at SS
+(func), hold +4.5 ps at FF and +13.1 ps at SS in every mode, 117.04 mW at the
+workload, 109,081 placed cells, coverage 98.58% of lines and 97.50% of
+branches, mutants 28 of 30 and 18 of 20. The clean build of run 22 gives the
+same layout byte for byte.
+
+6 Open
 ======
 
 * A few standard-cell sites (0.78%) lie over 20 um from a group, along the

@@ -22,6 +22,10 @@ Run  Stage reached                           WNS setup      TNS         Hold    
 17   release 1.1 build, SIGNOFF PASS         +41.1 ps SS    0           +4.3 ps FF  0             0         106,920      31,600
 18   ECO 1 layout, SIGNOFF PASS (eco1)       +37.7 ps SS    0           +4.3 ps FF  --            0         107,051      31,600
 19   release 1.2 build, SIGNOFF PASS         +37.7 ps SS    0           +4.3 ps FF  --            0         107,051      31,600
+20   release 1.3 layout, SIGNOFF PASS        +42.8 ps SS    0           +4.5 ps FF  0             0         109,081      31,600
+21   metal-only rehearsal, frozen pass       +42.9 ps SS    0           +4.5 ps FF  --            0         109,081      31,600
+22   release 1.3 build, SIGNOFF PASS         +42.8 ps SS    0           +4.5 ps FF  0             0         109,081      31,600
+23   release 1.3 commit build, SIGNOFF PASS  +42.8 ps SS    0           +4.5 ps FF  0             0         109,081      31,600
 ===  ======================================  =============  ==========  ==========  ============  ========  ===========  =========
 
 Run 04 is the mutation check of the bench, run 08 gathers the hand-off views
@@ -38,13 +42,20 @@ the release 1.1 build. Run 18 is functional ECO 1 of release 1.2 on the
 release 1.1 layout, signed off with the configuration ``dpc_unit_eco1``; its
 incremental global route reports no overflow figure. Run 19 is the clean
 build of release 1.2, which rebuilds release 1.1 (SIGNOFF PASS as in run 17)
-and lays out the ECO byte for byte as in run 18.
+and lays out the ECO byte for byte as in run 18. Run 20 builds release 1.3's
+layout with spare cells and signs it off with ``--record``; run 21 rehearses
+the metal-only ECO on a copy of it (sign-off with ``--only``, so its verdict is
+partial), and its incremental global route reports no overflow figure. Run 22
+is the clean build of release 1.3, and run 23 the clean build and CI of its
+release commit, whose CI script runs the function checks beside the flow,
+with further DRC draws on the same layout.
 
 Two files in this folder are generated. The sign-off command writes
 ``signoff.csv`` when it runs with ``--record`` (runs 06, 09 and 17, the
 last with ``--only placement,power,drc,slack,ir,electrical`` on the release
-1.1 layout before its clean build, and run 18 for ``dpc_unit_eco1``).
-``make readme-picture`` draws ``layout.png`` from the ECO's final DEF (release
-1.2) with
-``flow/floorplan_picture.py``. The lines copied from the sign-off report of
+1.1 layout before its clean build, run 18 for ``dpc_unit_eco1``, whose rows
+stay as release 1.2's record, and run 20, a whole run on release 1.3's
+layout).
+``make readme-picture`` draws ``layout.png`` from release 1.3's final DEF
+with ``flow/floorplan_picture.py``. The lines copied from the sign-off report of
 run 06 stand in that run's record.
