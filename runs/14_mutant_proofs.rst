@@ -1,6 +1,6 @@
-===========================================
+============================================
 Run 14: Kept proofs and the walk-order check
-===========================================
+============================================
 
 This run follows release 1.0.1 (run 13) and is not part of it. It keeps the
 proofs for the two surviving mutants that earlier records called
