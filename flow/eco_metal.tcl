@@ -400,6 +400,10 @@ foreach inst $used {
 }
 close $file
 
+set file [open $report_dir/touched_nets.txt w]
+foreach name [lsort [dict keys $touched]] { puts $file $name }
+close $file
+
 set report [open $report_dir/metal_eco.rpt w]
 puts $report "Metal-only ECO on [file tail $::env(START_DB)] with [file tail $::env(ECO_EDITS)]"
 puts $report ""

@@ -5,7 +5,8 @@
 """Find the logic that a functional ECO must take into the layout.
 
 Usage: eco_cones.py OLD_SYNTH NEW_SYNTH LAYOUT_NETLIST --lef LEF... --lib LIB...
-                    [--sinks FILE] [--prefix NAME] [--tcl EDITS] [--json CONES] --report REPORT
+                    [--sinks FILE] [--gates FILE] [--prefix NAME] [--tcl EDITS] [--json CONES]
+                    --report REPORT
 
 OLD_SYNTH is the synthesized netlist that the layout was built from, NEW_SYNTH
 the synthesized netlist of the patched RTL and LAYOUT_NETLIST the netlist
@@ -17,11 +18,17 @@ Both the new netlist and the layout netlist are simulated on the same random
 values of register outputs, input ports and macro outputs. A register, clock
 gate or macro input whose value differs is changed, and so is every sink
 named in the sinks file (the registers that the patch is written to change).
+A register input behind a clock gate is compared only where the new gate's
+enable is high, since the two syntheses may fill its don't-cares apart.
 The cone of a changed sink in the new netlist is copied gate by gate until a
 net is reached whose values a layout net has too. Values that are nearly
 constant are never matched, since they say little about the function. The
 edits are checked by the formal equivalence of the final netlist with the
 patched RTL, not here.
+
+Sinks of the gates file (--gates) take gates written by hand in place of the
+copied cones. Their values must equal the new netlist's at those sinks in
+every pattern in which the register loads, or the script fails.
 
 The cones are written as database edits that add new cells (--tcl), or as a
 description of the new cells, their nets and the moved register inputs
@@ -250,6 +257,8 @@ def simulate(netlist, functions, gate_names):
     values = {}
     for port in netlist.inputs:
         values[port] = random_value("port " + port)
+    # Functional mode: scan shift is off
+    values["scan_en"] = 0
     values["1'b0"] = values["1'h0"] = 0
     values["1'b1"] = values["1'h1"] = MASK
     for name, master in netlist.cells.items():
@@ -452,6 +461,24 @@ def clocked_groups(netlist):
     return groups
 
 
+def gate_enables(netlist, values):
+    """Values of the enable of the clock gate that clocks each register.
+
+    A register behind a clock gate loads its D input only while the gate's
+    enable is high, so a D value under a low enable is a don't-care that two
+    syntheses may fill differently.
+    """
+    enables = {}
+    for name, master in netlist.cells.items():
+        if not is_state(master) or is_clock_gate(master):
+            continue
+        driver = netlist.drivers.get(netlist.pins[name].get("CLK"))
+        if driver and is_clock_gate(netlist.cells[driver[0]]) and driver[1] == "GCLK":
+            gate = netlist.pins[driver[0]]
+            enables[name] = values.get(gate.get("ENA"), 0) | values.get(gate.get("SE"), 0)
+    return enables
+
+
 def sinks(netlist):
     found = {}
     for name, master in netlist.cells.items():
@@ -460,6 +487,88 @@ def sinks(netlist):
                 if pin not in SKIPPED_PINS and pin not in netlist.out_pins[name]:
                     found[(name, pin)] = net
     return found
+
+
+# ----------------------------------------------------------------------------
+# Hand-written cones
+# ----------------------------------------------------------------------------
+
+SLICES = 4
+
+
+def read_gates(path, layout, prefix):
+    """Gates written by hand for some sinks, in place of the copied cones.
+
+    A line 'NAME = MASTER PIN=REF ...' adds a regular-threshold cell whose
+    output Y drives net NAME; 'sink INSTANCE/PIN NAME' moves a register or
+    clock-gate input onto it. A REF is a NAME of the file or INSTANCE/PIN of
+    the layout, which stands for the net on that pin. A line holding {P} is
+    written once for each slice.
+    """
+    lines = []
+    for number, line in enumerate(open(path), 1):
+        line = line.split("#")[0].strip()
+        if line:
+            copies = [line.replace("{P}", str(slice_number)) for slice_number in range(SLICES)] \
+                if "{P}" in line else [line]
+            lines += [(number, copy) for copy in copies]
+
+    defined = {}
+    for number, line in lines:
+        words = line.split()
+        if len(words) > 2 and words[1] == "=":
+            if words[0] in defined:
+                sys.exit(f"eco_cones: {path}:{number}: {words[0]} is defined twice")
+            defined[words[0]] = f"{prefix}_net_{words[0]}"
+
+    def resolve(number, reference):
+        if reference in defined:
+            return defined[reference]
+        instance, _, pin = reference.rpartition("/")
+        net = layout.pins.get(instance, {}).get(pin)
+        if net is None:
+            sys.exit(f"eco_cones: {path}:{number}: {reference} is neither a gate nor a layout pin")
+        return net
+
+    cells, edits = [], {}
+    for number, line in lines:
+        words = line.split()
+        if words[0] == "sink":
+            instance, _, pin = words[1].rpartition("/")
+            if pin not in layout.pins.get(instance, {}):
+                sys.exit(f"eco_cones: {path}:{number}: {words[1]} is not a layout pin")
+            edits[(instance, pin)] = resolve(number, words[2])
+            continue
+        if len(words) < 4 or words[1] != "=":
+            sys.exit(f"eco_cones: {path}:{number}: cannot read '{line}'")
+        connections = {"Y": defined[words[0]]}
+        for assignment in words[3:]:
+            pin, _, reference = assignment.partition("=")
+            connections[pin] = resolve(number, reference)
+        cells.append((f"{prefix}_cell_{words[0]}", f"{words[2]}_ASAP7_75t_R", "hand", connections))
+    return cells, edits, sorted(defined.values())
+
+
+def simulate_gates(cells, values, functions):
+    """Values of the hand-written nets over the layout's simulated values."""
+    values = dict(values)
+    pending = list(cells)
+    while pending:
+        waiting = []
+        for cell in pending:
+            _, master, _, connections = cell
+            if master not in functions:
+                sys.exit(f"eco_cones: no function for {master}")
+            inputs = {pin: net for pin, net in connections.items() if pin != "Y"}
+            if all(net in values for net in inputs.values()):
+                values[connections["Y"]] = eval(functions[master]["Y"], {"MASK": MASK},
+                                                {"v": {pin: values[net] for pin, net in inputs.items()}}) & MASK
+            else:
+                waiting.append(cell)
+        if len(waiting) == len(pending):
+            sys.exit(f"eco_cones: hand-written gates in a loop or on undriven nets, for example {waiting[0][0]}")
+        pending = waiting
+    return values
 
 
 # ----------------------------------------------------------------------------
@@ -495,7 +604,7 @@ def write_description(path, prefix, new_nets, new_cells, edits, netlist):
         "prefix": prefix,
         "nets": new_nets,
         "cells": [{"name": cell_name, "master": master, "source": source, "pins": connections,
-                   "outputs": sorted(netlist.out_pins[source])}
+                   "outputs": ["Y"] if source == "hand" else sorted(netlist.out_pins[source])}
                   for cell_name, master, source, connections in new_cells],
         "sinks": [{"instance": instance, "pin": pin, "net": target} for instance, pin, target in edits],
     }
@@ -516,6 +625,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--sinks")
+    parser.add_argument("--gates")
     parser.add_argument("--tcl")
     parser.add_argument("--json")
     parser.add_argument("--report", required=True)
@@ -547,6 +657,7 @@ def main():
 
     # Changed sinks
     new_sinks = {(gate_names.get(name, name), pin): net for (name, pin), net in sinks(new).items()}
+    enables = gate_enables(new, new_values)
     layout_sinks = sinks(layout)
     named = set()
     if args.sinks:
@@ -555,11 +666,15 @@ def main():
             if words:
                 named.add(tuple(words[:2]))
     changed = []
+    hidden = []
     for sink, net in sorted(new_sinks.items()):
         if sink not in layout_sinks:
             sys.exit(f"eco_cones: {sink[0]}/{sink[1]} is not in the layout")
-        if new_values.get(net, 0) != layout_values.get(layout_sinks[sink], 0) or sink in named:
+        difference = new_values.get(net, 0) ^ layout_values.get(layout_sinks[sink], 0)
+        if difference & enables.get(sink[0], MASK) or sink in named:
             changed.append(sink)
+        elif difference:
+            hidden.append(sink)
     unknown = named - set(new_sinks)
     if unknown:
         sys.exit(f"eco_cones: named sinks not in the netlists: {sorted(unknown)[:5]}")
@@ -622,9 +737,43 @@ def main():
         new_cells.append((cell_name, master, instance, connections))
         return mapping[net]
 
+    # Hand-written gates take their sinks; their values must be the new
+    # netlist's wherever the register loads
+    hand_edits = {}
+    hand_misses = []
+    if args.gates:
+        hand_cells, hand_edits, hand_nets = read_gates(args.gates, layout, args.prefix)
+        hand_values = simulate_gates(hand_cells, layout_values, functions)
+        # A clock gate opens on ENA or on its test enable SE, which is held
+        # low in functional mode, so a new enable term may join through SE
+        # and leave the timed ENA path as it is
+        taken_by = {}
+        for (instance, pin) in hand_edits:
+            if pin == "SE" and is_clock_gate(layout.cells.get(instance, "")):
+                taken_by[(instance, "ENA")] = (instance, "SE")
+            else:
+                taken_by[(instance, pin)] = (instance, pin)
+        unchanged = sorted(set(taken_by) - set(changed))
+        if unchanged:
+            sys.exit(f"eco_cones: hand-written sinks that neither differ nor are named: {unchanged[:5]}")
+        for sink, edit in sorted(taken_by.items()):
+            value = hand_values[hand_edits[edit]]
+            if edit[1] == "SE":
+                value |= layout_values.get(layout.pins[sink[0]]["ENA"], 0)
+            care = MASK if sink[1] == "ENA" else enables.get(sink[0], MASK)
+            difference = (value ^ new_values.get(new_sinks[sink], 0)) & care
+            if difference:
+                hand_misses.append((sink, bin(difference).count("1")))
+        new_cells += hand_cells
+        new_nets += hand_nets
+
     edits = []
     for sink in changed:
-        edits.append((sink[0], sink[1], take(new_sinks[sink])))
+        if args.gates and sink in taken_by:
+            edit = taken_by[sink]
+            edits.append((edit[0], edit[1], hand_edits[edit]))
+        else:
+            edits.append((sink[0], sink[1], take(new_sinks[sink])))
 
     if args.tcl:
         write_edits(args.tcl, new_nets, new_cells, edits)
@@ -635,17 +784,26 @@ def main():
         report.write(f"changed sinks {len(changed)}\n")
         for instance, pin, target in edits:
             report.write(f"  sink {instance} {pin} -> {target}\n")
+        report.write(f"unchanged under a low clock-gate enable {len(hidden)}\n")
+        for instance, pin in hidden:
+            report.write(f"  masked {instance} {pin}\n")
         report.write(f"new cells {len(new_cells)}\n")
         kinds = collections.Counter(function_name(master) for _, master, _, _ in new_cells)
         for kind, count in sorted(kinds.items()):
             report.write(f"  kind {kind} {count}\n")
         for cell_name, master, source, connections in new_cells:
             report.write(f"  cell {cell_name} {master} from {source}\n")
+        report.write(f"hand-written sinks {len(hand_edits)}, differing from the new netlist {len(hand_misses)}\n")
+        for sink, count in hand_misses:
+            report.write(f"  differs {sink[0]} {sink[1]} in {count} of {WIDTH} patterns\n")
         report.write(f"proofs {prover.calls}, disproved {len(rejected)}\n")
         for net, candidate in rejected:
             report.write(f"  disproved {net} = {candidate}\n")
     print(f"eco_cones: {len(changed)} changed sinks, {len(new_cells)} new cells, "
           f"{prover.calls} proofs, {len(rejected)} matches disproved")
+    if hand_misses:
+        sys.exit(f"eco_cones: {len(hand_misses)} hand-written sinks differ from the new netlist, "
+                 f"for example {hand_misses[0][0]}")
 
 
 if __name__ == "__main__":
