@@ -1,13 +1,13 @@
 # ============================================================================
-# dpc_unit_rehearsal.toml  Sign-off of the metal-only ECO rehearsal
+# dpc_unit_eco2.toml  Sign-off of release 1.3.1, metal-only ECO on release 1.3
 # ============================================================================
 
 include  = "signoff/dpc_unit.limits.toml"
-design   = "build/eco_rehearsal_software_trigger/design.json"
+design   = "build/eco2/design.json"
 patience = 3
 
 [vars]
-layout = "build/eco_rehearsal_software_trigger"
+layout = "build/eco2"
 
 [files]
 synth = "$layout/synth/dpc_unit.v"
@@ -15,15 +15,32 @@ def   = "$layout/6_final.def"
 gds   = "$layout/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Extra bench
+# ----------------------------------------------------------------------------
+
+# The release's twelve runs, patched, are design.json's. Release 1.3's extra
+# runs and the ECO's new runs, on the same patched bench, form the extra bench
+# that coverage and the mutants count (eco/02_trigger_in_flush/runs.txt lists
+# the same runs).
+[[extra_bench]]
+top      = "dpc_tb"
+files    = ["build/eco2/tb/dpc_fault_pkg.sv", "build/eco2/tb/dpc_ref_pkg.sv", "build/eco2/tb/dpc_tb.sv"]
+plusargs = ["+test=enable_reset +seed=13", "+test=enable_off +seed=15", "+test=link_off +seed=17",
+            "+test=ecc_off +seed=19", "+test=enable_race +seed=21", "+test=ecc_flush +seed=23",
+            "+test=ecc_edge +seed=25", "+test=ecc_reason +seed=27", "+test=trigger_flush +seed=29",
+            "+test=trigger_edge +seed=31", "+test=trigger_reason +seed=33"]
+
+# ----------------------------------------------------------------------------
 # Frozen release layout
 # ----------------------------------------------------------------------------
 
-# The rehearsal starts from a copy of release 1.3's final layout and changes
-# metal alone: every cell, fill included, keeps its master and place, and the
-# pins and the outline stay
+# The ECO starts from release 1.3's final layout, rebuilt from its commit and
+# held to its recorded digests, and changes metal and vias alone: every cell,
+# fill included, keeps its master, place and orientation, and the ports, pins,
+# outline and clock tree stay.
 [frozen]
 start = "$layout/start/6_final.def"
-keep  = ["base_layers", "pins", "outline"]
+keep  = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 
 # ----------------------------------------------------------------------------
 # Targets of the ECO
@@ -39,6 +56,10 @@ max    = 0
 
 [[goal]]
 figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
 max    = 0
 
 # Setup at SS keeps release 1.0's margin in every mode
