@@ -306,7 +306,8 @@ eco-hold-margin: $(ECO_FINAL_SESSION)
 	    for corner in ss ff; do \
 	        CHECK_DB=$(ECO_BUILD)/7_eco.odb CHECK_MODE=$$mode CHECK_CORNER=$$corner \
 	        CHECK_SPEF=$(ECO_BUILD)/6_final_$$corner.spef CHECK_NETS=$(ECO_BUILD)/reports/touched_nets.txt \
-	        HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) $(CHECK_LAYOUT_CMD) scripts/eco_hold_margin.tcl \
+	        HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) CHECK_UNTIMED=$(ECO_BUILD)/hold_margin/$${mode}_$${corner}_untimed.txt \
+	        $(CHECK_LAYOUT_CMD) scripts/eco_hold_margin.tcl \
 	            > $(ECO_BUILD)/hold_margin/$${mode}_$$corner.log 2>&1 & \
 	    done; wait; \
 	done; \
@@ -315,7 +316,11 @@ eco-hold-margin: $(ECO_FINAL_SESSION)
 	    grep "^FAIL" $$log | head -5; \
 	    grep "^eco_hold_margin" $$log || { echo "FAIL no verdict in $$log"; status=1; }; \
 	    grep -q "^eco_hold_margin.* PASS$$" $$log || status=1; \
-	done; done; exit $$status
+	done; done; \
+	untimed=$$(for corner in ss ff; do sort -u $(foreach mode,$(MODES),$(ECO_BUILD)/hold_margin/$(mode)_$${corner}_untimed.txt) \
+	    | uniq -c | awk '$$1 == $(words $(MODES)) { print $$2 }'; done | sort -u); \
+	if [ -n "$$untimed" ]; then echo "FAIL sinks without a hold path in any mode:"; echo "$$untimed" | head; status=1; \
+	else echo "eco_hold_margin every signal sink timed in some mode PASS"; fi; exit $$status
 
 # The metal-only stage must refuse a database in which a cell moved
 metal-eco-case: $(ECO_BUILD)/start/7_eco.odb

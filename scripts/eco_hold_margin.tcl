@@ -13,7 +13,8 @@ if {[catch {source scripts/clock_session.tcl} message]} {
     exit 1
 }
 
-set margin [expr {$::env(HOLD_MARGIN_PS) * 1e-12}]
+# Slacks are in the libraries' time unit, ps
+set margin $::env(HOLD_MARGIN_PS)
 set label  "$check_mode $check_corner"
 set block  [ord::get_db_block]
 
@@ -28,7 +29,8 @@ if {![llength $names]} {
 
 # Sinks and their worst hold paths
 set checked 0
-set free 0
+set tied 0
+set free {}
 set misses 0
 set worst ""
 foreach name $names {
@@ -51,7 +53,14 @@ foreach name $names {
             set paths [find_timing_paths -through $pin -path_delay min -group_path_count 1]
         }
         if {![llength $paths]} {
-            incr free
+            set driver [lindex [lmap other [$net getITerms] {
+                expr {[$other isOutputSignal] ? [[$other getInst] getMaster] : [continue]}
+            }] 0]
+            if {$driver ne "" && [string match TIE* [$driver getName]]} {
+                incr tied
+            } else {
+                lappend free [$iterm getName]
+            }
             continue
         }
         set slack [get_property [lindex $paths 0] slack]
@@ -60,14 +69,20 @@ foreach name $names {
             set worst [list $slack [$iterm getName]]
         }
         if {$slack < $margin} {
-            puts [format "FAIL hold %.1f ps at %s on %s" [expr {$slack * 1e12}] [$iterm getName] $name]
+            puts [format "FAIL hold %.1f ps at %s on %s" $slack [$iterm getName] $name]
             incr misses
         }
     }
 }
 
+# Sinks on a signal net without a hold path in this mode, such as scan
+# inputs while scan_en is held low, are listed for the other modes to time
+set file [open $::env(CHECK_UNTIMED) w]
+foreach name $free { puts $file $name }
+close $file
+
 set verdict [expr {$misses == 0 && $checked > 0 ? "PASS" : "FAIL"}]
-puts [format "eco_hold_margin %s: %d nets, %d sinks timed, %d without a hold path, worst %.1f ps at %s, %d below %s ps %s" \
-    $label [llength $names] $checked $free [expr {[lindex $worst 0] * 1e12}] [lindex $worst 1] $misses \
+puts [format "eco_hold_margin %s: %d nets, %d sinks timed, %d on tie nets, %d untimed, worst %.1f ps at %s, %d below %s ps %s" \
+    $label [llength $names] $checked $tied [llength $free] [lindex $worst 0] [lindex $worst 1] $misses \
     $::env(HOLD_MARGIN_PS) $verdict]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]
