@@ -10,7 +10,9 @@ from the requirements and the plan alone. Concrete cases were worked through
 it step by step, its budgets were recomputed, and only faults that a failing
 case could show were reported. The plan was then fixed. Findings R1 to R15
 come from that review. Findings R16 to R21 come from a second reading of the
-plan, which worked six further cases through it.
+plan, which worked six further cases through it. The plans of later releases
+were reviewed before their work started, and their findings are listed in
+sections 3 to 6.
 
 A finding is serious when its case loses or duplicates a terminating
 completion, corrupts data, deadlocks a port, contains a healthy port or misses
@@ -459,3 +461,95 @@ their numbers R26 to R30 from that review, which no finding above uses.
        Trigger Enable value). (DPC Unit Integration Notes, section 10)
      - rehearsal record (spares used by kind, longest new net, timing
        through the spares, frozen and equivalence results), run 21
+
+
+6 Release 1.3.1 review
+======================
+
+The plan of release 1.3.1 (a metal-only ECO on release 1.3's base layers that
+lets a rise of ``aux_err_trigger`` or a Software Trigger contain a port during
+a flush without status) was reviewed before that work started. The review
+read the plan against the requirements, the release 1.3 project and the help
+of the sign-off command. It found the new rule sound, because the late-status
+term takes the new triggers in one branch with their reason, so the status
+and reason registers keep one load enable and their clock gate, and no
+register is added. Its two serious findings keep their numbers R31 and R32
+from that review. Its minor findings were not numbered there and are listed
+here as M1 to M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R31
+     - The GDS writer places every routed via of the final DEF as a via cell
+       in the top cell. A freed spare NOR2 gains an output net that is reached
+       from M2 through a new V1 via, and the tie net loses a via at each freed
+       input. A comparison that holds every instance of the top cell equal
+       therefore fails on every correct metal-only ECO, as it would have on
+       the 34 rerouted nets of the rehearsal. A rule that freezes the layers
+       below the first routing metal also reads two ways, since the router
+       starts at M2 while signals may use M1.
+     - serious
+     - Only instances of library masters (standard cells, fill, taps, spares
+       and RAMs) are compared, by master, place and orientation, and via
+       cells count as wiring. Layers are compared flattened and merged. Every
+       kit layer up to and including V0 must be equal. M1, V1 and the layers
+       above may differ, and those that do are named in the DPC Unit
+       Integration Notes as the masks to be cut again.
+     - ``make mask-compare`` in ``make signoff`` on the 1.3.1 build, and
+       ``make mask-compare-cases`` (one moved cell, one changed V0 shape),
+       run 24
+   * - R32
+     - The testbench lock holds release 1.3's ``tb/``, but ``dpc_unit_eco2``
+       runs the bench from the ECO build folder with the patch applied. A
+       bench patch whose model expects DPC Trigger Status 0 after a Software
+       Trigger in a flush without status, together with an RTL patch that
+       leaves that trigger out, passes lock, bench, coverage and mutants.
+     - serious
+     - A bench patch cannot be locked before it is written. Every new case
+       must fail on release 1.3's RTL, or, where it checks a rule that
+       release 1.3 already has, on a stated variant of the new rule. The
+       wrong fix above fails this, since release 1.3 also gives status 0.
+       The locked release 1.3 bench is also run unpatched on the patched RTL
+       and may fail only on the expects that the two changes explain, each
+       of which is listed.
+     - ``make eco-revert-check`` and ``make eco-unpatched-bench`` in ``make
+       signoff``, with their lists in run 24
+   * - M1
+     - Running sign-off's function checks on both ``dpc_unit`` and
+       ``dpc_unit_eco2`` would double the function lane of CI to about
+       2,700 s, over the 30-minute aim.
+     - minor
+     - CI runs the function checks on ``dpc_unit_eco2`` in place of those
+       on ``dpc_unit``, as it did for release 1.2.
+     - ``scripts/ci.sh``, run 25
+   * - M2
+     - The ECO stage derives the name of its sign-off configuration from the
+       patch folder, so ``eco/02_trigger_in_flush`` would not find
+       ``signoff/dpc_unit_eco2.toml``.
+     - minor
+     - The name is passed to the stage.
+     - ``ECO_NAME`` in the Makefile, run 24
+   * - M3
+     - The metal-only stage reroutes the whole wire of a net that only gains
+       a cone input, but re-times hold only at changed register inputs in
+       func mode. Those nets also drive scan inputs, where the tightest hold
+       paths of the design end (+4.5 ps at FF).
+     - minor
+     - The stage's 5 ps hold margin is checked on every sink of every
+       touched net in every mode.
+     - ``make eco-hold-margin``, run 24
+   * - M4
+     - The D input of ``state_q[0]`` differs only when the walk finishes with
+       a new trigger at that edge, too rarely for the random patterns of the
+       cone finder to show it (its bound is 64 of 65,536).
+     - minor
+     - The register input is named in the sink list of the patch, as in
+       release 1.2's ECO.
+     - ``eco/02_trigger_in_flush/sinks.txt`` and ``make eco-scope``, run 24

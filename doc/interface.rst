@@ -14,8 +14,9 @@ block's pins: signals, transfer rules, descriptor and header formats,
 registers, reset behaviour and the outcome wherever two requests meet on one
 resource.
 
-This edition describes release 1.3. Its differences from release 1.2 are listed
-in section 11, and those of release 1.2 from release 1.1 in section 10.
+This edition describes release 1.3.1. Its differences from release 1.3 are
+listed in section 12, those of release 1.3 from release 1.2 in section 11, and
+those of release 1.2 from release 1.1 in section 10.
 
 In the tables below ``P`` is the port number, 0 to 3.
 
@@ -286,7 +287,7 @@ Offset   Register and bits               Access   Reset       Function
 0x108    [2:1] DPC Trigger Reason        RO       0           see below
 0x108    [6:5] Trigger Reason Extension  RO       0           see below
 0x140    Vendor Capability Header        RO       0x0010000B  ID 0x000B, version 1, next 0
-0x144    Vendor Header                   RO       0x01020001  ID 1, revision 2, length 0x10
+0x144    Vendor Header                   RO       0x01030001  ID 1, revision 3, length 0x10
 0x148    [15:0] Port ID                  RW       0           completer ID of synthesized completions
 0x148    [16] Flush Busy                 RO       0           the flush engine is running
 0x148    [17] Link Up                    RO       --          ``aux_link_up`` as seen by the core
@@ -319,6 +320,13 @@ uncorrectable ECC error       00          00
 DPC Software Trigger          11          01
 ============================  ==========  ===========
 
+When two or more triggers are decided at one core edge, the reason is that of
+the first of them in this order: a fall of link up, a rise of
+``aux_err_trigger``, a write of 1 to DPC Software Trigger, an uncorrectable ECC
+error. The order holds in RUN, in LINKDOWN and in a flush without status. A
+fall of link up is a trigger only in RUN, so elsewhere ``aux_err_trigger``
+comes first.
+
 6 Containment
 =============
 
@@ -349,35 +357,46 @@ finds nothing outstanding. A fall of link up with DPC disabled starts the same
 flush but sets no status. DPC Trigger Status, the reason and ``aux_contained``
 stay 0, and the port does not hold its link Disabled. At the end of the flush
 the slice goes to LINKDOWN, and then to RUN once link up is seen high, unless
-an uncorrectable ECC error was found during the flush (below). Either flush
-gives every outstanding request one terminating completion (section 6.2).
+a trigger set the status during the flush (below). Either flush gives every
+outstanding request one terminating completion (section 6.2).
 
 The outcome of each trigger is listed below.
 
-=====================================  ==============  ====================  ====================
-Trigger                                Acts in         DPC enabled           DPC disabled
-=====================================  ==============  ====================  ====================
-fall of link up                        RUN             contains              flush without
-                                                                             status, then
-                                                                             LINKDOWN
-rise of ``aux_err_trigger``            RUN, LINKDOWN   contains              ignored
-write of 1 to DPC Software Trigger     RUN, LINKDOWN   contains              ignored
-uncorrectable ECC error                RUN, LINKDOWN   contains              contains
-uncorrectable ECC error                FLUSH without   sets status, reason   sets status, reason
-                                       status          00, the flush ends    00, the flush ends
-                                                       in CONTAINED          in CONTAINED
-=====================================  ==============  ====================  ====================
+=====================================  ==============  =======================  ==============
+Trigger                                Acts in         DPC enabled              DPC disabled
+=====================================  ==============  =======================  ==============
+fall of link up                        RUN             contains                 flush without
+                                                                                status, then
+                                                                                LINKDOWN
+rise of ``aux_err_trigger``            RUN, LINKDOWN   contains                 ignored
+rise of ``aux_err_trigger``            FLUSH without   sets status, reason      ignored
+                                       status          10, the flush ends in
+                                                       CONTAINED
+write of 1 to DPC Software Trigger     RUN, LINKDOWN   contains                 ignored
+write of 1 to DPC Software Trigger     FLUSH without   sets status, reason      ignored
+                                       status          11, extension 01, the
+                                                       flush ends in CONTAINED
+uncorrectable ECC error                RUN, LINKDOWN   contains                 contains
+uncorrectable ECC error                FLUSH without   sets status, reason      sets status,
+                                       status          00, the flush ends in    reason 00, the
+                                                       CONTAINED                flush ends in
+                                                                                CONTAINED
+=====================================  ==============  =======================  ==============
 
-In FLUSH and CONTAINED a trigger changes nothing, with one exception. An
-uncorrectable ECC error found while the slice flushes without status sets DPC
-Trigger Status with reason 00, raises ``aux_contained`` and holds the link
-Disabled. The flush goes on unchanged and ends in CONTAINED (section 6.5).
-During a flush that already has status an error changes nothing, and the
-first reason stands.
+While the slice flushes without status, a rise of ``aux_err_trigger`` decided
+with DPC enabled, a write of 1 to DPC Software Trigger that acts (section 5.2)
+and an uncorrectable ECC error each set DPC Trigger Status with the reason of
+that trigger. ``aux_contained`` then rises and the port holds its link
+Disabled, as in any containment. The flush goes on unchanged and ends in
+CONTAINED (section 6.5), and a write of 1 to DPC Trigger Status then releases
+the slice (section 6.3). Every other trigger in FLUSH or CONTAINED changes
+nothing. This covers a fall of link up during any flush, and every trigger
+during a flush that already has status, where the first reason stands.
 
 The Trigger Enable value in force when a trigger is decided in the core domain
-decides its outcome (section 6.4). A later write changes neither a running
-flush nor a containment.
+decides its outcome (section 6.4). A later write of Trigger Enable alone
+changes neither a running flush nor a containment, but it decides the outcome
+of the triggers that follow it.
 
 An uncorrectable ECC error contains the slice at every Trigger Enable value,
 00 included, because the queue or tracker of the slice can no longer be
@@ -429,7 +448,8 @@ The edges below are rising edges of the clock named. A configuration write is
 accepted at the ``core_clk`` edge A at which ``cfg_req_valid`` and
 ``cfg_req_ready`` are both high. The DPC Control register holds the new value
 from edge A+2. A trigger decided at A+3 or later is therefore judged on the new
-Trigger Enable value, and one decided at A+2 or earlier on the old value.
+Trigger Enable value, and one decided at A+2 or earlier on the old value. A
+write of 1 to DPC Software Trigger accepted at edge A is decided at A+4.
 
 For an aux event on port ``P``, take the ``aux_clk`` edge S that first samples
 the new level of ``aux_err_trigger[P]`` or ``aux_link_up[P]``, and number the
@@ -444,29 +464,37 @@ outcome is correct. A fall of link up is judged on the new value when c1 is
 edge A or later, and on the old value when c1 is A-2 or earlier. At c1 = A-1
 either outcome is correct.
 
-6.5 ECC error at the end of a flush without status
---------------------------------------------------
+6.5 Triggers at the end of a flush without status
+-------------------------------------------------
 
 The end state of a flush is taken from DPC Trigger Status as it is set at the
 finishing edge itself, so a slice never sits in LINKDOWN with the status set.
 Take F as the ``core_clk`` edge at which the slice leaves FLUSH, one edge after
 the last synthesized completion of the walk has been handed to the answer
-buffer. An error is found at edge E when the slice's state registers sample the
-uncorrectable flag of a queue or tracker read at E. Its outcome at the pins for
-a flush that started without status (a fall of link up at Trigger Enable 00) is
-given below.
+buffer. A trigger is decided at edge E when the slice's state registers sample
+it. For an uncorrectable ECC error this is the edge that samples the
+uncorrectable flag of a queue or tracker read, and for the other triggers it
+is given in section 6.4. The table below gives the outcome at the pins for a
+flush that started without status (a fall of link up at Trigger Enable 00),
+when one of the triggers that act in such a flush (section 6.1) is decided at
+E. The reason is that of the trigger (section 5.2).
 
 ===========  ============================================================  =======
 Edge E       Outcome                                                       Flushes
 ===========  ============================================================  =======
-F-3 to F-1   status 1 with reason 00 from E, the walk goes on, CONTAINED   1
+F-3 to F-1   status 1 with the reason from E, the walk goes on, CONTAINED  1
              at F
-F            status 1 with reason 00 and CONTAINED, both at F              1
+F            status 1 with the reason and CONTAINED, both at F             1
 F+1, F+2     LINKDOWN with status 0 from F, then a second flush with       2
-             status and reason 00 from E, which finds nothing
+             status and the reason from E, which finds nothing
              outstanding and ends in CONTAINED
 none         LINKDOWN with status 0 at F, then RUN once link up is seen    1
 ===========  ============================================================  =======
+
+A rise of ``aux_err_trigger`` is decided at c3 or one edge later (section
+6.4). When c3 is F, the outcome of row F and that of row F+1 are both correct.
+At any other c3 the two edges give the same outcome, apart from the edge at
+which the status is set.
 
 In each case with status, ``aux_contained`` rises within four ``aux_clk``
 edges of the status, the port holds its link Disabled, and a write of 1 to DPC
@@ -508,8 +536,9 @@ configuration access and trigger in one cycle           the trigger acts first; 
 write of DPC Trigger Enable and a trigger               the value in force when the core decides the trigger
                                                         acts (section 6.4)
 clear of Trigger Status during the flush                ignored
-uncorrectable ECC error and the end of a flush          the status as set at the finishing edge, that edge's
-without status                                          error included, decides the end state (section 6.5)
+two triggers decided at one core edge                   the reason of the first in the order of section 5.2
+trigger and the end of a flush without status           the status as set at the finishing edge, that edge's
+                                                        trigger included, decides the end state (section 6.5)
 ports                                                   fully independent; their relative order is free
 ======================================================  ========================================================
 
@@ -583,10 +612,10 @@ samples ``aux_link_up`` low, and number it among the ``core_clk`` edges after
 LINKDOWN and takes no trigger. At the third edge or later the fall starts a
 flush, which is judged on the DPC Trigger Enable value as section 6.4 gives
 it. That value is the reset value 00, so the flush sets no status and ends in
-LINKDOWN, unless a write of the field has already taken effect or an
-uncorrectable ECC error is found during the flush (section 6.5). At the second
-edge either outcome is correct, because the core synchronizer may take the
-level one edge later.
+LINKDOWN, unless a write of the field has already taken effect or a trigger
+sets the status during the flush (section 6.1). At the second edge either
+outcome is correct, because the core synchronizer may take the level one edge
+later.
 
 The core minimum covers two synchronizer stages, the per-slice reset stage,
 the clock-gate enable latency and the reset edge itself, with margin. Memory
@@ -641,3 +670,32 @@ ECC error at the finishing edge of    not counted, the flush ends in    counted,
 such a flush                          LINKDOWN                          (section 6.5)
 Vendor Header                         0x01010001 (revision 1)           0x01020001 (revision 2)
 ====================================  ================================  ===============================================
+
+12 Changes from release 1.3
+===========================
+
+Release 1.3.1 is a metal-only revision of release 1.3. A rise of
+``aux_err_trigger`` and a write of DPC Software Trigger now contain a port
+whose flush runs without status, as the uncorrectable ECC error already did,
+and the revision field of the Vendor Header is raised. The order in which two
+triggers at one edge take their reason is stated for the first time. Release
+1.3.1 adds no port, pin, register, register bit or state. The behaviour that
+differs from release 1.3 is listed below.
+
+=======================================  ==============================  ===============================================
+Behaviour                                Release 1.3                     Release 1.3.1
+=======================================  ==============================  ===============================================
+rise of ``aux_err_trigger`` with DPC     ignored, the flush ends in      sets DPC Trigger Status with reason 10, raises
+enabled in a flush without status        LINKDOWN                        ``aux_contained`` and holds the link Disabled.
+                                                                         The flush ends in CONTAINED (section 6.1)
+write of 1 to DPC Software Trigger that  ignored, the flush ends in      sets DPC Trigger Status with reason 11 and
+acts, in a flush without status          LINKDOWN                        extension 01, raises ``aux_contained`` and
+                                                                         holds the link Disabled. The flush ends in
+                                                                         CONTAINED (section 6.1)
+either trigger at edges F-3 to F of      not counted, the flush ends in  counted as for an ECC error, with either
+such a flush                             LINKDOWN                        outcome correct for ``aux_err_trigger`` when
+                                                                         c3 is F (section 6.5)
+two triggers decided at one core edge    order not specified             reason by a stated order, in RUN, LINKDOWN and
+                                                                         a flush without status (section 5.2)
+Vendor Header                            0x01020001 (revision 2)         0x01030001 (revision 3)
+=======================================  ==============================  ===============================================
