@@ -369,13 +369,14 @@ ECO_DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14
 eco-drc-seeds: $(ECO_BUILD)/6_final.gds
 	@status=0; for seed in $(ECO_DRC_SEEDS); do \
 	    out=build/signoff/$(ECO_NAME)_drc_seed$$seed; \
-	    signoff run $(ECO_CONFIG) --only drc --seed $$seed -j $(THREADS) --out $$out > $$out.log 2>&1 || status=1; \
+	    signoff run $(ECO_CONFIG) --only drc --seed $$seed -j $(DRC_THREADS) --out $$out > $$out.log 2>&1 || status=1; \
 	    grep "drc  \|SIGNOFF" $$out.log; \
 	done; exit $$status
 
 eco-windows: $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.gds
 	python3 scripts/eco_windows.py $(ECO_BUILD)/start/6_final.def $(ECO_BUILD)/6_final.def $(ECO_BUILD)/start/6_final.gds \
-	    $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/windows $(wildcard build/signoff/$(ECO_NAME)_drc_seed*/drc)
+	    $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/windows \
+	    $(wildcard build/signoff/dpc_unit_$(ECO_NAME)/drc build/signoff/$(ECO_NAME)_drc_seed*/drc)
 
 # ----------------------------------------------------------------------------
 # Scope of the ECO

@@ -14,17 +14,19 @@ shapes of any layer differ between the two GDS files inside it, so that a
 wire cut in two at a new branch counts only where the branch is. The
 windows form the grid that the
 die is cut into for DRC (columns and rows of at most 10 um). Each DRC folder
-holds the window layouts of one run, and a window layout is placed by the
-centre of its first via layer's shapes. Exit 1 while a changed window is
-unread, or when no DRC folder is given.
+holds the window layouts of one run whose drc check passed, and a window
+layout is placed by the centre of the box around its vias on V1 to V7. Exit 1
+while a changed window is unread, or when no DRC folder is given.
 """
+import json
 import math
 import os
 import re
 import sys
 
 WINDOW_UM = 10.0
-VIA_LAYERS = [(21, 0), (25, 0), (18, 0)]
+# V1 to V7 in the kit's GDS layer map
+VIA_LAYERS = [(21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0), (75, 0)]
 
 
 def read_def(path):
@@ -190,6 +192,12 @@ def main():
     read = {}
     if folders:
         for folder in folders:
+            report = os.path.join(os.path.dirname(folder.rstrip("/")), "report.json")
+            if not os.path.isfile(report):
+                sys.exit(f"eco_windows: no report beside {folder}")
+            status = json.load(open(report)).get("checks", {}).get("drc", {}).get("status")
+            if status != "pass":
+                sys.exit(f"eco_windows: the drc check beside {folder} did not pass ({status})")
             files = sorted(name for name in os.listdir(folder) if re.match(r"window\d+\.gds$", name))
             if not files:
                 sys.exit(f"eco_windows: no window layouts in {folder}")
@@ -197,17 +205,21 @@ def main():
                 layout = db.Layout()
                 layout.read(os.path.join(folder, name))
                 cell = layout.top_cell()
-                box = None
+                vias = db.Region()
                 for layer, datatype in VIA_LAYERS:
                     index = layout.find_layer(layer, datatype)
                     if index is not None:
-                        region = db.Region(cell.begin_shapes_rec(index))
-                        if region.count():
-                            box = region.bbox().to_dtype(layout.dbu)
-                            break
-                if box is None:
+                        vias += db.Region(cell.begin_shapes_rec(index))
+                if vias.is_empty():
                     sys.exit(f"eco_windows: {folder}/{name} has no via shapes to place it by")
-                square = (int((box.center().x - left) // step_x), int((box.center().y - bottom) // step_y))
+                # A window over a RAM may hold vias only near its edge, so it is
+                # placed by the box around all its vias
+                box = vias.bbox().to_dtype(layout.dbu)
+                if box.width() < step_x / 2 or box.height() < step_y / 2:
+                    sys.exit(f"eco_windows: {folder}/{name}: its vias span {box.width():.2f} x {box.height():.2f} um, "
+                             f"under half a window, so it can't be placed")
+                square = (min(columns - 1, int((box.center().x - left) // step_x)),
+                          min(rows - 1, int((box.center().y - bottom) // step_y)))
                 read.setdefault(square, set()).add(folder)
             print(f"run {folder}: {len(files)} windows")
 
