@@ -838,3 +838,89 @@ No kind ran out within 20 um of its cone. An x1 spare cannot drive a net from
 one group to the next within the 75 ps slew limit, so the stage buffers such
 nets with the group's BUFx4 or BUFx2 at the driver. Spare flip-flops are not
 yet used by the stage: a change that needs a new register stops it by name.
+
+11 Release 1.3.1
+================
+
+Release 1.3.1 is a metal-only revision of release 1.3. Every cell of the
+release 1.3 layout keeps its master, place and orientation, fill and spares
+included, so the base layers of release 1.3 serve it unchanged and only
+metal and via masks are cut again. The change is given in the DPC Unit
+Interface Specification, section 12.
+
+11.1 Firmware
+-------------
+
+A rise of ``aux_err_trigger`` or a write of 1 to DPC Software Trigger that
+comes while a port's flush runs without status now contains the port, as an
+uncorrectable ECC error already did in release 1.3. Such a flush follows a
+fall of link up at Trigger Enable 00. Firmware that enables DPC during that
+flush (Trigger Enable 01, 10 or 11) and then writes a Software Trigger, or a
+switch that raises ``aux_err_trigger`` for a fatal error on that port, will
+find DPC Trigger Status set with reason 10 (``aux_err_trigger``) or 11 with
+extension 01 (Software Trigger), ``aux_contained`` high and the link held
+Disabled once the flush ends. The port stays in CONTAINED until firmware
+writes 1 to DPC Trigger Status, so the DPC interrupt or a poll of the status
+must be serviced as for any containment. Release 1.3 ignored both triggers
+there and returned the port to RUN at the next link up. Software tells the
+releases apart by the Vendor Header at 0x144, which reads 0x01030001
+(revision 3).
+
+11.2 Masks
+----------
+
+The project's mask comparison (``make mask-compare``) compares the final
+GDS of release 1.3 and release 1.3.1, layers flattened and merged, and the
+instances of library masters by master, place and orientation. Every layer
+up to and including V0 is equal, and no instance differs. The layers that
+differ, and so the masks to cut again, are listed below.
+
+==================================  ======================================
+Layers                              Release 1.3.1 against release 1.3
+==================================  ======================================
+front end up to and including V0    equal
+M1                                  equal
+V1, M2, V2, M3, V3, M4, V4, M5      differ, cut again
+V5, M6, V6, M7                      differ, cut again
+V7, M8, V8, M9                      equal
+==================================  ======================================
+
+11.3 Views against release 1.3
+------------------------------
+
+The pins, pin order and outline are those of release 1.3, and the boundary
+table of release 1.2 holds with no row different (3,466 rows). The change
+adds no clock tree cell and moves no clock sink, so the insertion delays of
+section 4 as measured on release 1.3 stand. The table below compares the
+hand-off reports of the two releases.
+
+============================================  ================  ================
+Figure                                        Release 1.3       Release 1.3.1
+============================================  ================  ================
+``core_clk`` insertion, SS, mean              245.8 ps          245.9 ps
+``core_clk`` insertion, SS, earliest, latest  228.6, 265.1 ps   228.6, 265.1 ps
+skew over every ``core_clk`` sink, SS         36.5 ps           36.6 ps
+clock slew, every tree pin, SS                35.8 ps           35.8 ps
+Liberty output slack, worst per group, SS     63.1 to 121.3 ps  63.6 to 121.7 ps
+Liberty input slack, worst per group, SS      50.2 to 133.5 ps  50.6 to 133.9 ps
+scan chains, flops, shift errors              16, 24,375, 0     16, 24,375, 0
+============================================  ================  ================
+
+The insertion figures are the arrivals without derates of the hand-off
+clock report. The Liberty slacks are those of the hand-off Liberty report at
+the port budgets, over the port, fabric, completion and configuration
+groups, and they move by 0.5 ps or less. The scan chains keep
+their flops and order, because the change moves no scan pin of a register.
+The clock gate of each slice's status and reason registers takes the new
+trigger term on its test-enable pin, which ``scan_en`` holds high in scan
+shift as before, so the chains shift as in release 1.3.
+
+11.4 Spares left
+----------------
+
+The change uses 58 spare cells: 46 carry its logic, 7 are buffers added for
+slew, and 5 tie-high cells hold the spare inputs left over where a spare of
+another kind stands in for an OR2 or AND2. No spare flip-flop is used. 1,961
+spares stay free for a later change, and every kind is still within 28.1 to
+30.5 um of every standard-cell site. The spare report (``make
+eco-spare-report``) lists them by kind and slice.
