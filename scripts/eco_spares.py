@@ -247,18 +247,20 @@ def distance(first, second):
 
 CRITICAL_WEIGHT = 4
 
-# Spare kinds that can stand in for a mapped cell with one input tied, where
-# the mapped kind has no free spare near: the mapped pin each spare pin
-# takes, and the level of the spare pin left over
+# Spare kinds that can stand in for a mapped cell where the mapped kind has
+# no free spare near: the mapped pin each spare pin takes, the spare pins left
+# over, each tied low or joined to the net of a mapped pin (=PIN), and the
+# distance in um that the stand-in must gain over a spare of the mapped kind.
+# An OR joins two inputs of an AND term rather than tie one high, so that no
+# tie-high spare is taken, and its first input, where the hand-written cones
+# put the register's old net, takes the single input of an AO21.
 STAND_INS = {
-    "OR2x2_ASAP7_75t_R": [("OA21x2_ASAP7_75t_R", {"A": "A1", "B": "A2"}, {"B": "1'b1"}),
-                          ("AO21x1_ASAP7_75t_R", {"A": "A1", "B": "B"}, {"A2": "1'b1"}),
-                          ("AO22x1_ASAP7_75t_R", {"A": "A1", "B": "B1"}, {"A2": "1'b1", "B2": "1'b1"})],
-    "AO21x1_ASAP7_75t_R": [("AO22x1_ASAP7_75t_R", {"A1": "A1", "A2": "A2", "B": "B1"}, {"B2": "1'b1"})],
-    "AND2x2_ASAP7_75t_R": [("AO21x1_ASAP7_75t_R", {"A": "A1", "B": "A2"}, {"B": "1'b0"}),
-                           ("OA21x2_ASAP7_75t_R", {"A": "A1", "B": "B"}, {"A2": "1'b0"})],
+    "OR2x2_ASAP7_75t_R": [("AO21x1_ASAP7_75t_R", {"A": "B", "B": "A1"}, {"A2": "=B"}, 3.0),
+                          ("AO22x1_ASAP7_75t_R", {"A": "A1", "B": "B1"}, {"A2": "=A", "B2": "=B"}, 6.0)],
+    "AO21x1_ASAP7_75t_R": [("AO22x1_ASAP7_75t_R", {"A1": "A1", "A2": "A2", "B": "B1"}, {"B2": "=B"}, 6.0)],
+    "AND2x2_ASAP7_75t_R": [("AO21x1_ASAP7_75t_R", {"A": "A1", "B": "A2"}, {"B": "1'b0"}, 3.0),
+                           ("OA21x2_ASAP7_75t_R", {"A": "A1", "B": "B"}, {"A2": "1'b0"}, 3.0)],
 }
-STAND_IN_PENALTY_UM = 3.0
 BYPASS_REACH_UM = 10.0
 
 
@@ -441,8 +443,9 @@ def assign_step(args):
 
     # The old net of a moved register input lies on the register's own path,
     # often a critical one, so its wire and the wire to the register count
-    # four times in the places and the choice of spares
-    old_nets = {layout.netlist.pins[sink["instance"]][sink["pin"]] for sink in cones["sinks"]}
+    # four times in the places and the choice of spares. A clock gate's test
+    # enable carries scan_en, which has no critical path.
+    old_nets = {layout.netlist.pins[sink["instance"]][sink["pin"]] for sink in cones["sinks"] if sink["pin"] != "SE"}
     weight = {net: CRITICAL_WEIGHT if layout_net_name in old_nets else 1 for net, layout_net_name in inputs.items()}
 
     # A repair buffer that drives only moved register inputs would be left
@@ -547,13 +550,15 @@ def assign_step(args):
             fail(f"no free {master} left for {cell}")
         candidates = list(pin_maps)
         within = [spare for spare in candidates if distance(layout.pin(spare, output), target) <= args.reach]
-        for stand_in, renamed, tied in STAND_INS.get(master, []):
+        penalty = {}
+        for stand_in, renamed, tied, extra in STAND_INS.get(master, []):
             for spare in free.get(stand_in, []):
                 if spare not in used:
                     pin_maps[spare] = ({pin: renamed.get(pin, pin) for pin in own}, tied)
+                    penalty[spare] = extra
 
         def cost(spare):
-            total = 0.0 if spare in candidates else STAND_IN_PENALTY_UM
+            total = penalty.get(spare, 0.0)
             for pin, net in pins_of(cell).items():
                 point = layout.pin(spare, pin_maps[spare][0][pin])
                 if pin in mapped.out_pins[cell]:
@@ -585,7 +590,9 @@ def assign_step(args):
         spare = taken[cell][0]
         group = GROUP.match(spare).group(1)
         renamed, tied = spare_pin[cell]
-        connections = [(renamed[pin], net) for pin, net in pins_of(cell).items()] + list(tied.items())
+        connections = [(renamed[pin], net) for pin, net in pins_of(cell).items()]
+        connections += [(pin, pins_of(cell)[value[1:]] if value.startswith("=") else value)
+                        for pin, value in tied.items()]
         for pin, net in sorted(connections):
             if net in input_taps:
                 target = nearest_tap(net, layout.pin(spare, pin))[1]
@@ -618,7 +625,7 @@ def assign_step(args):
     with open(args.report, "w") as report:
         kinds = collections.Counter(layout.components[taken[cell][0]][0] for cell in cells)
         stand_ins = sum(1 for cell in cells if layout.components[taken[cell][0]][0] != mapped.cells[cell])
-        report.write(f"mapped cells {len(cells)}, {stand_ins} on a stand-in kind with one input tied\n")
+        report.write(f"mapped cells {len(cells)}, {stand_ins} on a stand-in kind\n")
         for master, count in sorted(kinds.items()):
             report.write(f"  kind {master:24s} {count:4d} used, {len(free[master]) - count:5d} free after\n")
         report.write(f"register inputs {len(cones['sinks'])}\n")

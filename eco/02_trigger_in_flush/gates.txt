@@ -41,11 +41,13 @@ sink g_port[{P}].u_port.u_flush.state_q[0]$_DFF_P_/D        state_0_{P}
 
 # Clock gate of each slice's status and reason registers. Its enable input
 # lies at the end of the error check's critical path, so the new term joins
-# through the test enable, which scan_en holds low outside scan shift.
-enable_0      = OR2x2   A=clockgate$_307/SE  B=late_0
-enable_1      = OR2x2   A=clockgate$_696/SE  B=late_1
-enable_2      = OR2x2   A=clockgate$_1085/SE B=late_2
-enable_3      = OR2x2   A=clockgate$_1474/SE B=late_3
+# through the test enable, which scan_en holds low outside scan shift. The
+# gates sit between their slice and the reason registers, where the far
+# buffer of the term lies.
+enable_0      = OR2x2   A=clockgate$_307/SE  B=late_far_0
+enable_1      = OR2x2   A=clockgate$_696/SE  B=late_far_1
+enable_2      = OR2x2   A=clockgate$_1085/SE B=late_far_2
+enable_3      = OR2x2   A=clockgate$_1474/SE B=late_far_3
 
 sink clockgate$_307/SE  enable_0
 sink clockgate$_696/SE  enable_1
