@@ -13,7 +13,21 @@
    typedef enum int {REQ_QUEUED, REQ_SENT, REQ_DONE, REQ_LOST, REQ_CLEARED} req_state_e;
 --- a/tb/dpc_tb.sv
 +++ b/tb/dpc_tb.sv
-@@ -3203,8 +3203,9 @@
+@@ -2871,6 +2871,13 @@
+     // a lost read, its tag reused, then a link fall gives exactly one completion
+     for (int variant = 0; variant < 4; variant++)
+       lost_read_reuse(3, variant);
++
++    // DPC enabled during a flush without status: a trigger contains the port,
++    // and a status clear releases it
++    case_begin("trigger_in_flush");
++    flush_with_trigger(0, 1, 0, 2'b01, "release: software trigger in the drain of a flush at 00");
++    flush_with_trigger(1, 2, 1, 2'b10, "release: error rise in the walk of a flush at 00");
++    case_end();
+     quiet_all(2000);
+     for (int p = 0; p < 4; p++)
+       check_unexpected(p);
+@@ -3203,8 +3210,9 @@
      end
      case_end();
  
@@ -25,7 +39,7 @@
      case_begin("software_in_uncontained_flush");
      for (int p = 0; p < 4; p++) begin
        cfg_write(p, DW_CONTROL, 4'b0100, 32'h0000_0000);
-@@ -3216,10 +3217,14 @@
+@@ -3216,10 +3224,14 @@
        expect_reg(p, DW_PORT, 32'h0001_0000, 32'h0001_0000, "Flush Busy before the software trigger");
        cfg_write(p, DW_CONTROL, 4'b0100, 32'h0041_0000);
        expect_reg(p, DW_PORT, 32'h0001_0000, 32'h0001_0000, "Flush Busy after the software trigger");
@@ -41,7 +55,7 @@
        link_up_port(p);
        held[p].delete();
        dev_mode[p] = 0;
-@@ -3951,6 +3956,627 @@
+@@ -3951,6 +3963,627 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -669,7 +683,7 @@
    // Run control
    // --------------------------------------------------------------------------
  
-@@ -4063,6 +4689,9 @@
+@@ -4063,6 +4696,9 @@
        "ecc_flush":   test_ecc_flush();
        "ecc_edge":    test_ecc_edge();
        "ecc_reason":  test_ecc_reason();
