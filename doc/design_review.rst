@@ -504,7 +504,7 @@ here as M1 to M4.
        Integration Notes as the masks to be cut again.
      - ``make mask-compare`` in ``make signoff`` on the 1.3.1 build, and
        ``make mask-compare-cases`` (one moved cell, one changed V0 shape),
-       run 24
+       run 27
    * - R32
      - The testbench lock holds release 1.3's ``tb/``, but ``dpc_unit_eco2``
        runs the bench from the ECO build folder with the patch applied. A
@@ -520,7 +520,7 @@ here as M1 to M4.
        and may fail only on the expects that the two changes explain, each
        of which is listed.
      - ``make eco-revert-check`` and ``make eco-unpatched-bench`` in ``make
-       signoff``, with their lists in run 24
+       signoff``, with their lists in run 27
    * - M1
      - Running sign-off's function checks on both ``dpc_unit`` and
        ``dpc_unit_eco2`` would double the function lane of CI to about
@@ -528,7 +528,7 @@ here as M1 to M4.
      - minor
      - CI runs the function checks on ``dpc_unit_eco2`` in place of those
        on ``dpc_unit``, as it did for release 1.2.
-     - ``scripts/ci.sh``, run 25
+     - ``scripts/ci.sh``, run 27
    * - M2
      - The ECO stage derives the name of its sign-off configuration from the
        patch folder, so ``eco/02_trigger_in_flush`` would not find
@@ -544,7 +544,7 @@ here as M1 to M4.
      - minor
      - The stage's 5 ps hold margin is checked on every sink of every
        touched net in every mode.
-     - ``make eco-hold-margin``, run 24
+     - ``make eco-hold-margin``, runs 26 and 27
    * - M4
      - The D input of ``state_q[0]`` differs only when the walk finishes with
        a new trigger at that edge, too rarely for the random patterns of the
@@ -552,4 +552,4 @@ here as M1 to M4.
      - minor
      - The register input is named in the sink list of the patch, as in
        release 1.2's ECO.
-     - ``eco/02_trigger_in_flush/sinks.txt`` and ``make eco-scope``, run 24
+     - ``eco/02_trigger_in_flush/sinks.txt`` and ``make eco-scope``, runs 26 and 27

@@ -918,9 +918,24 @@ shift as before, so the chains shift as in release 1.3.
 11.4 Spares left
 ----------------
 
-The change uses 58 spare cells: 46 carry its logic, 7 are buffers added for
-slew, and 5 tie-high cells hold the spare inputs left over where a spare of
-another kind stands in for an OR2 or AND2. No spare flip-flop is used. 1,961
-spares stay free for a later change, and every kind is still within 28.1 to
-30.5 um of every standard-cell site. The spare report (``make
-eco-spare-report``) lists them by kind and slice.
+The change uses 50 spare cells: 46 carry its logic (four of them BUFx4
+cells that take the new term of each slice to its reason registers) and 4
+BUFx4 cells buffer long new nets for slew. No spare flip-flop and no tie
+cell is used. 1,969 spares stay free for a later change. The table below
+gives, for the kinds that the change used up near some sites, the greatest
+distance from a standard-cell site to a group that still holds a free spare
+of the kind; for every other kind it stays 28.1 um, as in release 1.3.
+
+==========  ======================  =========  ===================
+Kind        Groups with a free one  Distance   Worst site (um)
+==========  ======================  =========  ===================
+AO21x1      90                      34.4 um    (111.73, 52.92)
+AND3x1      88                      30.5 um    (98.12, 53.73)
+BUFx4       88                      30.5 um    (98.12, 53.73)
+OR2x2       88                      30.5 um    (98.12, 53.73)
+==========  ======================  =========  ===================
+
+The worst sites lie by the configuration logic between slices 1 and 2,
+where the reason registers of all four slices sit. The spare report
+(``make eco-spare-report``) lists the spares used and left by kind and
+slice.

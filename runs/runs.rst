@@ -26,6 +26,10 @@ Run  Stage reached                           WNS setup      TNS         Hold    
 21   metal-only rehearsal, frozen pass       +42.9 ps SS    0           +4.5 ps FF  --            0         109,081      31,600
 22   release 1.3 build, SIGNOFF PASS         +42.8 ps SS    0           +4.5 ps FF  0             0         109,081      31,600
 23   release 1.3 commit build, SIGNOFF PASS  +42.8 ps SS    0           +4.5 ps FF  0             0         109,081      31,600
+24   ECO 2, copied cones, stage only         -351.7 ps      --          +5.2 ps     --            --        109,081      31,600
+25   ECO 2, hand-written cones, stage only   +34.8 ps       --          +5.2 ps     --            0 router  109,081      31,600
+26   ECO 2 layout, SIGNOFF FAIL (goals)      +40.3 ps SS    0           +4.6 ps FF  --            0         109,081      31,600
+27   release 1.3.1 build, SIGNOFF PASS       +41.3 ps SS    0           +4.5 ps FF  --            0         109,081      31,600
 ===  ======================================  =============  ==========  ==========  ============  ========  ===========  =========
 
 Run 04 is the mutation check of the bench, run 08 gathers the hand-off views
@@ -48,14 +52,22 @@ the metal-only ECO on a copy of it (sign-off with ``--only``, so its verdict is
 partial), and its incremental global route reports no overflow figure. Run 22
 is the clean build of release 1.3, and run 23 the clean build and CI of its
 release commit, whose CI script runs the function checks beside the flow,
-with further DRC draws on the same layout.
+with further DRC draws on the same layout. Runs 24 to 27 belong to release
+1.3.1, the metal-only ECO 2 on release 1.3's layout: runs 24 and 25 are
+layout runs of the ECO stage, whose figures are the stage's own reading
+(func mode, every corner), run 26 is the first whole sign-off of the ECO
+layout, which failed one goal, and run 27 the clean build of the release
+commit, signed off with ``dpc_unit_eco2``. The ECO's incremental global
+route reports no overflow figure.
 
 Two files in this folder are generated. The sign-off command writes
 ``signoff.csv`` when it runs with ``--record`` (runs 06, 09 and 17, the
 last with ``--only placement,power,drc,slack,ir,electrical`` on the release
 1.1 layout before its clean build, run 18 for ``dpc_unit_eco1``, whose rows
-stay as release 1.2's record, and run 20, a whole run on release 1.3's
-layout).
+stay as release 1.2's record, run 20, a whole run on release 1.3's layout,
+and run 27 for ``dpc_unit_eco2``, the whole run of ``make signoff
+SIGNOFF_FLAGS=--record`` on release 1.3.1's clean build, whose file was
+copied from that clone).
 ``make readme-picture`` draws ``layout.png`` from release 1.3's final DEF
 with ``flow/floorplan_picture.py``. The lines copied from the sign-off report of
 run 06 stand in that run's record.
