@@ -892,7 +892,8 @@ The pins, pin order and outline are those of release 1.3, and the boundary
 table of release 1.2 holds with no row different (3,466 rows). The change
 adds no clock tree cell and moves no clock sink, so the insertion delays of
 section 4 as measured on release 1.3 stand. The table below compares the
-hand-off reports of the two releases.
+hand-off reports of the two releases (release 1.3 from the build of run 23,
+release 1.3.1 from run 27).
 
 ============================================  ================  ================
 Figure                                        Release 1.3       Release 1.3.1
@@ -901,15 +902,15 @@ Figure                                        Release 1.3       Release 1.3.1
 ``core_clk`` insertion, SS, earliest, latest  228.6, 265.1 ps   228.6, 265.1 ps
 skew over every ``core_clk`` sink, SS         36.5 ps           36.6 ps
 clock slew, every tree pin, SS                35.8 ps           35.8 ps
-Liberty output slack, worst per group, SS     63.1 to 121.3 ps  63.6 to 121.7 ps
-Liberty input slack, worst per group, SS      50.2 to 133.5 ps  50.6 to 133.9 ps
+Liberty output slack, worst per group, SS     63.1 to 121.3 ps  63.1 to 121.3 ps
+Liberty input slack, worst per group, SS      50.2 to 133.5 ps  50.2 to 133.5 ps
 scan chains, flops, shift errors              16, 24,375, 0     16, 24,375, 0
 ============================================  ================  ================
 
 The insertion figures are the arrivals without derates of the hand-off
 clock report. The Liberty slacks are those of the hand-off Liberty report at
 the port budgets, over the port, fabric, completion and configuration
-groups, and they move by 0.5 ps or less. The scan chains keep
+groups, and they move by 0.1 ps or less (run 27). The scan chains keep
 their flops and order, because the change moves no scan pin of a register.
 The clock gate of each slice's status and reason registers takes the new
 trigger term on its test-enable pin, which ``scan_en`` holds high in scan
