@@ -397,9 +397,12 @@ start. Their report read:
    PASS  design       14 of 14 items passed, 8 s
    PASS  bench        16 of 16 items passed, 2130 s
    PASS  coverage     3 of 3 items passed, 2134 s
+   PASS  mutants      2 of 2 items passed, 3308 s
+   PASS  function  3310 s from the start, beside the steps above
+   10 passed, 0 failed
 
-and the mutants were still running at 2,953 s, when this record was
-written, so CI misses the 30-minute aim. The bench and coverage builds of the
+CI passed 10 of 10 steps in 3,315 s (55.3 min) and so misses the 30-minute
+aim. The bench and coverage builds of the
 patched design took until 1,260 s (their first runs started 21 minutes in),
 with the flow's 8 threads and then the early check's and the stage's 4 each
 beside them; release 1.3's CI, with the same function lane and no ECO
