@@ -16,8 +16,8 @@ package dpc_ref_pkg;
   localparam int WAYS        = 2;
   localparam int CAM_ENTRIES = 8;
 
-  // Vendor Header, revision 2
-  localparam logic [31:0] VENDOR_HEADER = 32'h0102_0001;
+  // Vendor Header, revision 3
+  localparam logic [31:0] VENDOR_HEADER = 32'h0103_0001;
 
   typedef enum int {MODE_RUN, MODE_TRANSITION, MODE_CONTAINED} mode_e;
   typedef enum int {REQ_QUEUED, REQ_SENT, REQ_DONE, REQ_LOST, REQ_CLEARED} req_state_e;
