@@ -22,6 +22,7 @@ module dpc_aux (
 );
 
   logic       reset_delayed;
+  logic       reset_clear;
   logic       ready_stage;
   logic       ready_level;
   logic [3:0] link_capture;
@@ -32,19 +33,21 @@ module dpc_aux (
   // Aux domain
   // --------------------------------------------------------------------------
 
-  // The ready level falls on the first aux edge of a reset and the captures
-  // clear one aux cycle later, and after release the captures take the pins
-  // one aux cycle before the ready level rises. The core therefore sees ready
-  // low whenever the crossed levels can move because of the reset itself.
+  // Only reset_delayed samples the asynchronously asserted reset. The ready
+  // level falls one aux edge after it and the captures clear one edge later
+  // still, and after release the captures take the pins one aux edge before
+  // the ready level rises. The core therefore sees ready low whenever the
+  // crossed levels can move because of the reset itself.
   always_ff @(posedge aux_clk) begin
     reset_delayed <= aux_rst;
-    ready_stage   <= !aux_rst && !reset_delayed;
-    ready_level   <= !aux_rst && ready_stage;
+    reset_clear   <= reset_delayed;
+    ready_stage   <= !reset_delayed && !reset_clear;
+    ready_level   <= !reset_delayed && ready_stage;
   end
 
   // Pin capture
   always_ff @(posedge aux_clk) begin
-    if (reset_delayed) begin
+    if (reset_clear) begin
       link_capture  <= 4'b0000;
       error_capture <= 4'b0000;
     end

@@ -50,8 +50,8 @@ module dpc_cfg (
   // Read-only values
   localparam logic [31:0] DPC_HEADER_VALUE    = 32'h1401_001D;
   localparam logic [15:0] DPC_CAPABILITY      = 16'h0080;
-  localparam logic [31:0] VENDOR_CAP_VALUE    = 32'h0010_000B;
-  localparam logic [31:0] VENDOR_HEADER_VALUE = 32'h0103_0001;
+  localparam logic [31:0] VENDOR_CAP_VALUE    = 32'h0001_000B;
+  localparam logic [31:0] VENDOR_HEADER_VALUE = 32'h0104_0001;
 
   // Reset values
   localparam logic [1:0]  TRIGGER_ENABLE_RESET = 2'b00;

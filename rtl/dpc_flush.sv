@@ -243,10 +243,11 @@ module dpc_flush
   end
 
   // The room offered to the queue is registered and keeps one word back for
-  // an answer pushed in the cycle it is read, so it is never too large.
+  // an answer pushed in the cycle it is read, so it is never too large. It
+  // resets to the empty buffer's room, which the egress np_ready follows.
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_answer_room <= '0;
+      queue_answer_room <= 4'(ANSWER_DEPTH - 1);
     end else if (answer_free > walk_in_flight_q + 4'd1) begin
       queue_answer_room <= answer_free - walk_in_flight_q - 4'd1;
     end else begin

@@ -154,6 +154,10 @@ module dpc_port
   logic              np_ready_held;
   logic              np_ready_pushed;
   logic              np_ready_pushed_np;
+  logic [2:0]        np_link_held;
+  logic [3:0]        queue_answer_room;
+  logic              answer_fits;
+  logic              answer_fits_np;
 
   assign eg_link_push = fabric_eg_valid && fabric_eg_ready;
   assign eg_link_pop  = eg_link_pop_request && awake;
@@ -168,15 +172,21 @@ module dpc_port
   // push, so the pins only select among them at the end of the cycle.
   assign eg_ready_held      = state_after != STATE_FLUSH && eg_link_held != 2'd2;
   assign eg_ready_pushed    = state_after != STATE_FLUSH && eg_link_held == 2'd0;
-  assign np_ready_held      = state_after != STATE_FLUSH
-                              && (state_after != STATE_RUN
-                                  || (np_held <= 8'(NP_LIMIT - 4) && eg_held <= 8'd60));
-  assign np_ready_pushed    = state_after != STATE_FLUSH
-                              && (state_after != STATE_RUN
-                                  || (np_held <= 8'(NP_LIMIT - 4) && eg_held <= 8'd59));
-  assign np_ready_pushed_np = state_after != STATE_FLUSH
-                              && (state_after != STATE_RUN
-                                  || (np_held <= 8'(NP_LIMIT - 5) && eg_held <= 8'd59));
+  // In CONTAINED and LINKDOWN a non-posted request is answered from the link
+  // stage, so the same margin of four is kept against the answer buffer's room
+  assign np_link_held       = 3'(eg_head_valid_q && desc_is_np(eg_head_q))
+                              + 3'(eg_skid_valid_q && desc_is_np(eg_skid_q));
+  assign answer_fits        = 5'(queue_answer_room) >= 5'(np_link_held) + 5'd4;
+  assign answer_fits_np     = 5'(queue_answer_room) >= 5'(np_link_held) + 5'd5;
+  assign np_ready_held      = state_after == STATE_RUN
+                              ? np_held <= 8'(NP_LIMIT - 4) && eg_held <= 8'd60
+                              : state_after != STATE_FLUSH && answer_fits;
+  assign np_ready_pushed    = state_after == STATE_RUN
+                              ? np_held <= 8'(NP_LIMIT - 4) && eg_held <= 8'd59
+                              : state_after != STATE_FLUSH && answer_fits;
+  assign np_ready_pushed_np = state_after == STATE_RUN
+                              ? np_held <= 8'(NP_LIMIT - 5) && eg_held <= 8'd59
+                              : state_after != STATE_FLUSH && answer_fits_np;
 
   always_ff @(posedge core_clk) begin
     if (!eg_head_keep) begin
@@ -309,7 +319,6 @@ module dpc_port
   logic                   queue_quiet;
   logic                   queue_answer_valid;
   entry_t                 queue_answer;
-  logic [3:0]             queue_answer_room;
   logic                   egress_empty;
   logic                   ingress_empty;
   logic                   queue_busy;

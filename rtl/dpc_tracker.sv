@@ -976,6 +976,6 @@ module dpc_tracker
                         || (correct_q.valid && correct_q.kind == OP_PURGE)
                         || (compare_q.valid && compare_q.kind == OP_PURGE);
   assign lookup_empty = !read_q.valid && !correct_q.valid && !compare_q.valid && !writeback_q.valid
-                        && recheck_state_q == RECHECK_IDLE && (fifo_used_q & fifo_pending_q) == '0;
+                        && recheck_state_q == RECHECK_IDLE && fifo_used_q == '0;
 
 endmodule

@@ -19,14 +19,16 @@ gds   = "$layout/6_final.gds"
 # ----------------------------------------------------------------------------
 
 # design.json holds the twelve runs that sign-off allows. These runs of the
-# same bench cover the Trigger Enable rules and uncorrectable errors during a
-# flush, and count for coverage and the mutants.
+# same bench cover the Trigger Enable rules and triggers during a flush, and
+# count for coverage and the mutants.
 [[extra_bench]]
 top      = "dpc_tb"
 files    = ["tb/dpc_fault_pkg.sv", "tb/dpc_ref_pkg.sv", "tb/dpc_tb.sv"]
 plusargs = ["+test=enable_reset +seed=13", "+test=enable_off +seed=15", "+test=link_off +seed=17",
             "+test=ecc_off +seed=19", "+test=enable_race +seed=21", "+test=ecc_flush +seed=23",
-            "+test=ecc_edge +seed=25", "+test=ecc_reason +seed=27"]
+            "+test=ecc_edge +seed=25", "+test=ecc_reason +seed=27", "+test=trigger_flush +seed=29",
+            "+test=trigger_edge +seed=31", "+test=trigger_reason +seed=33", "+test=clear_hold +seed=35",
+            "+test=np_stall +seed=37"]
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -83,6 +85,27 @@ workload = "test=workload,seed=1,offset=0"
 scheme = "synchroniser"
 from   = ["g_port[*].u_port.u_flush.status_q", "u_aux.error_capture", "u_aux.link_capture"]
 reason = "status and trigger levels between the asynchronous core and aux clocks"
+
+# The aux reset synchronizer's output asserts asynchronously to aux_clk and
+# only reset_delayed samples it. The ready level falls one aux edge after it
+# and the captures clear one edge later, so a capture at the assertion edge
+# that takes either value moves nothing that the core reads with ready high.
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["aux_rst_n"]
+to     = ["u_aux.reset_delayed"]
+reason = "the one aux flop that samples the asynchronously asserted aux reset, ahead of the ready fall and the capture clear"
+
+# aux_contained clears on the reset itself. A capture that takes the reset one
+# aux edge late holds the status one aux cycle longer, and the chip reads the
+# pin as a level.
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["aux_rst_n"]
+to     = ["u_aux.aux_contained[*]"]
+reason = "status outputs cleared by the aux reset, a level whose clear may come one aux edge late"
 
 # The aux side's reset state reaches the core through its own dpc_sync
 [[crossing]]
