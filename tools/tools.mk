@@ -46,6 +46,9 @@ BENCH_VERILATOR  := SIMULATOR=verilator $(BENCH)
 # Tracker unit bench in the four-state simulator
 TRACKER_UNIT     := tools/tracker_unit.sh
 
+# Aux reset ordering bench of dpc_aux in the four-state simulator
+AUX_RESET_UNIT   := tools/aux_reset_unit.sh
+
 # Bench runs on a netlist with a value dump, for power
 BENCH_ACTIVITY   := tools/bench_activity.sh
 
