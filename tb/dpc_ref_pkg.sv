@@ -16,8 +16,8 @@ package dpc_ref_pkg;
   localparam int WAYS        = 2;
   localparam int CAM_ENTRIES = 8;
 
-  // Vendor Header, revision 3
-  localparam logic [31:0] VENDOR_HEADER = 32'h0103_0001;
+  // Vendor Header, revision 4
+  localparam logic [31:0] VENDOR_HEADER = 32'h0104_0001;
 
   typedef enum int {MODE_RUN, MODE_TRANSITION, MODE_CONTAINED} mode_e;
   typedef enum int {REQ_QUEUED, REQ_SENT, REQ_DONE, REQ_LOST, REQ_CLEARED} req_state_e;
@@ -739,7 +739,7 @@ package dpc_ref_pkg;
       case (dword)
         'h40:    return 32'h1401001D;
         'h41:    return {13'd0, cc[p], trigger_enable[p], 16'h0080};
-        'h50:    return 32'h0010000B;
+        'h50:    return 32'h0001000B;
         'h51:    return VENDOR_HEADER;
         default: return 32'h0;
       endcase

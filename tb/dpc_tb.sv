@@ -19,6 +19,8 @@ module dpc_tb;
   localparam int POKE_SET       = 123;
   localparam int AUX_RESET_MIN  = 4;
   localparam int NP_RESUME_BOUND = 100;    // core cycles from the return of port NP credit until a waiting NP leaves
+  localparam int NP_STALL_CYCLES = 3000;   // fabricP_cpl_ready held low in CONTAINED or LINKDOWN
+  localparam int EG_LOW_BOUND    = 8;      // core cycles that fabricP_eg_ready may stay low in such a stall
 
   // Release figures: the core_clk edge after core_rst_n rises from which
   // every ready output is high, the aux_clk edge after aux_rst_n rises at
@@ -26,7 +28,7 @@ module dpc_tb;
   // a rise of aux_err_trigger triggers
   localparam int CORE_READY_EDGE  = 4;
   localparam int AUX_STATUS_EDGE  = 3;
-  localparam int AUX_TRIGGER_EDGE = 6;
+  localparam int AUX_TRIGGER_EDGE = 7;
 
   // A link fall whose first core_clk edge after its aux sample is this edge
   // of the core reset release, or a later one, triggers
@@ -304,6 +306,12 @@ module dpc_tb;
   string        case_name;
   int           case_errors;
 
+  // Egress acceptance while fabricP_cpl_ready is held low
+  bit           stall_watch   [4];
+  int           eg_low_run    [4];
+  int           eg_low_worst  [4];
+  int           np_low_cycles [4];
+
   // Cycles at which the monitor saw port_in_ready change. While nothing is
   // offered on portP_in_, each is one after the edge at which the slice
   // entered or left FLUSH.
@@ -327,6 +335,20 @@ module dpc_tb;
     for (int p = 0; p < 4; p++)
       if (aux_contained[p] === 1'b1)
         aux_contained_seen[p] = 1'b1;
+
+  // fabricP_eg_ready low for a bounded run only, np_ready low at least once
+  always @(posedge core_clk)
+    for (int p = 0; p < 4; p++)
+      if (stall_watch[p] && core_rst_n) begin
+        eg_low_run[p] = fabric_eg_ready[p] ? 0 : eg_low_run[p] + 1;
+        if (eg_low_run[p] > eg_low_worst[p])
+          eg_low_worst[p] = eg_low_run[p];
+        if (eg_low_run[p] == EG_LOW_BOUND + 1)
+          model.error($sformatf("port %0d: fabric%0d_eg_ready low for more than %0d cycles with np_ready %b in a completion stall",
+                                p, p, EG_LOW_BOUND, fabric_eg_np_ready[p]));
+        if (!fabric_eg_np_ready[p])
+          np_low_cycles[p]++;
+      end
 
   // one picosecond after the assertion, before any clock edge
   always @(negedge core_rst_n) begin
@@ -2214,6 +2236,7 @@ module dpc_tb;
     aux_rst_n = 1'b1;
     if (model.aux_reset_end(aux_link_up) != 4'b0000)
       model.error("aux reset around a core reset set up wrongly");
+    repeat (AUX_TRIGGER_EDGE) @(posedge aux_clk);
     wait_cycles(SETTLE_CYCLES);
     for (int p = 0; p < 4; p++) begin
       expect_reg(p, DW_PORT, 32'h0007_0000, 32'h0002_0000, "aux side out of reset after a core reset");
@@ -2644,7 +2667,7 @@ module dpc_tb;
       expect_reg(p, DW_CAP_HEADER, 32'hFFFF_FFFF, 32'h1401_001D, "reset value");
       expect_reg(p, DW_CONTROL,    32'hFFFF_FFFF, 32'h0001_0080, "after the enable write");
       expect_reg(p, DW_STATUS,     32'hFFFF_FFFF, 32'h0,         "reset value");
-      expect_reg(p, DW_VENDOR_CAP, 32'hFFFF_FFFF, 32'h0010_000B, "reset value");
+      expect_reg(p, DW_VENDOR_CAP, 32'hFFFF_FFFF, 32'h0001_000B, "reset value");
       expect_reg(p, DW_VENDOR_HDR, 32'hFFFF_FFFF, VENDOR_HEADER, "reset value");
       expect_reg(p, DW_PORT,       32'hFFFF_FFFF, 32'h0002_0000, "reset value");
       expect_reg(p, DW_COUNTERS,   32'hFFFF_FFFF, 32'h0,         "reset value");
@@ -2878,6 +2901,10 @@ module dpc_tb;
     flush_with_trigger(0, 1, 0, 2'b01, "release: software trigger in the drain of a flush at 00");
     flush_with_trigger(1, 2, 1, 2'b10, "release: error rise in the walk of a flush at 00");
     case_end();
+
+    // clear against held ingress, egress in a completion stall
+    clear_hold_case(2, 3);
+    np_stall_case(1, 0, 400);
     quiet_all(2000);
     for (int p = 0; p < 4; p++)
       check_unexpected(p);
@@ -2985,7 +3012,7 @@ module dpc_tb;
 
     case_begin("vendor_header");
     for (int p = 0; p < 4; p++) begin
-      expect_reg(p, DW_VENDOR_CAP, 32'hFFFF_FFFF, 32'h0010_000B, "Vendor Capability Header");
+      expect_reg(p, DW_VENDOR_CAP, 32'hFFFF_FFFF, 32'h0001_000B, "Vendor Capability Header");
       expect_reg(p, DW_VENDOR_HDR, 32'hFFFF_FFFF, VENDOR_HEADER, "Vendor Header");
     end
     cfg_write(2, DW_VENDOR_HDR, 4'hF, 32'h0);
@@ -4584,6 +4611,151 @@ module dpc_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Release against held ingress, and egress in a long completion stall
+  // --------------------------------------------------------------------------
+
+  // Posted requests and the last completion of read X wait behind a low
+  // fabricP_in_ready across a software trigger. With three or more held, at
+  // least one lies short of the two-deep output stage, so every clear is ignored.
+  task automatic clear_hold_case(input int p, input int posted);
+    bit [31:0]   data;
+    int          key;
+    int          in_before;
+    int          accepted;
+    int          headers_before;
+    logic [55:0] read;
+    dpc_request  x;
+
+    case_begin($sformatf("clear_hold_%0d", posted));
+    dev_mode[p] = 1;
+    held[p].delete();
+    key  = next_key(p);
+    read = make_np(0, key, 0, 0, 0, 8);
+    eg_txq[p].push_back('{read, 0});
+    wait_sent(p, 1, 300, "read X");
+    x = held[p].pop_front();
+    fabric_in_ready_mode[p] = 1;
+    wait_cycles(4);
+
+    in_before = model.in_delivered[p];
+    accepted  = model.in_accepted[p];
+    for (int i = 0; i < posted; i++)
+      in_txq[p].push_back('{make_posted(p), 0});
+    in_txq[p].push_back('{make_cpl(0, key, 0, 8, 2), 0});
+    wait_senders_empty(4'(1 << p), 200);
+    wait_cycles(30);
+    if (model.in_accepted[p] - accepted != posted + 1)
+      model.error($sformatf("port %0d: %0d of %0d ingress descriptors taken before the trigger", p,
+                            model.in_accepted[p] - accepted, posted + 1));
+
+    trigger_software(p);
+    wait_flush_done(p, 2000);
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      cfg_write(p, DW_STATUS, 4'b0001, 32'h1);
+      cfg_read(p, DW_STATUS, data);
+      if (!data[0])
+        model.error($sformatf("port %0d: clear taken with %0d descriptors from before the trigger held at fabric%0d_in_",
+                              p, posted + 1, p));
+      expect_reg(p, DW_PORT, 32'h0005_0000, 32'h0, "contained while ingress is held");
+      wait_cycles(40);
+    end
+
+    // NPs are still answered, so the slice is contained
+    headers_before = headers_seen[p];
+    eg_txq[p].push_back('{random_read(p), 0});
+    wait_cycles(100);
+    if (headers_seen[p] != headers_before + 1)
+      model.error($sformatf("port %0d: NP not answered while a clear is held off", p));
+    if (aux_contained[p] !== 1'b1)
+      model.error($sformatf("port %0d: aux_contained low while a clear is held off", p));
+    if (model.in_delivered[p] != in_before)
+      model.error($sformatf("port %0d: fabric%0d_in_ delivered with its ready low", p, p));
+
+    // Every held descriptor reaches the fabric in order, then a clear is taken
+    fabric_in_ready_mode[p] = 0;
+    wait_cycles(60);
+    if (model.in_delivered[p] - in_before < posted)
+      model.error($sformatf("port %0d: %0d of %0d held posted requests delivered", p,
+                            model.in_delivered[p] - in_before, posted));
+    if (x.state != REQ_DONE)
+      model.error($sformatf("port %0d: read X open after the drain", p));
+    release_port(p, 1);
+    dev_mode[p] = 0;
+    case_end();
+  endtask
+
+  task automatic test_clear_hold();
+    bring_up(4'hF);
+    for (int posted = 2; posted <= 10; posted++)
+      clear_hold_case(3, posted);
+    clear_hold_case(1, 4);
+    quiet_all(2000);
+    for (int p = 0; p < 4; p++)
+      check_unexpected(p);
+  endtask
+
+  // Fabric traffic in CONTAINED or LINKDOWN with fabricP_cpl_ready held low,
+  // NPs seven times in ten while np_ready is high
+  task automatic np_stall_case(input int p, input bit link_down, input int stall);
+    int eg_before;
+    int headers_before;
+    int np_pct;
+    int cpl_pct;
+
+    case_begin($sformatf("np_stall_%s_%0d", link_down ? "linkdown" : "contained", p));
+    if (link_down) begin
+      cfg_write(p, DW_CONTROL, 4'b0100, 32'h0);
+      trigger_link_down(p);
+      check_flush_uncontained(p, "link fall at Trigger Enable 00");
+    end else begin
+      trigger_software(p);
+      wait_flush_done(p, 2000);
+    end
+
+    fabric_cpl_ready_mode[p] = 1;
+    np_pct       = fill_np_pct;
+    cpl_pct      = fill_cpl_pct;
+    fill_np_pct  = 70;
+    fill_cpl_pct = 15;
+    eg_before      = model.eg_accepted[p];
+    headers_before = headers_seen[p];
+    eg_low_worst[p]  = 0;
+    eg_low_run[p]    = 0;
+    np_low_cycles[p] = 0;
+    stall_watch[p]   = 1;
+    fab_fill[p]      = 1;
+    wait_cycles(stall);
+    fab_fill[p]    = 0;
+    stall_watch[p] = 0;
+    fill_np_pct    = np_pct;
+    fill_cpl_pct   = cpl_pct;
+    if (headers_seen[p] != headers_before)
+      model.error($sformatf("port %0d: header taken with fabric%0d_cpl_ready low", p, p));
+    if (np_low_cycles[p] == 0)
+      model.error($sformatf("port %0d: fabric%0d_eg_np_ready never fell in a %0d-cycle completion stall", p, p, stall));
+    $display("np stall port %0d: %0d descriptors taken, np_ready low %0d cycles, longest eg_ready low %0d cycles",
+             p, model.eg_accepted[p] - eg_before, np_low_cycles[p], eg_low_worst[p]);
+
+    fabric_cpl_ready_mode[p] = 0;
+    wait_senders_empty(4'(1 << p), 200);
+    wait_answered(4'(1 << p), 2000, "NPs taken in the completion stall");
+    if (link_down) begin
+      link_up_port(p);
+    end else
+      release_port(p, 1);
+    case_end();
+  endtask
+
+  task automatic test_np_stall();
+    bring_up(4'hF);
+    np_stall_case(2, 0, NP_STALL_CYCLES);
+    np_stall_case(0, 1, NP_STALL_CYCLES);
+    quiet_all(2000);
+    for (int p = 0; p < 4; p++)
+      check_unexpected(p);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run control
   // --------------------------------------------------------------------------
 
@@ -4641,6 +4813,10 @@ module dpc_tb;
       hold_fabric_cpl[p]       = 0;
       watch_desc[p]            = '0;
       watch_latency[p]         = 0;
+      stall_watch[p]           = 0;
+      eg_low_run[p]            = 0;
+      eg_low_worst[p]          = 0;
+      np_low_cycles[p]         = 0;
     end
     fill_np_pct   = 30;
     fill_cpl_pct  = 30;
@@ -4699,6 +4875,8 @@ module dpc_tb;
       "trigger_flush":  test_trigger_flush();
       "trigger_edge":   test_trigger_edge();
       "trigger_reason": test_trigger_reason();
+      "clear_hold":     test_clear_hold();
+      "np_stall":       test_np_stall();
       default:       model.error($sformatf("unknown test %s", test_name));
     endcase
     check_no_corrected((test_name == "ecc") ? 4'b1101 : 4'b1111, "at the end");
