@@ -200,20 +200,7 @@ clean:
 
 FORCE:
 
-# ----------------------------------------------------------------------------
-# Release 1.3.1
-# ----------------------------------------------------------------------------
-
-# The metal-only ECO of release 1.3.1 on release 1.3's routed layout. Its
-# patches, build folder and sign-off configuration (signoff/dpc_unit_eco2.toml)
-# are the defaults of the ECO targets.
-ECO_PATCHES ?= eco/02_trigger_in_flush
-ECO_NAME    ?= eco2
-ECO_BUILD   ?= build/eco2
-ECO_KIND    ?= metal
-
 include checks.mk
-include eco.mk
 include compare.mk
 include function.mk
 include project.mk

@@ -8,12 +8,13 @@ COMPARE_BUDGET_S   ?= 900
 
 RELEASE_1_1        := 462d583
 RELEASE_1_2_PATCH  := af7a3f8:eco/01_dpc_control/rtl.patch
+RELEASE_1_3        := 9f446ff
 COMPARE_CASES      := tests/compare
 EXPECTED_1_3       := $(COMPARE_CASES)/expected_1_3.txt
 WRONG_PATCHES      := $(sort $(wildcard $(COMPARE_CASES)/*.patch))
 
 .PHONY: next-state-compare next-state-cases compare-synth spare-cases check-boundary boundary-table \
-        boundary-cases mask-compare mask-compare-cases
+        boundary-cases
 
 # ----------------------------------------------------------------------------
 # Synthesis of each release's RTL
@@ -52,7 +53,7 @@ $(COMPARE)/release_1_2/sources.key: FORCE
 $(COMPARE)/release_1_3/sources.key: FORCE
 	@rm -rf $(COMPARE)/release_1_3/staged
 	@mkdir -p $(COMPARE)/release_1_3/staged
-	@cp -r rtl constraints $(COMPARE)/release_1_3/staged/
+	@git archive $(RELEASE_1_3) rtl constraints | tar -x -C $(COMPARE)/release_1_3/staged
 	$(call compare_key,release_1_3)
 
 # Wrong versions of the release 1.3 change, each on release 1.2's sources
@@ -136,90 +137,3 @@ boundary-cases:
 	    grep -q "^layout  order .* port0_in_valid$$" $(BOUNDARY_CASE)/moved_pin.log || \
 	    { echo "FAIL boundary failed, but not on the moved pin and its order alone"; exit 1; }
 	@echo "boundary_case moved_pin rejected PASS"
-
-# ----------------------------------------------------------------------------
-# Next state of release 1.3 against release 1.3.1
-# ----------------------------------------------------------------------------
-
-# Release 1.3.1 is release 1.3's rtl/ with the metal-only ECO's patch; its
-# wrong versions are whole changes on release 1.3's rtl/
-RELEASE_1_3_1_PATCH := eco/02_trigger_in_flush/rtl.patch
-EXPECTED_1_3_1      := eco/02_trigger_in_flush/changed_registers.txt
-ECO2_CASES          := $(COMPARE_CASES)/eco2
-ECO2_WRONG_PATCHES  := $(sort $(wildcard $(ECO2_CASES)/*.patch))
-
-define stage_release_1_3
-	@rm -rf $(COMPARE)/$(1)/staged
-	@mkdir -p $(COMPARE)/$(1)/staged
-	@cp -r rtl constraints $(COMPARE)/$(1)/staged/
-endef
-
-$(COMPARE)/release_1_3_1/sources.key: $(RELEASE_1_3_1_PATCH) FORCE
-	$(call stage_release_1_3,release_1_3_1)
-	@patch -d $(COMPARE)/release_1_3_1/staged -p1 --no-backup-if-mismatch -s < $<
-	$(call compare_key,release_1_3_1)
-
-$(COMPARE)/eco2/case_%/sources.key: $(ECO2_CASES)/%.patch FORCE
-	$(call stage_release_1_3,eco2/case_$*)
-	@patch -d $(COMPARE)/eco2/case_$*/staged -p1 --no-backup-if-mismatch -s < $<
-	$(call compare_key,eco2/case_$*)
-
-.PRECIOUS: $(COMPARE)/eco2/case_%/sources.key
-
-.PHONY: next-state-compare-1-3-1 next-state-cases-1-3-1
-
-ECO2_WRONG_NETLISTS := $(foreach patch,$(ECO2_WRONG_PATCHES),$(COMPARE)/eco2/case_$(basename $(notdir $(patch)))/synth/$(DESIGN_TOP).v)
-
-next-state-compare-1-3-1: $(NEXT_STATE_NEW) $(COMPARE)/release_1_3_1/synth/$(DESIGN_TOP).v
-	python3 scripts/eco_scope.py --old $(NEXT_STATE_NEW) --new $(COMPARE)/release_1_3_1/synth/$(DESIGN_TOP).v \
-	    --expect $(EXPECTED_1_3_1) --work $(COMPARE)/next_state_1_3_1 $(NEXT_STATE_OPTIONS)
-
-next-state-cases-1-3-1: $(NEXT_STATE_NEW) $(ECO2_WRONG_NETLISTS)
-	SCOPE=scripts/eco_scope.py SCOPE_OPTIONS="$(NEXT_STATE_OPTIONS)" \
-	    tests/compare/next_state_cases.sh $(NEXT_STATE_NEW) $(EXPECTED_1_3_1) $(COMPARE)/eco2 $(ECO2_WRONG_PATCHES)
-
-# ----------------------------------------------------------------------------
-# Mask layers of release 1.3 against release 1.3.1
-# ----------------------------------------------------------------------------
-
-MASK_OLD           ?= build/eco2/start/6_final.gds
-MASK_NEW           ?= build/eco2/6_final.gds
-MASK_REPORTS       := $(COMPARE)/masks
-MASK_CASES         := $(COMPARE)/mask_cases
-MASK_PYTHON        ?= $(or $(PYTHON_EXE),python3)
-MASK_COMPARE        = $(MASK_PYTHON) scripts/mask_compare.py --platform $(PLATFORM_DIR) --threads $(COMPARE_THREADS)
-
-# The GDS files are not prerequisites, since the ECO rules would rebuild a
-# missing one in the ECO's build folder. A missing file fails instead.
-define mask_inputs
-	@for gds in $(1); do test -f $$gds || { echo "FAIL mask comparison: no $$gds"; exit 1; }; done
-endef
-
-mask-compare:
-	$(call mask_inputs,$(MASK_OLD) $(MASK_NEW))
-	@mkdir -p $(MASK_REPORTS)
-	$(MASK_COMPARE) $(MASK_OLD) $(MASK_NEW) --report $(MASK_REPORTS)/mask_compare.rpt
-
-# The old GDS against itself must pass, and each faulty copy must fail with
-# exit 1 and a report that matches every line of the copy's .expect file
-mask-compare-cases:
-	$(call mask_inputs,$(MASK_OLD))
-	@mkdir -p $(MASK_CASES)
-	$(MASK_PYTHON) tests/cases/mask_compare_faults.py $(MASK_OLD) $(MASK_CASES) --platform $(PLATFORM_DIR)
-	@$(MASK_COMPARE) $(MASK_OLD) $(MASK_OLD) --report $(MASK_CASES)/unchanged.rpt > $(MASK_CASES)/unchanged.log 2>&1 \
-	    && test "$$(tail -1 $(MASK_CASES)/unchanged.rpt)" = PASS \
-	    || { tail -5 $(MASK_CASES)/unchanged.log; echo "FAIL mask comparison of $(MASK_OLD) against itself"; exit 1; }
-	@echo "mask_case unchanged passed PASS"
-	$(call mask_case,moved_cell)
-	$(call mask_case,v0_master)
-	$(call mask_case,v0_top)
-
-define mask_case
-	@$(MASK_COMPARE) $(MASK_OLD) $(MASK_CASES)/$(1).gds --report $(MASK_CASES)/$(1).rpt > $(MASK_CASES)/$(1).log 2>&1; \
-	status=$$?; test $$status -eq 1 || { tail -5 $(MASK_CASES)/$(1).log; echo "FAIL mask_case $(1) exit $$status, not 1"; exit 1; }
-	@grep -E "instance |differs|that differ|masks to" $(MASK_CASES)/$(1).rpt | cut -c1-160
-	@while read -r pattern; do grep -Eq -- "$$pattern" $(MASK_CASES)/$(1).rpt || \
-	    { echo "FAIL mask_case $(1) failed, but its report has no line matching: $$pattern"; exit 1; }; \
-	done < $(MASK_CASES)/$(1).expect
-	@echo "mask_case $(1) rejected PASS"
-endef

@@ -2,6 +2,9 @@
 # eco.mk  Functional ECOs on a routed release layout
 # ============================================================================
 
+# The Makefile no longer includes this file. Release 1.3.1's metal-only ECO
+# and its checks run from commit 7480f2c, whose Makefile includes it.
+
 # ----------------------------------------------------------------------------
 # Patch folder and start
 # ----------------------------------------------------------------------------
@@ -394,3 +397,109 @@ SCOPE_WORK ?= $(ECO_BUILD)/scope
 eco-scope: $(if $(filter $(ECO_BUILD)/%,$(OLD) $(NEW)),$(ECO_FINAL_SESSION))
 	python3 scripts/eco_scope.py --old $(OLD) --new $(NEW) $(if $(EXPECT),--expect $(EXPECT)) \
 	    --work $(SCOPE_WORK) --lib-dir $(KIT_LIB_DIR) --compare $(POINT_COMPARE) --threads 4
+
+# ============================================================================
+# Release 1.3.1 comparisons and bench checks
+# ============================================================================
+
+.PHONY: mask-compare mask-compare-cases
+
+# ----------------------------------------------------------------------------
+# Next state of release 1.3 against release 1.3.1
+# ----------------------------------------------------------------------------
+
+# Release 1.3.1 is release 1.3's rtl/ with the metal-only ECO's patch; its
+# wrong versions are whole changes on release 1.3's rtl/
+RELEASE_1_3_1_PATCH := eco/02_trigger_in_flush/rtl.patch
+EXPECTED_1_3_1      := eco/02_trigger_in_flush/changed_registers.txt
+ECO2_CASES          := $(COMPARE_CASES)/eco2
+ECO2_WRONG_PATCHES  := $(sort $(wildcard $(ECO2_CASES)/*.patch))
+
+define stage_release_1_3
+	@rm -rf $(COMPARE)/$(1)/staged
+	@mkdir -p $(COMPARE)/$(1)/staged
+	@cp -r rtl constraints $(COMPARE)/$(1)/staged/
+endef
+
+$(COMPARE)/release_1_3_1/sources.key: $(RELEASE_1_3_1_PATCH) FORCE
+	$(call stage_release_1_3,release_1_3_1)
+	@patch -d $(COMPARE)/release_1_3_1/staged -p1 --no-backup-if-mismatch -s < $<
+	$(call compare_key,release_1_3_1)
+
+$(COMPARE)/eco2/case_%/sources.key: $(ECO2_CASES)/%.patch FORCE
+	$(call stage_release_1_3,eco2/case_$*)
+	@patch -d $(COMPARE)/eco2/case_$*/staged -p1 --no-backup-if-mismatch -s < $<
+	$(call compare_key,eco2/case_$*)
+
+.PRECIOUS: $(COMPARE)/eco2/case_%/sources.key
+
+.PHONY: next-state-compare-1-3-1 next-state-cases-1-3-1
+
+ECO2_WRONG_NETLISTS := $(foreach patch,$(ECO2_WRONG_PATCHES),$(COMPARE)/eco2/case_$(basename $(notdir $(patch)))/synth/$(DESIGN_TOP).v)
+
+next-state-compare-1-3-1: $(NEXT_STATE_NEW) $(COMPARE)/release_1_3_1/synth/$(DESIGN_TOP).v
+	python3 scripts/eco_scope.py --old $(NEXT_STATE_NEW) --new $(COMPARE)/release_1_3_1/synth/$(DESIGN_TOP).v \
+	    --expect $(EXPECTED_1_3_1) --work $(COMPARE)/next_state_1_3_1 $(NEXT_STATE_OPTIONS)
+
+next-state-cases-1-3-1: $(NEXT_STATE_NEW) $(ECO2_WRONG_NETLISTS)
+	SCOPE=scripts/eco_scope.py SCOPE_OPTIONS="$(NEXT_STATE_OPTIONS)" \
+	    tests/compare/next_state_cases.sh $(NEXT_STATE_NEW) $(EXPECTED_1_3_1) $(COMPARE)/eco2 $(ECO2_WRONG_PATCHES)
+
+# ----------------------------------------------------------------------------
+# Mask layers of release 1.3 against release 1.3.1
+# ----------------------------------------------------------------------------
+
+MASK_OLD           ?= build/eco2/start/6_final.gds
+MASK_NEW           ?= build/eco2/6_final.gds
+MASK_REPORTS       := $(COMPARE)/masks
+MASK_CASES         := $(COMPARE)/mask_cases
+MASK_PYTHON        ?= $(or $(PYTHON_EXE),python3)
+MASK_COMPARE        = $(MASK_PYTHON) scripts/mask_compare.py --platform $(PLATFORM_DIR) --threads $(COMPARE_THREADS)
+
+# The GDS files are not prerequisites, since the ECO rules would rebuild a
+# missing one in the ECO's build folder. A missing file fails instead.
+define mask_inputs
+	@for gds in $(1); do test -f $$gds || { echo "FAIL mask comparison: no $$gds"; exit 1; }; done
+endef
+
+mask-compare:
+	$(call mask_inputs,$(MASK_OLD) $(MASK_NEW))
+	@mkdir -p $(MASK_REPORTS)
+	$(MASK_COMPARE) $(MASK_OLD) $(MASK_NEW) --report $(MASK_REPORTS)/mask_compare.rpt
+
+# The old GDS against itself must pass, and each faulty copy must fail with
+# exit 1 and a report that matches every line of the copy's .expect file
+mask-compare-cases:
+	$(call mask_inputs,$(MASK_OLD))
+	@mkdir -p $(MASK_CASES)
+	$(MASK_PYTHON) tests/cases/mask_compare_faults.py $(MASK_OLD) $(MASK_CASES) --platform $(PLATFORM_DIR)
+	@$(MASK_COMPARE) $(MASK_OLD) $(MASK_OLD) --report $(MASK_CASES)/unchanged.rpt > $(MASK_CASES)/unchanged.log 2>&1 \
+	    && test "$$(tail -1 $(MASK_CASES)/unchanged.rpt)" = PASS \
+	    || { tail -5 $(MASK_CASES)/unchanged.log; echo "FAIL mask comparison of $(MASK_OLD) against itself"; exit 1; }
+	@echo "mask_case unchanged passed PASS"
+	$(call mask_case,moved_cell)
+	$(call mask_case,v0_master)
+	$(call mask_case,v0_top)
+
+define mask_case
+	@$(MASK_COMPARE) $(MASK_OLD) $(MASK_CASES)/$(1).gds --report $(MASK_CASES)/$(1).rpt > $(MASK_CASES)/$(1).log 2>&1; \
+	status=$$?; test $$status -eq 1 || { tail -5 $(MASK_CASES)/$(1).log; echo "FAIL mask_case $(1) exit $$status, not 1"; exit 1; }
+	@grep -E "instance |differs|that differ|masks to" $(MASK_CASES)/$(1).rpt | cut -c1-160
+	@while read -r pattern; do grep -Eq -- "$$pattern" $(MASK_CASES)/$(1).rpt || \
+	    { echo "FAIL mask_case $(1) failed, but its report has no line matching: $$pattern"; exit 1; }; \
+	done < $(MASK_CASES)/$(1).expect
+	@echo "mask_case $(1) rejected PASS"
+endef
+
+.PHONY: eco-revert-check eco-unpatched-bench
+
+# Release 1.3.1's new and changed cases against release 1.3's RTL and
+# altered versions of the trigger rule, in the four-state simulator. The
+# patched RTL must pass every run of design.json and of the ECO's extra bench.
+eco-revert-check:
+	python3 tests/trigger_flush/revert_check.py --bench "$(BENCH)"
+
+# Release 1.3's bench, unpatched, on the patched RTL fails only where
+# tests/trigger_flush/unpatched_expects.txt says, for the reason it gives
+eco-unpatched-bench:
+	python3 tests/trigger_flush/unpatched_bench.py --bench "$(BENCH)"

@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: ci bench bench-verilator tracker-unit model mutant-proofs flow-gate cell-kinds signoff signoff-run \
-        signoff-run-eco2 spare-report drc-seeds drc-windows readme-picture
+        spare-report drc-seeds drc-windows readme-picture
 
 # ----------------------------------------------------------------------------
 # Tests
@@ -54,45 +54,31 @@ cell-kinds: $(BUILD)/7_eco.odb
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Release 1.3.1: release 1.3 is rebuilt from rtl/ and held to its recorded
-# digests, the metal-only ECO runs on it, and the sign-off command judges the
-# ECO's configuration. Then the patched bench in both simulators with the
-# checks of its new cases, the project's own checks on the ECO layout with
-# the equivalence proof and the next-state comparisons, the hold margin of
-# the touched nets, the mask comparison with release 1.3, the boundary table,
-# the spare report and the hand-off. The rebuilt release 1.3 is signed off
-# by its digests, which are those of its own clean builds (make signoff-run
-# runs the command on it). Every part runs, and the target fails at the end
-# if any part failed.
-ECO_HANDOFF := HANDOFF_BUILD=$(ECO_BUILD) HANDOFF_DESIGN=$(ECO_BUILD)/design.json
-
+# Sign-off of the layout, then the bench in both simulators with the check that
+# the new cases fail on release 1.3.1's RTL, the aux reset unit bench, the
+# project's own checks on the layout, the equivalence proof, the boundary table
+# of release 1.2, the spare report and the hand-off. Every part runs, and the
+# target fails at the end if any part failed.
 signoff: all
 	@status=0; \
-	$(MAKE) --no-print-directory check-start-digests || status=1; \
-	$(MAKE) --no-print-directory metal-eco || status=1; \
-	$(MAKE) --no-print-directory signoff-run-eco2 || status=1; \
-	$(MAKE) --no-print-directory eco-bench || status=1; \
-	$(MAKE) --no-print-directory eco-bench-verilator || status=1; \
-	$(MAKE) --no-print-directory eco-revert-check || status=1; \
-	$(MAKE) --no-print-directory eco-unpatched-bench || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(MAKE) --no-print-directory eco-hold-margin || status=1; \
-	$(MAKE) --no-print-directory next-state-compare-1-3-1 || status=1; \
-	$(MAKE) --no-print-directory mask-compare || status=1; \
-	$(MAKE) --no-print-directory check-boundary BOUNDARY_DEF=$(ECO_BUILD)/6_final.def || status=1; \
-	$(MAKE) --no-print-directory eco-spare-report || status=1; \
-	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF) || status=1; \
-	$(MAKE) --no-print-directory handoff-readback $(ECO_HANDOFF) || status=1; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory bench || status=1; \
+	$(MAKE) --no-print-directory bench-verilator || status=1; \
+	$(MAKE) --no-print-directory release-revert-check || status=1; \
+	$(MAKE) --no-print-directory aux-reset-unit || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory equivalence || status=1; \
+	$(MAKE) --no-print-directory check-boundary || status=1; \
+	$(MAKE) --no-print-directory spare-report || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory handoff-readback || status=1; \
 	exit $$status
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
 SIGNOFF_FLAGS ?=
 
-signoff-run-eco2: $(ECO_SOURCES) $(ECO_FINAL_VIEWS)
-	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS)
-
 signoff-run:
-	signoff run signoff/dpc_unit.toml -j 8
+	signoff run signoff/dpc_unit.toml -j 8 $(SIGNOFF_FLAGS)
 
 # Spare cells by kind and slice, and how far each cell site lies from a group
 spare-report: $(BUILD)/6_final.def
