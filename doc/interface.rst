@@ -14,9 +14,10 @@ block's pins: signals, transfer rules, descriptor and header formats,
 registers, reset behaviour and the outcome wherever two requests meet on one
 resource.
 
-This edition describes release 1.3.1. Its differences from release 1.3 are
-listed in section 12, those of release 1.3 from release 1.2 in section 11, and
-those of release 1.2 from release 1.1 in section 10.
+This edition describes release 1.4. Its differences from release 1.3.1 are
+listed in section 13, those of release 1.3.1 from release 1.3 in section 12,
+those of release 1.3 from release 1.2 in section 11, and those of release 1.2
+from release 1.1 in section 10.
 
 In the tables below ``P`` is the port number, 0 to 3.
 
@@ -81,12 +82,20 @@ is registered inside the block, so no combinational path runs between pins.
 The non-posted ready signals are advisory credits and do not take part in a
 transfer:
 
-* ``fabricP_eg_np_ready`` is high while the egress queue can take at least
-  four more non-posted descriptors. While it is low, the fabric must not start
-  a new non-posted descriptor, but one already offered on ``fabricP_eg_`` is
-  still accepted. The block lowers it early enough that a non-posted
-  descriptor never waits in the link stage for queue space, so posted requests
-  and completions behind it always enter.
+* ``fabricP_eg_np_ready`` is high in RUN while the egress queue can take at
+  least four more non-posted descriptors. In CONTAINED and LINKDOWN it follows
+  the room of the eight-entry answer buffer, which holds synthesized headers
+  waiting for ``fabricP_cpl_``. The room offered to the queue is the buffer's
+  free count less the walk's answers in flight, less one word kept back. The
+  signal is high after each edge at which that room, less the non-posted
+  descriptors held in the ``fabricP_eg_`` link stage, is at least four, or at
+  least five when a non-posted descriptor is taken at that edge. In FLUSH it
+  is low. While it is low, the fabric must not start a new non-posted
+  descriptor, but one already offered on ``fabricP_eg_`` is still accepted.
+  The block lowers it early enough that a non-posted descriptor never waits in
+  the link stage for queue space or answer-buffer room, so posted requests and
+  completions behind it always enter. In CONTAINED and LINKDOWN they keep
+  entering and being discarded whatever ``fabricP_cpl_ready`` does.
 * ``portP_eg_np_ready`` is sampled by the block before it selects a
   non-posted head. While it is low, no new non-posted descriptor is selected
   for the port, and posted requests and completions pass the waiting
@@ -113,6 +122,10 @@ LINKDOWN        NP answered, P/Cpl   valid low                   accepted, disca
 reset           ready low            valid low                   ready low
 ==============  ===================  ==========================  =====================
 
+A descriptor still in the ``fabricP_eg_`` link stage when the slice enters RUN
+is queued and sent to the port. A descriptor taken on ``portP_in_`` at the
+edge that decides a trigger is forwarded.
+
 2.4 Completion latency
 ----------------------
 
@@ -137,6 +150,10 @@ descriptor
 
 Egress traffic can take one write slot and one read slot of the shared queue
 RAM from the completion, which gives the last row.
+
+A completion that misses while the CAM holds a valid entry is checked against
+every CAM entry, which holds the ingress path for about ``CAM_ENTRIES`` + 7
+cycles (15 at 8 entries).
 
 3 Descriptor format
 ===================
@@ -192,7 +209,7 @@ forwarded unchanged. An ingress completion (port to fabric) is looked up in
 the tracker. Its delivered byte count is ``4 * length - lower_address[1:0]``.
 It is the last completion of its request when its status is not successful or
 when the delivered count is at least its byte count. Otherwise the entry keeps
-``byte count - delivered`` as its remaining byte count and
+the completion's ``byte count - delivered`` as its remaining byte count and
 ``(lower address + delivered) mod 128`` as its lower address.
 
 4 Completion header format
@@ -227,8 +244,9 @@ Bits        Field               Value
 [1:0]       port                port number
 ==========  ==================  ===============================================
 
+The status and the Completer ID are those in force when the header is built.
 The status is unsupported request when the port's DPC Completion Control bit
-is 1, and completer abort when it is 0, as sampled when the header is built.
+is 1, and completer abort when it is 0.
 A request answered from its own descriptor (never sent to the port) carries
 the byte count and lower address of that descriptor.
 
@@ -266,8 +284,9 @@ Bits       Field           Meaning
 [31:0]     data            read data, 0 for writes
 =========  ==============  ================================================
 
-A read of an unimplemented register returns 0, and a write to one has no
-effect. Both complete successfully.
+A read returns the whole dword whatever its byte enables. A read of an
+unimplemented register returns 0, and a write to one has no effect. Both
+complete successfully.
 
 5.2 Register map
 ----------------
@@ -286,13 +305,16 @@ Offset   Register and bits               Access   Reset       Function
 0x108    [0] DPC Trigger Status          RW1C     0           the port is contained
 0x108    [2:1] DPC Trigger Reason        RO       0           see below
 0x108    [6:5] Trigger Reason Extension  RO       0           see below
-0x140    Vendor Capability Header        RO       0x0010000B  ID 0x000B, version 1, next 0
-0x144    Vendor Header                   RO       0x01030001  ID 1, revision 3, length 0x10
+0x140    Vendor Capability Header        RO       0x0001000B  ID 0x000B, version 1, next 0
+0x144    Vendor Header                   RO       0x01040001  ID 1, revision 4, length 0x10
 0x148    [15:0] Port ID                  RW       0           completer ID of synthesized completions
 0x148    [16] Flush Busy                 RO       0           the flush engine is running
 0x148    [17] Link Up                    RO       --          ``aux_link_up`` as seen by the core
 0x148    [18] Link Down Hold             RO       0           the slice is in LINKDOWN
-0x14C    [15:0] Unexpected Completions   RO       0           saturating count of dropped completions
+0x14C    [15:0] Unexpected Completions   RO       0           saturating count of completions dropped
+                                                              by a tracker miss. Completions
+                                                              discarded at ``portP_in_`` in
+                                                              CONTAINED or LINKDOWN are not counted
 0x14C    [31:16] Corrected ECC Errors    RO       0           saturating count
 =======  ==============================  =======  ==========  ======================================
 
@@ -349,6 +371,11 @@ LINKDOWN    reset, end of a flush with DPC Trigger Status 0 at the finishing
             edge, or a release while the link is down
 ==========  ===================================================================
 
+With the aux edge S that first samples link up high and c1 as in section 6.4,
+a slice in LINKDOWN enters RUN at c3, or at c4 when its clock gate was closed,
+or one edge later when the synchronizer takes the level late. A descriptor
+taken on ``portP_in_`` at or before that edge is discarded.
+
 A trigger is a fall of link up, a rise of ``aux_err_trigger``, a write of 1 to
 DPC Software Trigger, or an uncorrectable ECC error in a word that the slice
 uses. A trigger that contains the port sets DPC Trigger Status and its reason
@@ -393,7 +420,7 @@ the slice (section 6.3). Every other trigger in FLUSH or CONTAINED changes
 nothing. This covers a fall of link up during any flush, and every trigger
 during a flush that already has status, where the first reason stands.
 
-The Trigger Enable value in force when a trigger is decided in the core domain
+The Trigger Enable value in force when a trigger is judged in the core domain
 decides its outcome (section 6.4). A later write of Trigger Enable alone
 changes neither a running flush nor a containment, but it decides the outcome
 of the triggers that follow it.
@@ -435,8 +462,11 @@ discarded, so nothing received after the trigger reaches the fabric.
 
 Software releases a contained slice by writing 1 to DPC Trigger Status. The
 write is ignored while the flush runs, and while the port's ingress link
-stage, ingress queue or tracker pipeline still holds a descriptor from before
-the trigger. An ignored clear leaves the status at 1, and software repeats it.
+stage, ingress queue, tracker pipeline or the tracker's eight-entry result
+buffer still holds a descriptor from before the trigger. Only the
+``fabricP_in_`` output stage (its register and skid register) may still hold
+one when the clear is taken. An ignored clear leaves the status at 1, and
+software repeats it.
 After a release the slice goes to RUN if link up is seen high, and otherwise
 to LINKDOWN without setting the status again. Only a new fall of link up
 triggers again.
@@ -447,16 +477,18 @@ triggers again.
 The edges below are rising edges of the clock named. A configuration write is
 accepted at the ``core_clk`` edge A at which ``cfg_req_valid`` and
 ``cfg_req_ready`` are both high. The DPC Control register holds the new value
-from edge A+2. A trigger decided at A+3 or later is therefore judged on the new
-Trigger Enable value, and one decided at A+2 or earlier on the old value. A
-write of 1 to DPC Software Trigger accepted at edge A is decided at A+4.
+from edge A+2. A trigger judged at A+3 or later therefore takes the new
+Trigger Enable value, and one judged at A+2 or earlier the old value. Every
+trigger is judged at the edge that decides it, apart from a rise of
+``aux_err_trigger`` (below). A write of 1 to DPC Software Trigger accepted at
+edge A is decided at A+4.
 
 For an aux event on port ``P``, take the ``aux_clk`` edge S that first samples
 the new level of ``aux_err_trigger[P]`` or ``aux_link_up[P]``, and number the
-``core_clk`` edges after S from c1. A rise of ``aux_err_trigger`` is decided
-at c3, and a fall of link up at c4, where its flush starts. Either may be
-decided one edge later, because the core synchronizer may take the level one
-edge later.
+``core_clk`` edges after S from c1. A rise of ``aux_err_trigger`` is judged on
+the Trigger Enable value at c3 and decided at c4, where its flush starts, as
+is a fall of link up. Either may come one edge later, because the core
+synchronizer may take the level one edge later.
 
 A rise of ``aux_err_trigger`` is judged on the new value when c1 is edge A+1
 or later, and on the old value when c1 is A-1 or earlier. At c1 = A either
@@ -491,15 +523,16 @@ F+1, F+2     LINKDOWN with status 0 from F, then a second flush with       2
 none         LINKDOWN with status 0 at F, then RUN once link up is seen    1
 ===========  ============================================================  =======
 
-A rise of ``aux_err_trigger`` is decided at c3 or one edge later (section
-6.4). When c3 is F, the outcome of row F and that of row F+1 are both correct.
-At any other c3 the two edges give the same outcome, apart from the edge at
+A rise of ``aux_err_trigger`` is decided at c4 or one edge later (section
+6.4). When c4 is F, the outcome of row F and that of row F+1 are both correct.
+At any other c4 the two edges give the same outcome, apart from the edge at
 which the status is set.
 
-In each case with status, ``aux_contained`` rises within four ``aux_clk``
-edges of the status, the port holds its link Disabled, and a write of 1 to DPC
-Trigger Status then releases the slice (section 6.3). At every edge each
-outstanding request still receives exactly one terminating completion.
+``aux_contained`` follows DPC Trigger Status within four ``aux_clk`` edges,
+when the status is set and when it is cleared. In each case with status the
+port holds its link Disabled, and a write of 1 to DPC Trigger Status then
+releases the slice (section 6.3). At every edge each outstanding request still
+receives exactly one terminating completion.
 
 7 Ordering and shared resources
 ===============================
@@ -513,6 +546,7 @@ Case                                                    Outcome
 ======================================================  ========================================================
 egress posted or completion behind a waiting NP         passes the NP (PCIe ordering); P and Cpl keep their order
 egress NP behind posted                                 never passes posted requests
+egress NP behind a completion                           the order is free
 egress completion and posted request                    completion never passes posted; posted may pass Cpl
 ingress descriptors of one port                         forwarded to ``fabricP_in_`` in arrival order
 two completions of one request                          applied to the entry in arrival order
@@ -532,8 +566,9 @@ new NP with the key of a valid entry                    the older entry is clear
 two NPs to one set                                      each gets its own way or CAM entry; a third waits for a
                                                         free entry and blocks only the NP list
 configuration requests                                  completed one at a time in order
-configuration access and trigger in one cycle           the trigger acts first; a read returns the new status
-write of DPC Trigger Enable and a trigger               the value in force when the core decides the trigger
+configuration access and trigger in one cycle           a read accepted at the edge that decides a trigger, or
+                                                        later, returns the new status
+write of DPC Trigger Enable and a trigger               the value in force when the core judges the trigger
                                                         acts (section 6.4)
 clear of Trigger Status during the flush                ignored
 two triggers decided at one core edge                   the reason of the first in the order of section 5.2
@@ -577,9 +612,15 @@ Reset           Minimum low   Effect
 ``core_rst_n``  16 core       every core register, queue, tracker valid bit, configuration register
                 cycles        and counter is cleared; every slice enters LINKDOWN; all ``ready``
                               and ``valid`` outputs fall as soon as the reset is asserted and stay
-                              low until the release sequence below
-``aux_rst_n``   4 aux         aux capture and ``aux_contained`` are cleared; while the aux side is
-                cycles        in reset the core holds the link level and error level it last saw;
+                              low until the release sequence below. A core reset also clears the
+                              levels the core holds, so after a core reset that ends while the aux
+                              side is still in reset, Link Up reads 0 and the slice stays in
+                              LINKDOWN until the aux side's first samples reach the core
+``aux_rst_n``   4 aux         with E the first ``aux_clk`` edge after the assertion,
+                cycles        ``aux_contained`` is cleared at E, the aux side is in reset for the
+                              core from E+1, and the aux captures of ``aux_link_up`` and
+                              ``aux_err_trigger`` are cleared at E+2; while the aux side is in
+                              reset the core holds the link level and error level it last saw;
                               when the aux side is out of reset, a link found down that was last
                               seen up counts as a fall, and no other edge is taken
 ==============  ============  ======================================================================
@@ -596,13 +637,14 @@ Reset           Edge   Event
                        transfer
 ``aux_rst_n``   1-2    ``aux_contained`` still low
 ``aux_rst_n``   3      ``aux_contained`` follows DPC Trigger Status again
-``aux_rst_n``   4      ``aux_link_up`` and ``aux_err_trigger`` first sampled; these
+``aux_rst_n``   5      ``aux_link_up`` and ``aux_err_trigger`` first sampled; these
                        samples are the starting levels, so a link found down counts as a
                        fall and a high error level is no rise
-``aux_rst_n``   5      a rise of ``aux_err_trigger`` first sampled here may or may not
-                       trigger, because it reaches the core clock together with the end of
-                       the aux reset
-``aux_rst_n``   6      from here a rise of ``aux_err_trigger`` triggers as usual
+``aux_rst_n``   6      the aux side is out of reset for the core; a rise of
+                       ``aux_err_trigger`` first sampled here may or may not trigger,
+                       because it reaches the core clock together with the end of the aux
+                       reset
+``aux_rst_n``   7      from here a rise of ``aux_err_trigger`` triggers as usual
 ==============  =====  ==================================================================
 
 A link that falls near the end of a core reset alone is seen as follows. Take
@@ -698,4 +740,39 @@ such a flush                             LINKDOWN                        outcome
 two triggers decided at one core edge    order not specified             reason by a stated order, in RUN, LINKDOWN and
                                                                          a flush without status (section 5.2)
 Vendor Header                            0x01020001 (revision 2)         0x01030001 (revision 3)
+=======================================  ==============================  ===============================================
+
+13 Changes from release 1.3.1
+=============================
+
+Release 1.4 is a new layout of the RTL. It corrects the reset value of the
+Vendor Capability Header, ignores a clear of DPC Trigger Status in one more
+case, lets ``fabricP_eg_np_ready`` follow the answer buffer in CONTAINED and
+LINKDOWN, moves every aux-side step of an aux reset one ``aux_clk`` edge later
+and raises the revision field of the Vendor Header. Release 1.4 adds no port,
+pin, register, register bit or state. The behaviour that differs from release
+1.3.1 is listed below.
+
+=======================================  ==============================  ===============================================
+Behaviour                                Release 1.3.1                   Release 1.4
+=======================================  ==============================  ===============================================
+Vendor Capability Header reset value     0x0010000B (version 0,          0x0001000B (version 1, next 0)
+                                         next 0x001)
+write of 1 to DPC Trigger Status         ignored during the flush and    also ignored while the tracker's result buffer
+                                         while the ingress link stage,   holds such a descriptor (section 6.3)
+                                         ingress queue or tracker
+                                         pipeline holds a descriptor
+                                         from before the trigger
+``fabricP_eg_np_ready`` outside RUN      high in CONTAINED and           in CONTAINED and LINKDOWN, high while the
+                                         LINKDOWN, low in FLUSH          answer buffer's offered room keeps a margin of
+                                                                         four (section 2.2), low in FLUSH
+aux reset asserted                       aux side in reset for the core  aux side in reset for the core at E+1, captures
+                                         at the first ``aux_clk`` edge   cleared at E+2 (section 8)
+                                         E, captures cleared at E+1
+aux reset released                       pins first sampled at the       pins first sampled at edge 5, a rise may or may
+                                         fourth ``aux_clk`` edge after   not trigger at 6, triggers as usual from 7
+                                         the release, a rise may or may  (section 8)
+                                         not trigger at 5, triggers as
+                                         usual from 6
+Vendor Header                            0x01030001 (revision 3)         0x01040001 (revision 4)
 =======================================  ==============================  ===============================================

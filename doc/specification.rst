@@ -186,7 +186,9 @@ as written. Four covers the descriptor whose arrival crosses the threshold,
 one offered while the registered pin still shows high, one that the fabric
 starts on its last high sample, and one more for a fabric that registers its
 response. An NP therefore never waits in the link stage, and posted requests
-and completions behind it always enter.
+and completions behind it always enter. In CONTAINED and LINKDOWN the register
+keeps the same margin of four against the room of the flush engine's answer
+buffer instead, as the DPC Unit Interface Specification, section 2.2, gives it.
 
 The arbiter picks at most one NP head every two cycles. An NP head that finds
 no free way or CAM entry, or whose port has lowered ``portP_eg_np_ready``,
@@ -220,10 +222,13 @@ that misses is checked again against the corrected CAM entries (section 4.6).
 One that still misses is unexpected. It is dropped and counted in Unexpected
 Completions.
 
-The tracker write-back runs in the same cycle as the fabric link stage, so a
-completion that has passed the tracker can only be waiting in the
-``fabricP_in_`` output stage (its register or its skid register). The flush
-engine relies on this (section 5.1).
+After compare and merge every ingress descriptor, a completion together with
+its lookup result, enters the tracker's eight-entry result buffer. It waits
+there, in arrival order, until the ``fabricP_in_`` output stage takes it. An
+empty buffer adds no cycle, since the output register loads at the end of the
+write-back cycle. A completion looked up by the tracker can therefore be
+waiting only in the result buffer or in the ``fabricP_in_`` output stage (its
+register or its skid register). The flush engine relies on this (section 5.1).
 
 4.3 Tracker pipeline
 --------------------
@@ -342,10 +347,10 @@ compared with the lookup key. A mismatch is a CAM miss, and the lookup then
 uses a way hit if there is one.
 
 A completion lookup that misses in both ways and in the CAM while the CAM holds
-valid entries starts a recheck. The recheck issues one step per valid CAM entry
-in index order. Each step reads that entry by index through the read, correct
-and compare stages, with the forwarding of section 4.4, and compares the
-corrected key. The first hit is applied as a normal hit. The completion lookups
+valid entries starts a recheck. The recheck issues one step for each CAM
+entry, in index order, valid or not. Each step reads that entry by index
+through the read, correct and compare stages, with the forwarding of section
+4.4, and compares the corrected key. The first hit is applied as a normal hit. The completion lookups
 issued after the missing one are cancelled before write-back and issued again
 after the recheck, so completions take effect and leave in arrival order. The
 ingress side keeps each completion's corrected descriptor until its lookup has
@@ -454,22 +459,27 @@ Step  Action
       the issue slots that ingress lookups leave free. Each valid entry gives one
       header with its remaining byte count and lower address and is retired at
       write-back. A set with two valid entries takes two header cycles.
-6     A header for a request is offered on ``fabricP_cpl_`` only while the
-      ``fabricP_in_`` output stage holds no completion with the same requester
-      ID and tag. Answers to queued NPs come first, then the walk in set and CAM order.
+6     A header for a request is offered on ``fabricP_cpl_`` only while neither
+      the tracker's result buffer nor the ``fabricP_in_`` output stage holds a
+      completion with the same requester ID and tag that the tracker looked up
+      (section 4.2). Answers to queued NPs come first, then the walk in set and
+      CAM order.
 7     After the last header the slice enters CONTAINED. New egress NPs are
       answered directly, posted requests and completions are discarded, and
       ``portP_in_`` is accepted and discarded.
 8     A clear of DPC Trigger Status is taken only when the flush is over and the
-      ingress link stage, ingress queue and tracker pipeline hold nothing from
-      before the trigger. The slice goes to RUN, or to LINKDOWN if link up is low.
+      ingress link stage, ingress queue, tracker pipeline and result buffer hold
+      nothing from before the trigger. Only the ``fabricP_in_`` output stage may
+      still hold a descriptor from before the trigger. The slice goes to RUN, or
+      to LINKDOWN if link up is low.
 ====  ==========================================================================
 
 A completion that reaches the tracker after the walk has retired its entry
 misses and is dropped, so each request sees one terminating completion. In
-FLUSH and CONTAINED further triggers change nothing, apart from an
-uncorrectable ECC error during a flush without status, which sets the status
-with reason 00 and lets the flush end in CONTAINED. Link-down is taken as an
+FLUSH and CONTAINED further triggers change nothing, apart from a rise of
+``aux_err_trigger``, a Software Trigger or an uncorrectable ECC error during a
+flush without status, which sets the status with that trigger's reason and
+lets the flush end in CONTAINED. Link-down is taken as an
 event, a fall of link up. A release while the link is down enters LINKDOWN,
 where NP requests are answered and nothing is sent to the port, so the link can
 retrain after the first clear.
@@ -504,7 +514,7 @@ cycles counted for the walk start. The
 walk issues 160 steps, so its 288 headers bound it. The margin is 374 cycles
 (47%). With an empty ingress queue the egress drain takes 64 cycles and the
 total is 362. The bound assumes that no unexpected completion meets a
-non-empty CAM during the drain, since each such completion adds up to
+non-empty CAM during the drain, since each such completion adds
 ``CAM_ENTRIES`` recheck steps. The drain run measures the figure as
 ``drain_cycles`` (section 9).
 
@@ -557,11 +567,18 @@ registers and counters, and sends all slices to LINKDOWN. RAM contents are kept
 but are unused, because no list or valid bit points to them. The trigger edge
 flip-flops load the synchronized levels during reset, so a level held across a
 core reset is not an edge. The aux domain keeps running, and ``aux_contained``
-falls within three aux cycles of the cleared status. Outstanding requests
+falls within four ``aux_clk`` edges of the cleared status. Outstanding requests
 receive no completion, and late completions for them miss and are counted.
 
 The aux minimum is two synchronizer cycles, the reset edge at the aux
-registers, and one cycle of margin. A core that sees ``aux_ready`` low ignores
+registers, and one cycle of margin. The ready level that crosses as
+``aux_ready`` and the link and error captures take the synchronized aux reset
+through a single flip-flop. The ready level falls one aux edge after that
+flip-flop takes the reset, and the captures clear one aux edge after that. On
+the release the captures take the pins one aux edge before the ready level
+rises. The core therefore sees ``aux_ready`` low whenever the reset itself
+moves the crossed levels. The edges at the pins are given in the DPC Unit
+Interface Specification, section 8. A core that sees ``aux_ready`` low ignores
 link and error edges and holds the levels it last saw. On the rise of
 ``aux_ready`` a link found down that was last seen up counts as a fall, so a
 link lost during an aux reset still contains its slice. An error level that
@@ -570,8 +587,8 @@ held level meanwhile. At the minimum length ``aux_ready`` stays low for at least
 cycles (60 ns), far longer than the two core cycles that its synchronizer
 needs, so the core sees any aux reset. An aux reset alone clears the
 aux capture registers and ``aux_contained``. Slice states and DPC Trigger
-Status are kept, and ``aux_contained`` shows the status again within three aux
-cycles of the release.
+Status are kept, and ``aux_contained`` shows the status again within four
+``aux_clk`` edges of the release.
 
 No link accepts a transfer while the logic behind it is in reset. Every ready
 and valid output of a link is gated at the top level with the output of the
@@ -717,7 +734,7 @@ time goes to its logic levels of key buffering, compare and hit select. A CAM
 spread over 300 um would spend about 190 ps on the key net alone.
 
 ``dpc_cfg`` sits at the north edge centre, between slices 1 and 2, from 100 to
-115 um east. The 45 flip-flops of ``dpc_aux`` lie in a row 55 to 65 um above
+115 um east. The 46 flip-flops of ``dpc_aux`` lie in a row 55 to 65 um above
 the south edge, from 37 to 133 um east, beside the flush engines that they
 serve. The aux pins and the aux reset synchronizer lie at the west edge at the
 same height. The pins lie on the edges given in the DPC Unit Integration
