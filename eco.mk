@@ -3,7 +3,8 @@
 # ============================================================================
 
 # The Makefile no longer includes this file. Release 1.3.1's metal-only ECO
-# and its checks run from commit 7480f2c, whose Makefile includes it.
+# and its checks run from commit 7480f2c, whose Makefile includes it, and
+# release 1.3's ECC revert check from commit 9f446ff.
 
 # ----------------------------------------------------------------------------
 # Patch folder and start
@@ -503,3 +504,11 @@ eco-revert-check:
 # tests/trigger_flush/unpatched_expects.txt says, for the reason it gives
 eco-unpatched-bench:
 	python3 tests/trigger_flush/unpatched_bench.py --bench "$(BENCH)"
+
+.PHONY: ecc-revert-check
+
+# The ECC flush cases of release 1.3 against release 1.2's RTL, rebuilt from
+# git, and against altered RTL, in the four-state simulator. Release 1.3's RTL
+# must pass every run of design.json and of the sign-off extra bench.
+ecc-revert-check:
+	THREADS=$(BENCH_THREADS) python3 tests/ecc/revert_check.py
