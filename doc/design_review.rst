@@ -553,3 +553,62 @@ here as M1 to M4.
      - The register input is named in the sink list of the patch, as in
        release 1.2's ECO.
      - ``eco/02_trigger_in_flush/sinks.txt`` and ``make eco-scope``, runs 26 and 27
+
+7 Faults of release 1.3.1
+=========================
+
+Four faults of release 1.3.1 were reported after its release, each with a
+failing case. They are repaired in release 1.4 at their cause and listed
+below as F1 to F4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - A read of the Vendor Capability Header (0x140) returns 0x0010000B,
+       which holds the version in [23:20] and reads as version 0 with a next
+       offset of 0x001.
+     - minor
+     - The header reads 0x0001000B: ID 0x000B, version 1, next 0
+       (Interface 5.2).
+     - ``test=release``, ``test=enable_reset`` (case ``vendor_header``)
+   * - F2
+     - With ``fabricP_in_ready`` low, posted requests and a completion from
+       before a trigger wait in the tracker's result buffer after the flush,
+       and a clear of DPC Trigger Status is taken, so the slice leaves
+       CONTAINED with them still inside.
+     - serious
+     - Every occupied entry of the result buffer holds the release; only the
+       ``fabricP_in_`` output stage may still hold a descriptor from before
+       the trigger (Specification 4.2, 5.1; Interface 6.3).
+     - ``test=clear_hold``, ``test=release`` (case ``clear_hold_3``)
+   * - F3
+     - In CONTAINED or LINKDOWN with ``fabricP_cpl_ready`` low, a non-posted
+       request waits in the ``fabricP_eg_`` link stage for answer-buffer room
+       while ``fabricP_eg_np_ready`` stays high, and every posted request and
+       completion behind it is blocked, which deadlocks a fabric whose
+       completion stream waits for posted progress.
+     - serious
+     - ``fabricP_eg_np_ready`` keeps a margin of four against the answer
+       buffer's room in these states (Interface 2.2).
+     - ``test=np_stall``, ``test=release`` (case ``np_stall_contained_1``)
+   * - F4
+     - Two aux flip-flops sample the asynchronously asserted aux reset. If the
+       ready level takes it one aux edge late, it falls with the link
+       captures, and with the ready synchronizer one core edge behind the
+       link synchronizer the core sees a fall of link up with ``aux_ready``
+       high, which flushes or contains every port whose link is up.
+     - serious
+     - One flip-flop samples the aux reset, and the ready fall and the capture
+       clear follow it in order (Specification 6.2; Interface 8).
+     - ``make aux-reset-unit`` (each reset-sampling flop delayed in turn,
+       with each synchronizer skew)
+
+The revert check (``make release-revert-check``) runs these cases on release
+1.3.1's RTL and on the RTL with each repair taken back alone.
