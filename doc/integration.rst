@@ -28,44 +28,23 @@ south edges.
 
 Each instance is one flat hard block with twelve SRAM macros inside. The
 outline is fixed at 224.208 x 140.940 um (31,600 um2, aspect 1.59), which is
-the die area of the final DEF and the size in the abstract of run 09 of the run
-records. The core lies 1.08 um inside the outline on all sides and measures
-222.048 x 138.780 um.
+the die area of the final DEF and the size in the abstract of run 28. The core
+lies 1.08 um inside the outline on all sides and measures 222.048 x 138.780
+um.
 
 The abstract states no symmetry, and the block is placed in R0 only. The signal
 pins sit on the M4 and M5 tracks of the kit (0.048 um pitch, 0.012 um offset)
 counted from the block origin. The origin must therefore lie on a multiple of
 0.048 um in x and in y for the pins to fall on the tracks of the chip.
 
-Release 1.2 changes the enable rules of the DPC Control register on the routed
-layout of release 1.1 (DPC Unit Interface Specification, section 10). The
-layout holds no spare cells, so release 1.2 is an all-layer ECO that keeps the
-release 1.1 placement, made before the masks are released. A later change,
-after the mask release, would need a base-layer revision with new masks for
-the transistor and lower layers too, because no spare gates sit in the layout
-for a metal-only change.
-
-The pins, clock insertion delays, Liberty views and scan chains of release 1.2
-are those of release 1.1 given in sections 2, 4, 8 and 7.3. The pins and their
-order are unchanged, and no clock tree cell or clock net changed. The mean
-``core_clk`` insertion at SS reads 244.8 ps against 244.7 ps, and the skew
-35.2 ps in both. The port slacks of the SS Liberty view move by 0.1 ps or
-less once the 0.9 ps shift of the budgets' reference arrival is taken out,
-and the ECO connects no scan pin, so the 16 chains keep their flops and
-order (run 18).
-
-Release 1.3 is a base-layer revision. It has the function of release 1.2
-with the rule for an uncorrectable ECC error during a flush without status
-closed (DPC Unit Interface Specification, section 11), and keeps the
-outline, pins, pin order, macro places, clocks and grade settings of release
-1.2. Its layout is built anew with spare cells placed in it, so that a later
-change can be made in the metal layers alone (section 10). The placement and
-clock tree are new, so the clock insertion and the port slacks of a drop-in
-differ from release 1.2's (section 4). Figures below that cite run 19 or an
-earlier run were measured on the layouts of earlier releases. The pins,
-outline and supply pins hold for release 1.3 as given, while the clock, scan
-chain, IR and hand-off figures of those runs have not been measured again on
-its layout unless a section says so.
+Release 1.4 is laid out from synthesis to GDS with spare cells placed in the
+layout, so that a later change can be made in the metal layers alone (section
+10). Its outline, pins, pin order and RAM places are those of release 1.2, and
+the final DEF of run 28 gives release 1.2's boundary table with none of its
+3,466 rows different. The clock, IR, scan chain, spare and hand-off figures
+below are those of the release 1.4 layout (run 28). A figure that cites an
+earlier run was measured on an earlier release's layout with the same outline
+and pins, and has not been measured again.
 
 2 Pins
 ======
@@ -142,7 +121,7 @@ switching wires off the tracks beside the clock pin.
 3.1 Obstructions
 ----------------
 
-The abstract of run 09 obstructs M1 to M9 over the whole outline, from (0, 0)
+The abstract of run 28 obstructs M1 to M9 over the whole outline, from (0, 0)
 to (224.208, 140.940), and the six threshold-voltage implant layers (LVTN,
 LVTP, RVTN, RVTP, SLVTN, SLVTP) over the same box. No cut layer is obstructed,
 and the Pad layer above M9 is free. No chip signal can cross the block, and
@@ -203,26 +182,24 @@ the M9 supply pins to the cells. That limit belongs to the block alone. The
 drop of the chip grid from the bumps to these pins comes on top of it and is
 budgeted by the chip.
 
-The sign-off IR report of run 17 (release 1.1) gives the drops below. That
-analysis held the whole length of every M9 strap at the supply, and loaded the
-grid with the power of the workload run at TT, 117.1 mW per instance (120.4 mW
-in release 1.0.1).
+The hand-off IR report of run 28 gives the drops below. That analysis placed
+a source on every M9 strap and loaded the grid with the power of the workload
+run at TT, 81.8 mW per instance, of which 41.8 mW is in the standard cells and
+40 mW in the twelve RAMs.
 
 =====  ==========  ===============  =====
 Rail   Worst drop  Share of 0.70 V  Limit
 =====  ==========  ===============  =====
-VDD    7.35 mV     1.05%            2%
-VSS    7.22 mV     1.03%            2%
+VDD    4.51 mV     0.64%            2%
+VSS    6.85 mV     0.98%            2%
 =====  ==========  ===============  =====
 
-Both figures are estimates, because the RAM power in that run rests on the
-typical-only RAM model. Each RAM was loaded with its power from that model
-under the workload (5.2 mW for a queue RAM, 1.2 to 2.0 mW for a way RAM, 33.4
-mW for the twelve in the sign-off power runs of releases 1.0 and 1.1) plus a
-fixed 4 mW for each instance, 81.4 mW in all, where the DPC Unit Specification
-(section 7.3) states 40 mW. The figures are therefore on the high side. A chip grid that reaches the M9 straps only at their ends adds the
-drop along the straps themselves, which these figures do not contain. No
-analysis of that case was run.
+Both figures are estimates, because the RAM load is the 40 mW that the DPC
+Unit Specification (section 7.3) states for the twelve, where the
+typical-only RAM model gives 37.6 mW under the same workload (hand-off power
+report, run 28). A chip grid that reaches the M9 straps only at their ends
+adds the drop along the straps themselves, which these figures do not
+contain. No analysis of that case was run.
 
 4 Clocks
 ========
@@ -243,136 +220,63 @@ The two clocks are asynchronous and are not timed against each other. All
 crossings between them lie inside the block. Each clock drives a tree inside
 the block, and the chip tree ends at the pin.
 
-The insertion delays below belong to the final layout of release 1.1 (runs
-15 and 17), which release 1.2 keeps within 0.1 ps (run 18). The mean is the clock arrival of the sign-off report of run 17,
-the midpoint of early and late arrival over the registers of the clock, and
-the port budgets count from it. The earliest and latest arrivals of
-``core_clk`` come from the project's insertion report (``make
-clock-insertion``): the late rising arrival at every register and RAM clock
-pin, in a timing session of one corner with extracted parasitics, the Grade 1
-derates and the ``BUFx2_ASAP7_75t_R`` driver of the constraints at the clock
-pin. The last column gives the minimum and maximum clock tree path of the
-hand-off Liberty view for a 40 ps edge at the pin.
+The insertion delays below belong to the release 1.4 layout (run 28). The
+``core_clk`` figures come from the hand-off insertion report (``make
+clock-insertion``): the late rising arrival at each of the 24,352 register
+and 24 RAM clock pins, in a timing session of one corner with extracted
+parasitics and the ``BUFx2_ASAP7_75t_R`` driver of the constraints at the
+clock pin, without derates and with the Grade 1 derates. The last column
+gives the minimum and maximum clock tree path of the hand-off Liberty view
+for a 40 ps rising edge at the pin, without derates.
 
-=============  ======  =========  =============  ===========  ======================
-Clock          Corner  Mean (ps)  Earliest (ps)  Latest (ps)  Liberty min, max (ps)
-=============  ======  =========  =============  ===========  ======================
-``core_clk``   SS      244.7      253.7          295.1        209.4, 259.2
-``core_clk``   FF      156.1      158.2          186.5        134.8, 167.2
-``aux_clk``    SS      118.6      --             --           110.9, 115.8
-``aux_clk``    FF      77.6       --             --           74.4, 78.6
-=============  ======  =========  =============  ===========  ======================
+=============  ======  =========  =====================  ==============================  =====================
+Clock          Corner  Mean (ps)  Earliest, latest (ps)  Earliest, latest, derated (ps)  Liberty min, max (ps)
+=============  ======  =========  =====================  ==============================  =====================
+``core_clk``   SS      267.3      245.8, 287.7           272.9, 320.5                    226.7, 281.4
+``core_clk``   FF      169.0      155.0, 182.5           171.7, 201.9                    147.9, 181.7
+``aux_clk``    SS      --         --                     --                              120.6, 125.8
+``aux_clk``    FF      --         --                     --                              80.3, 84.3
+=============  ======  =========  =====================  ==============================  =====================
 
-The mean takes the early arrival, with the early derate of 0.95, as well as the
-late one, so it reads below the earliest late arrival of the insertion report.
-The insertion report covers ``core_clk`` only, so ``aux_clk`` has no earliest
-and latest figure in this release. The Liberty values carry no derate and
-take the rising edge. The insertion report splits ``core_clk`` at the five
-root-level clock gates: at SS with derates the part from the pin to the gates
-is 105.3 ps on average and the part below them 168.4 ps on average and 189.2 ps
-at the latest; 2,610 registers of the ungated branch hang on the trunk.
+The insertion report covers ``core_clk`` only. Sign-off's mean arrival at
+the ``aux_clk`` registers is 128.1 ps at SS and 83.0 ps at FF (run 28). The skew over every ``core_clk`` sink is 42.0 ps at SS,
+30.2 ps at TT and 27.5 ps at FF, from the earliest to the latest arrival
+without derates (hand-off skew report). The insertion report splits
+``core_clk`` at the five root-level clock gates. At SS with derates the part
+from the pin to the gates is 127.5 ps on average, and the part below them
+170.1 ps on average and 195.4 ps at the latest. The trunk carries 2,802 sinks
+of the ungated branch.
 
-Release 1.1 shortened the tree, and the mean insertion is an interface figure:
-it moved from 359.3 ps to 244.7 ps at SS and from 209.7 ps to 156.1 ps at FF
-(``aux_clk``: 141.1 to 118.6 ps at SS, 86.0 to 77.6 ps at FF). A chip whose
-tree was balanced for release 1.0.1 must be balanced again: its branch to the
-fabric and port link registers must end 114.6 ps earlier at SS (53.6 ps at
-FF) against ``core_clk`` than before, or the ``core_clk`` pin's branch that
-much later. Left as it was, the block captures early against the chip: the
-hand-off Liberty view, timed at the budgets counted from release 1.0.1's
-reference arrivals, gives the worst slacks below at SS (run 17), against the
-same view timed as built.
-
-==============  ======  ==============  ==============  ==============  ==============
-Pins            Budget  Setup, built    Hold, built     Setup, 1.0.1    Hold, 1.0.1
-                        (in, out)       (in, out)       (in, out)       (in, out)
-==============  ======  ==============  ==============  ==============  ==============
-port side       380     145.6, 44.2     35.1, 74.3      20.0, 148.2     139.1, -51.2
-fabric links    475     51.7, 73.1      27.6, 54.8      -73.8, 177.0    131.6, -70.7
-completions     475     57.1, 85.0      40.4, 47.9      -68.5, 188.9    144.3, -77.6
-configuration   520     132.1, 68.9     52.1, 36.5      6.6, 172.9      156.1, -89.1
-triggers        4000    5814.6, 5692.3  37.1, 145.6     5790.8, 5712.2  56.9, 121.8
-==============  ======  ==============  ==============  ==============  ==============
-
-Unbalanced, the fabric and completion inputs miss setup by about 70 ps and
-the outputs miss hold by 50 to 90 ps. The block's sign-off holds for the
-balanced chip only.
-The drop-in figures were timed at SS only; at FF the mean moved by 53.6 ps,
-which outputs lose from their hold slack in the same way.
+The port budgets count from the clock pin of one register, which stands for
+the mean (section 9). At SS its ``core_clk`` arrival with derates is 297.0
+ps late and 237.2 ps early, whose midpoint of 267.1 ps lies within 0.2 ps of
+the mean. The budgets of the aux pins count from a status synchronizer stage
+at 144.0 ps late and 116.5 ps early (hand-off Liberty report).
 
 The chip tree must allow for the following:
 
 * The port budgets of section 6.1 count from the mean arrival. The chip tree
   therefore clocks the registers of the fabric and of the port link layers at
   the time of that mean, which makes the tree end at ``core_clk`` one mean
-  insertion delay (244.7 ps at SS, 156.1 ps at FF) before its other sinks. Any
-  difference between the two comes out of the budgets. The registers behind the
-  pins lie within 16.4 ps of the mean at SS (port skew check of the sign-off
-  run of run 17).
+  insertion delay (267.3 ps at SS, 169.0 ps at FF) before its other sinks. Any
+  difference between the two comes out of the budgets. Every sink lies within
+  21.5 ps of the mean at SS, without derates.
 * The spread between earliest and latest sink is inside the block and is
   covered by its sign-off. The Liberty view gives it without derates, and the
   chip timing applies the chip derates to the clock tree path of the view.
-* The clock slew check of run 17 (worst 39.0 ps at SS against the 45 ps
-  limit) was made with the ``BUFx2_ASAP7_75t_R`` driver at each clock pin,
-  which gives an edge of about 24 ps at ``core_clk`` at SS (run 09's figure).
-  The chip tree must deliver an edge no slower than that. A 40 ps edge delays
-  the tree by about 10 ps at SS over an ideal one (Liberty view).
-* The clock pins load the chip tree with 2.57 fF (``core_clk``) and 2.53 fF
+* The clock slew check of run 28 (worst 37.2 ps at SS over 31,524 clock tree
+  pins, against the 45 ps limit) was made with the ``BUFx2_ASAP7_75t_R``
+  driver at each clock pin, which gives an edge of about 24 ps at
+  ``core_clk`` at SS (run 09's figure). The chip tree must deliver an edge no
+  slower than that. A 40 ps edge delays the tree by about 11 ps at SS over an
+  ideal one (Liberty view).
+* The clock pins load the chip tree with 2.74 fF (``core_clk``) and 2.39 fF
   (``aux_clk``) at SS, as the Liberty view gives them.
 * Both instances take ``core_clk`` from one branch of the chip tree, since they
   share the fabric. No path runs between them, and the skew between their pins
   matters only through the registers that each one talks to.
 * ``aux_clk`` has budgets of 4 ns at the pins, which leaves its balance against
   the aux registers of the ports loose.
-
-Release 1.3 builds its placement and clock tree anew, with the spare flip-flops
-as ordinary sinks (section 10), so its mean insertion is an interface figure
-again. The table gives it against release 1.2's recorded figures (the mean of
-run 18, and the earliest and latest of run 17, which release 1.2 keeps within
-0.1 ps). The means are sign-off's clock arrivals and the earliest and latest
-arrivals are the derated figures of ``make clock-insertion``, both of the
-release 1.3 layout (runs 20 and 22). The ``core_clk`` tree keeps its
-insertion within 1 ps. The ``aux_clk`` tree, which now reaches the two aux
-spare flops too, arrives 37.8 ps later at SS, well inside the 4 ns budgets of
-the aux pins.
-
-=============  ======  ====================  ====================  ====================
-Clock          Corner  Release 1.2 (ps)      Release 1.3 (ps)      Change (ps)
-=============  ======  ====================  ====================  ====================
-``core_clk``   SS      mean 244.8            mean 244.1            -0.7
-``core_clk``   SS      earliest 253.7        earliest 253.7        0.0
-``core_clk``   SS      latest 295.1          latest 295.0          -0.1
-``core_clk``   FF      mean 156.1            mean 155.7            -0.4
-``aux_clk``    SS      mean 118.6            mean 156.4            +37.8
-``aux_clk``    FF      mean 77.6             mean 98.9             +21.3
-=============  ======  ====================  ====================  ====================
-
-A chip balanced for release 1.2 that takes release 1.3 as a drop-in sees the
-change of the mean as an early or late capture at every pin. The SS Liberty
-view of release 1.3, timed at the budgets counted from release 1.2's reference
-arrivals (``core_clk`` 273.7 and 217.4 ps, ``aux_clk`` 133.3 and 107.3 ps, as
-release 1.2's hand-off report gives them in run 19), gives the worst slacks
-below, against release 1.2's hand-off view timed as built (run 19). All
-figures are in ps.
-
-==============  ======  ==============  ==============  ====================  ====================
-Pins            Budget  Setup, 1.2      Hold, 1.2       Setup, 1.3 drop-in    Hold, 1.3 drop-in
-                        (in, out)       (in, out)       (in, out)             (in, out)
-==============  ======  ==============  ==============  ====================  ====================
-port side       380     146.5, 44.8     36.1, 75.3      133.3, 77.3           41.7, 67.1
-fabric links    475     52.6, 73.3      28.6, 55.7      50.0, 63.4            24.1, 60.8
-completions     475     58.0, 85.9      41.4, 48.8      54.3, 65.9            37.2, 44.4
-configuration   520     133.0, 69.9     53.2, 37.4      123.8, 121.6          56.6, 40.8
-triggers        4000    5814.5, 5692.2  37.1, 145.6     5841.6, 5658.3        9.7, 183.2
-==============  ======  ==============  ==============  ====================  ====================
-
-Release 1.3's own reference arrivals are 273.5 and 217.1 ps for ``core_clk``
-and 174.1 and 142.9 ps for ``aux_clk``, so a chip balanced for release 1.2
-sees ``core_clk`` within 0.3 ps. The aux tree now reaches 27 flops, the two
-spare flops among them, and its reference register is a status synchronizer
-stage, 40.8 ps later than release 1.2's. The aux pins' budgets of 4 ns leave
-all but the trigger inputs' hold (9.7 ps) far from a miss. The figures are
-those of the hand-off report of run 22.
 
 5 Resets
 ========
@@ -408,6 +312,27 @@ end them.
 
 A core reset also returns the DPC Trigger Enable field of every port to 00,
 which disables DPC until the firmware enables it again (section 6.4 below).
+
+An aux reset steps through the edges of ``aux_clk`` listed below (DPC Unit
+Interface Specification, section 8). Edges after the release are counted from
+the rise of ``aux_rst_n``. When the aux side leaves reset, a link found down
+that the core last saw up counts as a fall.
+
+======================================================  ==================================
+Event                                                   ``aux_clk`` edge
+======================================================  ==================================
+``aux_contained`` cleared                               E, the first edge after the
+                                                        assertion
+aux side in reset for the core, which holds the link    E+1
+and error levels it last saw
+captures of ``aux_link_up`` and ``aux_err_trigger``     E+2
+cleared
+``aux_contained`` follows DPC Trigger Status again      3 after the release
+``aux_link_up`` and ``aux_err_trigger`` first sampled,  5 after the release
+as starting levels
+a rise of ``aux_err_trigger`` may or may not trigger    6 after the release
+a rise of ``aux_err_trigger`` triggers as usual         7 after the release and later
+======================================================  ==================================
 
 6 Obligations of the fabric and the ports
 =========================================
@@ -457,6 +382,10 @@ sections named are those of the DPC Unit Interface Specification.
 * The fabric starts no new non-posted descriptor on ``fabricP_eg_`` while
   ``fabricP_eg_np_ready`` is low. One already offered is still accepted
   (section 2.2).
+* In CONTAINED and LINKDOWN ``fabricP_eg_np_ready`` follows the room of the
+  eight-entry answer buffer, so it falls when a stall of ``fabricP_cpl_ready``
+  leaves that buffer less room than a margin of four. Posted requests and completions still enter and are discarded, so the
+  fabric must not make them wait on ``fabricP_eg_np_ready`` (section 2.2).
 * The port lowers ``portP_eg_np_ready`` while it still has room for two
   non-posted descriptors (section 2.2).
 * ``fabricP_in_`` carries all classes in arrival order under one ready (section
@@ -482,9 +411,10 @@ them on each rising edge. A level must therefore hold for at least one
 * ``aux_link_up[P]`` is high while the data link layer of port ``P`` is up, and
   the port holds it low while the link is down or disabled. A fall in RUN
   flushes the slice and contains the port while DPC is enabled, and a slice in
-  LINKDOWN goes to RUN when the level is seen high (section 6.1). While
-  ``aux_rst_n`` is low the core keeps the level it last saw, and a link found
-  down after the aux reset counts as a fall (section 8).
+  LINKDOWN goes to RUN when the level is seen high (section 6.1). While the
+  aux side is in reset for the core the core keeps the level it last saw, and
+  a link found down afterwards that was last seen up counts as a fall
+  (section 8).
 * ``aux_err_trigger[P]`` rises on an uncorrectable error seen by port ``P``. A
   rise triggers containment while the DPC Trigger Enable field of the port is
   not 00 (section 6.1).
@@ -493,8 +423,8 @@ them on each rising edge. A level must therefore hold for at least one
   port (DPC Unit Protocol Models, decisions taken in the models). After a
   release the link trains again and ``aux_link_up[P]`` rises. A flush that a
   link fall starts with DPC disabled leaves it low, and the link is not held
-  in Disabled, unless an uncorrectable ECC error is found during that flush
-  (section 6.5).
+  in Disabled, unless the flush ends with DPC Trigger Status set (section
+  6.4 below).
 
 6.4 Configuration and the two instances
 ---------------------------------------
@@ -504,24 +434,33 @@ them on each rising edge. A level must therefore hold for at least one
   instance (section 5.1). Each instance completes its requests one at a time
   and in order.
 * Software tells the releases apart by the Vendor Header at offset 0x144,
-  which reads 0x01020001 (revision 2) in release 1.3, 0x01010001 (revision
-  1) in release 1.2 and 0x01000001 (revision 0) in release 1.1 (section
-  5.2).
-* DPC Trigger Enable resets to 00 in releases 1.2 and 1.3 (01 in release
-  1.1). The firmware enables DPC on each port by writing 01, 10 or 11 to the
-  field after every ``core_rst_n``. Until then neither ``aux_err_trigger`` nor a DPC
-  Software Trigger acts (section 5.2).
+  which reads 0x01040001 (revision 4) in release 1.4 (section 5.2). Releases
+  1.3.1, 1.3, 1.2 and 1.1 read 0x01030001, 0x01020001, 0x01010001 and
+  0x01000001 (revisions 3 to 0).
+* DPC Trigger Enable resets to 00 (01 in release 1.1). The firmware enables
+  DPC on each port by writing 01, 10 or 11 to the field after every
+  ``core_rst_n``. Until then neither ``aux_err_trigger`` nor a DPC Software
+  Trigger acts (section 5.2).
 * With DPC disabled a fall of ``aux_link_up`` flushes the port without
   containing it, and every outstanding request still receives its terminating
   completion (section 6.1). This keeps a port whose software leaves DPC
   disabled from staying contained after its first link fall until the next
   reset.
-* In release 1.3 an uncorrectable ECC error found during that flush sets DPC
-  Trigger Status with reason 00, and the flush ends in CONTAINED with
-  ``aux_contained`` high and the link held Disabled (sections 6.1 and 6.5).
-  After a link fall at Trigger Enable 00 the firmware must therefore read
-  DPC Trigger Status, and when it is set, clear it by writing 1, or the port
-  stays contained. In release 1.2 such an error changed nothing.
+* Such a flush still ends in CONTAINED, with DPC Trigger Status set,
+  ``aux_contained`` high and the link held Disabled, when an uncorrectable
+  ECC error is found during it (reason 00). It does the same when the
+  firmware enables DPC during the flush and a rise of ``aux_err_trigger``
+  (reason 10) or a write of DPC Software Trigger (reason 11, extension 01)
+  follows (sections 6.1 and 6.5). After a link fall at Trigger Enable 00 the
+  firmware must therefore read DPC Trigger Status, and when it is set, clear
+  it by writing 1, or the port stays contained.
+* A write of 1 to DPC Trigger Status is ignored while the flush runs, and
+  while the port's ingress link stage, ingress queue, tracker pipeline or the
+  tracker's eight-entry result buffer still holds a descriptor from before
+  the trigger (section 6.3). With ``fabricP_in_ready`` held low the clear is
+  ignored until those descriptors have reached the ``fabricP_in_`` output
+  stage. An ignored clear leaves the status at 1, and the firmware repeats
+  the write until the status reads 0.
 * An uncorrectable ECC error contains the port at every Trigger Enable value,
   because its queue or tracker can no longer be trusted (section 6.1).
   Software must therefore service DPC Trigger Status even with DPC disabled.
@@ -546,11 +485,11 @@ ns clocks in these modes.
 
 ``scan_en`` and ``test_mode`` are held by case analysis in all three modes, and
 no timing report of sign-off covers their trees. Their delays, and those of the
-reset pins in the test modes, were measured on the final layout of run 09 (and
-not again on the release 1.1 layout, whose test trees come from the same
-scripts) at
-SS, in a timing session of the shift mode with the case analysis lifted and
-with the derates and the pin driver of the constraints. The settling time is
+reset pins in the test modes, were measured on the final layout of run 09,
+and not again on later layouts, whose test trees come from the same scripts.
+They were taken at SS, in a timing session of the shift mode with the case
+analysis lifted and with the derates and the pin driver of the constraints.
+The settling time is
 the latest arrival at a load plus the setup time of that load, counted from the
 change at the pin. It leaves out the insertion delay of the capturing clock,
 which only adds margin.
@@ -571,11 +510,11 @@ From these figures each of the four signals changes only between 0.5 ns and 4
 ns after a rising edge of its clock at the pin (``aux_clk`` for ``aux_rst_n``,
 ``core_clk`` for the others). The upper bound is the test budget of the pins,
 after which the slowest signal still settles 5.1 ns before the next edge. The
-lower bound covers the latest register clock arrival (295.1 ps at SS in
-release 1.1, 423.6 ps in release 1.0.1, section 4) less the earliest arrival of any of the four at a load (3.2 ps for
-``test_mode`` at SS), so that no change reaches a register before the clock
-edge that it follows. ``test_mode`` is set before the first shift edge and held
-for the whole test.
+lower bound covers the latest register clock arrival (320.5 ps at SS with
+derates, section 4) less the earliest arrival of any of the four at a load
+(3.2 ps for ``test_mode`` at SS), so that no change reaches a register
+before the clock edge that it follows. ``test_mode`` is set before the first
+shift edge and held for the whole test.
 
 7.2 Resets around capture
 -------------------------
@@ -593,18 +532,18 @@ does so during shift, inside the window of section 7.1.
 ---------------
 
 The block has 16 scan chains from ``scan_in[n]`` to ``scan_out[n]``, with the
-lengths below from the scan shift simulation of run 09, which shifted through
-every chain without an error.
+lengths below, counted along the scan connections of the final netlist of
+run 28. The lengths include the spare flip-flops of section 10.
 
 ==========  ============  ===========================
 Chains      Clock         Flip-flops per chain
 ==========  ============  ===========================
-0 to 13     ``core_clk``  1,611
-14          ``core_clk``  1,604
-15          ``aux_clk``   23
+0 to 13     ``core_clk``  1,624
+14          ``core_clk``  1,614
+15          ``aux_clk``   26
 ==========  ============  ===========================
 
-The 24,181 scan flip-flops take 1,611 shift cycles to load, 16.1 us at 100 MHz.
+The 24,376 scan flip-flops take 1,624 shift cycles to load, 16.2 us at 100 MHz.
 No chain crosses between the clocks. The chain order comes with the final
 netlist, and the positions of the scan pins are given in section 2.1.
 
@@ -645,10 +584,9 @@ internal timing.
 ``make handoff`` copies the views of section 8 from the flow's own build
 (``build/flow``) into ``build/handoff``, writes the timing, power, IR and
 clock reports with the grade settings in their headers, and adds a README
-that names the build and the grade settings. Release 1.2 was handed off from
-the functional ECO's build (``build/eco1``) in the same way. ``make
-handoff-readback`` then reads the views back as the chip reads them. The
-facts below bear on their use.
+that names the build and the grade settings. ``make handoff-readback`` then
+reads the views back as the chip reads them. The facts below bear on their
+use.
 
 * Each Liberty view is written by ``flow/views.tcl`` in a session that loads
   its own corner alone, with that corner's parasitics. With several corners
@@ -666,29 +604,30 @@ facts below bear on their use.
   model leaves out the bounds on the crossings into the synchronizers, which
   lie inside the block.
 
-The SS Liberty view of the release 1.1 build (run 17) was timed at the budgets
-of section 6.1, counted from the same register clock arrival as in the
-layout, and compared with the layout at every timed pin of the functional
-mode. The table gives the budget and the worst setup slack of each group,
-all in ps.
+The SS Liberty view of run 28 was timed at the budgets of section 6.1,
+counted from the same register clock arrival as in the layout (section 4),
+and compared with the layout at every timed pin of the functional mode
+(hand-off Liberty report). The table gives the budget and the worst setup
+slack of each group, all in ps.
 
 ==============  ======  ================  ================  ================
 Pins            Budget  Inputs, layout    Outputs, layout   Outputs, Liberty
                         and Liberty
 ==============  ======  ================  ================  ================
-port side       380     145.1 / 145.6     59.9              44.2
-fabric links    475     51.7 / 51.7       89.1              73.1
-completions     475     56.6 / 57.1       99.9              85.0
-configuration   520     131.7 / 132.1     83.5              68.9
-triggers        4000    5814.2 / 5814.6   5713.2            5692.3
+port side       380     137.4 / 137.9     130.3             100.0
+fabric links    475     48.9 / 49.3       113.0             84.1
+completions     475     45.1 / 45.6       114.7             85.8
+configuration   520     121.0 / 121.5     96.9              68.2
+triggers        4000    5818.6 / 5819.0   5774.5            5759.0
 ==============  ======  ================  ================  ================
 
 The comparison sets the chip's Grade 1 cell derates, as the chip does. The
 setup arcs of the inputs agree with the layout within 0.8 ps. The derated
-clock-to-output arcs agree with the layout's arrivals within 3.4 ps. At the
-outputs the view reads up to 23 ps less slack than the layout, because the
-chip's timer cannot take back the pessimism of the clock tree that an output
-arc shares with the budget's reference register. The view is therefore
+clock-to-output arcs agree with the layout's arrivals within 3.7 ps at the
+worst output of each group, and within 10 ps at every output. At the outputs
+the view reads up to 30.3 ps less slack than the layout, because the chip's
+timer cannot take back the pessimism of the clock tree that an output arc
+shares with the budget's reference register. The view is therefore
 conservative at every output.
 
 The readback loads the abstract and each Liberty view alone, and the netlist
@@ -719,7 +658,7 @@ compared, because sign-off's DRC and LVS read them.
 10 Spare cells
 ==============
 
-Release 1.3 holds groups of spare cells for a change in the metal layers
+The layout holds groups of spare cells for a change in the metal layers
 alone. A metal-only change may rewire the spares and the existing cells, but
 adds, removes and moves no cell, fill included. Sign-off's frozen check holds
 the base layers, the pins and the outline of such a change to the released
@@ -786,9 +725,8 @@ the ungated branch of its slice, so a change that uses one leaves the clock
 tree as it is. The flop is clocked in every cycle, and a change that needs a
 register with a load enable builds the enable from spare logic at its D
 input. The spare flip-flops stay in the scan chains when they are used, so
-ATPG covers them and the chains keep their order. They lengthen the chains of
-section 7.3: in release 1.3 chains 0 to 13 hold 1,624 flops, chain 14
-holds 1,614 and the aux chain 15 holds 25 (run 20).
+ATPG covers them and the chains keep their order. The chain lengths of
+section 7.3 include them.
 
 The project's equivalence proof and next-state comparison leave out a
 ``spare_*`` flip-flop only while its D input is tied and its output reaches
@@ -800,16 +738,16 @@ it in like any other register.
 
 The spare report (``make spare-report``) counts the spare cells by kind and
 slice and measures the Manhattan distance from every standard-cell site to
-the centre of its nearest group. Its figures for release 1.3 are listed
-below.
+the centre of its nearest group. Its figures for release 1.4 are listed
+below. No spare is used in this layout, so all 2,019 are free.
 
 =============================================  ==========================
-Figure                                         Release 1.3
+Figure                                         Release 1.4
 =============================================  ==========================
-groups placed, of the 96 grid points           96 (run 20)
-spare cells, aux cells included                2,019 (run 20)
-greatest distance from a site to a group       28.1 um (run 20)
-sites farther than 20 um from a group          13,973 of 1,802,348 (0.78%, run 20)
+groups placed, of the 96 grid points           96 (run 28)
+spare cells, aux cells included                2,019 (run 28)
+greatest distance from a site to a group       28.1 um (run 28)
+sites farther than 20 um from a group          13,973 of 1,802,348 (0.78%, run 28)
 =============================================  ==========================
 
 10.4 Rehearsal of a metal-only change
@@ -839,104 +777,97 @@ one group to the next within the 75 ps slew limit, so the stage buffers such
 nets with the group's BUFx4 or BUFx2 at the driver. Spare flip-flops are not
 yet used by the stage: a change that needs a new register stops it by name.
 
-11 Release 1.3.1
-================
+11 Release 1.4
+==============
 
-Release 1.3.1 is a metal-only revision of release 1.3. Every cell of the
-release 1.3 layout keeps its master, place and orientation, fill and spares
-included, so the base layers of release 1.3 serve it unchanged and only
-metal and via masks are cut again. The change is given in the DPC Unit
-Interface Specification, section 12.
+Release 1.4 is a new layout of release 1.3.1's RTL with four repairs (DPC
+Unit Interface Specification, section 13). It is synthesized and laid out
+again with a new clock tree, so every mask is cut anew. The outline, pins,
+pin order and RAM places hold the boundary table of release 1.2 (section 1).
 
-11.1 Firmware
--------------
+11.1 Firmware and fabric
+------------------------
 
-A rise of ``aux_err_trigger`` or a write of 1 to DPC Software Trigger that
-comes while a port's flush runs without status now contains the port, as an
-uncorrectable ECC error already did in release 1.3. Such a flush follows a
-fall of link up at Trigger Enable 00. Firmware that enables DPC during that
-flush (Trigger Enable 01, 10 or 11) and then writes a Software Trigger, or a
-switch that raises ``aux_err_trigger`` for a fatal error on that port, will
-find DPC Trigger Status set with reason 10 (``aux_err_trigger``) or 11 with
-extension 01 (Software Trigger), ``aux_contained`` high and the link held
-Disabled once the flush ends. The port stays in CONTAINED until firmware
-writes 1 to DPC Trigger Status, so the DPC interrupt or a poll of the status
-must be serviced as for any containment. Release 1.3 ignored both triggers
-there and returned the port to RUN at the next link up. Software tells the
-releases apart by the Vendor Header at 0x144, which reads 0x01030001
-(revision 3).
+Software tells release 1.4 apart by the Vendor Header at 0x144, which reads
+0x01040001 (revision 4). The behaviour that software and the fabric see
+differently from release 1.3.1 is listed below.
 
-11.2 Masks
-----------
+=======================================  ==================================  ==================================
+Behaviour                                Release 1.3.1                       Release 1.4
+=======================================  ==================================  ==================================
+Vendor Capability Header (0x140)         0x0010000B, the version in the      0x0001000B (ID 0x000B, version 1,
+                                         wrong field                         next 0)
+clear of DPC Trigger Status with         taken once the ingress link stage,  also ignored until those
+``fabricP_in_ready`` held low            ingress queue and tracker pipeline  descriptors have left the
+                                         hold no descriptor from before the  tracker's result buffer for the
+                                         trigger                             ``fabricP_in_`` output stage
+``fabricP_eg_np_ready`` in CONTAINED     stays high                          falls, since it is high only while
+and LINKDOWN with ``fabricP_cpl_ready``                                      the answer buffer's room keeps a
+held low                                                                     margin of four
+aux reset asserted, first ``aux_clk``    aux side in reset for the core at   aux side in reset for the core at
+edge E                                   E, captures cleared at E+1          E+1, captures cleared at E+2
+aux reset released                       pins first sampled at edge 4, a     pins first sampled at edge 5, a
+                                         rise triggers from edge 6           rise triggers from edge 7
+=======================================  ==================================  ==================================
 
-The project's mask comparison (``make mask-compare``) compares the final
-GDS of release 1.3 and release 1.3.1, layers flattened and merged, and the
-instances of library masters by master, place and orientation. Every layer
-up to and including V0 is equal, and no instance differs. The layers that
-differ, and so the masks to cut again, are listed below.
+A clear can therefore be ignored for longer while the fabric stalls
+``fabricP_in_``, and firmware repeats it until the status reads 0 (section
+6.4). Posted requests and completions keep entering and being discarded in
+CONTAINED and LINKDOWN whatever ``fabricP_cpl_ready`` does, so a fabric that
+held posted progress back on ``fabricP_eg_np_ready`` must stop doing so
+(section 6.2). ``aux_contained`` keeps its timing through an aux reset, and
+the aux edges of release 1.4 are given in section 5.
 
-==================================  ======================================
-Layers                              Release 1.3.1 against release 1.3
-==================================  ======================================
-front end up to and including V0    equal
-M1                                  equal
-V1, M2, V2, M3, V3, M4, V4, M5      differ, cut again
-V5, M6, V6, M7                      differ, cut again
-V7, M8, V8, M9                      equal
-==================================  ======================================
+11.2 Views against release 1.3.1
+--------------------------------
 
-11.3 Views against release 1.3
-------------------------------
+The new placement and clock tree change the clock figures and port slacks of
+the views. The table below compares the hand-off reports of release 1.3.1's
+clean build (run 27) with those of release 1.4 (run 28).
 
-The pins, pin order and outline are those of release 1.3, and the boundary
-table of release 1.2 holds with no row different (3,466 rows). The change
-adds no clock tree cell and moves no clock sink, so the insertion delays of
-section 4 as measured on release 1.3 stand. The table below compares the
-hand-off reports of the two releases (release 1.3 from the build of run 23,
-release 1.3.1 from run 27).
-
-============================================  ================  ================
-Figure                                        Release 1.3       Release 1.3.1
-============================================  ================  ================
-``core_clk`` insertion, SS, mean              245.8 ps          245.9 ps
-``core_clk`` insertion, SS, earliest, latest  228.6, 265.1 ps   228.6, 265.1 ps
-skew over every ``core_clk`` sink, SS         36.5 ps           36.6 ps
-clock slew, every tree pin, SS                35.8 ps           35.8 ps
-Liberty output slack, worst per group, SS     63.1 to 121.3 ps  63.1 to 121.3 ps
-Liberty input slack, worst per group, SS      50.2 to 133.5 ps  50.2 to 133.5 ps
-scan chains, flops, shift errors              16, 24,375, 0     16, 24,375, 0
-============================================  ================  ================
+============================================  ======================  ======================
+Figure                                        Release 1.3.1 (run 27)  Release 1.4 (run 28)
+============================================  ======================  ======================
+``core_clk`` insertion, SS, mean              245.9 ps                267.3 ps
+``core_clk`` insertion, SS, earliest, latest  228.6, 265.1 ps         245.8, 287.7 ps
+skew over every ``core_clk`` sink, SS         36.6 ps                 42.0 ps
+clock slew, every tree pin, SS                35.8 ps                 37.2 ps
+Liberty output slack, worst per group, SS     63.1 to 121.3 ps        68.2 to 100.0 ps
+Liberty input slack, worst per group, SS      50.2 to 133.5 ps        45.6 to 137.9 ps
+scan chains, flops, shift errors              16, 24,375, 0           16, 24,376, 0
+============================================  ======================  ======================
 
 The insertion figures are the arrivals without derates of the hand-off
-clock report. The Liberty slacks are those of the hand-off Liberty report at
-the port budgets, over the port, fabric, completion and configuration
-groups, and they move by 0.1 ps or less (run 27). The scan chains keep
-their flops and order, because the change moves no scan pin of a register.
-The clock gate of each slice's status and reason registers takes the new
-trigger term on its test-enable pin, which ``scan_en`` holds high in scan
-shift as before, so the chains shift as in release 1.3.
+insertion report, and the skew spans the same arrivals. The Liberty slacks
+are those of the hand-off Liberty report at the port budgets, timed as
+built, over the port, fabric, completion and configuration groups. The one
+flop more of release 1.4 is in the aux chain 15 (section 7.3).
 
-11.4 Spares left
-----------------
+The ``core_clk`` arrival from which the port budgets count moves from 273.5
+and 217.1 ps (late and early at SS, run 22, from release 1.3's tree, which
+release 1.3.1 keeps) to 297.0 and 237.2 ps, 23.5 and 20.1 ps later. A chip
+balanced to release 1.3.1 must therefore be balanced again to the figures of
+section 4. Its branch to the fabric and port link registers must end about
+22 ps later at SS against ``core_clk`` than before, or the ``core_clk``
+pin's branch that much earlier. Left as it was, the block captures late
+against the chip. The SS Liberty view of release 1.4, timed at budgets
+counted from release 1.2's reference arrivals (273.7 and 217.4 ps, within
+0.3 ps of release 1.3.1's), gives the worst slacks below, against the same
+view timed as built (hand-off Liberty report, run 28). All figures are in
+ps.
 
-The change uses 50 spare cells: 46 carry its logic (four of them BUFx4
-cells that take the new term of each slice to its reason registers) and 4
-BUFx4 cells buffer long new nets for slew. No spare flip-flop and no tie
-cell is used. 1,969 spares stay free for a later change. The table below
-gives, for the kinds that the change used up near some sites, the greatest
-distance from a standard-cell site to a group that still holds a free spare
-of the kind; for every other kind it stays 28.1 um, as in release 1.3.
+==============  ======  ==============  ==============  ====================  ====================
+Pins            Budget  Setup, built    Hold, built     Setup, 1.3.1 balance  Hold, 1.3.1 balance
+                        (in, out)       (in, out)       (in, out)             (in, out)
+==============  ======  ==============  ==============  ====================  ====================
+port side       380     137.9, 100.0    43.7, 65.7      161.2, 80.2           23.8, 89.0
+fabric links    475     49.3, 84.1      37.1, 64.3      72.6, 64.3            17.3, 87.6
+completions     475     45.6, 85.8      42.9, 55.6      68.8, 66.0            23.0, 78.8
+configuration   520     121.5, 68.2     41.8, 36.4      144.8, 48.4           22.0, 59.7
+==============  ======  ==============  ==============  ====================  ====================
 
-==========  ======================  =========  ===================
-Kind        Groups with a free one  Distance   Worst site (um)
-==========  ======================  =========  ===================
-AO21x1      90                      34.4 um    (111.73, 52.92)
-AND3x1      88                      30.5 um    (98.12, 53.73)
-BUFx4       88                      30.5 um    (98.12, 53.73)
-OR2x2       88                      30.5 um    (98.12, 53.73)
-==========  ======================  =========  ===================
-
-The worst sites lie by the configuration logic between slices 1 and 2,
-where the reason registers of all four slices sit. The spare report
-(``make eco-spare-report``) lists the spares used and left by kind and
-slice.
+Unbalanced, the inputs lose about 20 ps of hold and the outputs about 20 ps
+of setup. The slacks stay positive at SS, but the drop-in was timed at SS
+only, and the block's sign-off holds for the balanced chip alone. The aux
+reference arrival moves from 174.1 and 142.9 ps to 144.0 and 116.5 ps, well
+inside the 4 ns budgets of the aux pins.
