@@ -30,6 +30,7 @@ Run  Stage reached                           WNS setup      TNS         Hold    
 25   ECO 2, hand-written cones, stage only   +34.8 ps       --          +5.2 ps     --            0 router  109,081      31,600
 26   ECO 2 layout, SIGNOFF FAIL (goals)      +40.3 ps SS    0           +4.6 ps FF  --            0         109,081      31,600
 27   release 1.3.1 build, SIGNOFF PASS       +41.3 ps SS    0           +4.5 ps FF  --            0         109,081      31,600
+28   release 1.4 build, SIGNOFF PASS         +49.4 ps SS    0           +4.1 ps FF  0             0         115,149      31,600
 ===  ======================================  =============  ==========  ==========  ============  ========  ===========  =========
 
 Run 04 is the mutation check of the bench, run 08 gathers the hand-off views
@@ -58,16 +59,20 @@ layout runs of the ECO stage, whose figures are the stage's own reading
 (func mode, every corner), run 26 is the first whole sign-off of the ECO
 layout, which failed one goal, and run 27 the clean build of the release
 commit, signed off with ``dpc_unit_eco2``. The ECO's incremental global
-route reports no overflow figure.
+route reports no overflow figure. Run 28 is the clean build of release 1.4,
+a new layout of the repaired RTL, with CI of its build files and further DRC
+draws on the same layout; its cell figure is sign-off's count of placed
+cells (115,149, of them 5,698 taps by the project's count of cell kinds).
 
 Two files in this folder are generated. The sign-off command writes
 ``signoff.csv`` when it runs with ``--record`` (runs 06, 09 and 17, the
 last with ``--only placement,power,drc,slack,ir,electrical`` on the release
 1.1 layout before its clean build, run 18 for ``dpc_unit_eco1``, whose rows
 stay as release 1.2's record, run 20, a whole run on release 1.3's layout,
-and run 27 for ``dpc_unit_eco2``, the whole run of ``make signoff
-SIGNOFF_FLAGS=--record`` on release 1.3.1's clean build, whose file was
-copied from that clone).
-``make readme-picture`` draws ``layout.png`` from release 1.3's final DEF
+run 27 for ``dpc_unit_eco2``, the whole run of ``make signoff
+SIGNOFF_FLAGS=--record`` on release 1.3.1's clean build, and run 28 for
+``dpc_unit``, the same on release 1.4's clean build; the files of runs 27 and
+28 were copied from those clones).
+``make readme-picture`` draws ``layout.png`` from release 1.4's final DEF
 with ``flow/floorplan_picture.py``. The lines copied from the sign-off report of
 run 06 stand in that run's record.

@@ -6,19 +6,19 @@ dpc_unit,bench_idle_end_ns,4152
 dpc_unit,bench_idle_start_ns,344
 dpc_unit,bench_workload_end_ns,4431
 dpc_unit,bench_workload_start_ns,242
-dpc_unit,cell_area_um2,18862.2
+dpc_unit,cell_area_um2,19288.4
 dpc_unit,core_area_um2,30815.8
 dpc_unit,die_area_um2,31599.9
-dpc_unit,excepted_endpoints,322
+dpc_unit,excepted_endpoints,332
 dpc_unit,exceptions,22
-dpc_unit,hold_slack_ns,0.004538
+dpc_unit,hold_slack_ns,0.004115
 dpc_unit,max_delays_ns,0.952
 dpc_unit,period_ns,0.952
-dpc_unit,power_mw,117.037
-dpc_unit,setup_slack_ns,0.042849
-dpc_unit,synth_cells,86510
-dpc_unit,timed_endpoints,156494
-dpc_unit,wire_length_um,719434
+dpc_unit,power_mw,117.641
+dpc_unit,setup_slack_ns,0.049396
+dpc_unit,synth_cells,86464
+dpc_unit,timed_endpoints,156500
+dpc_unit,wire_length_um,739013
 dpc_unit_eco1,bench_cpl_latency_cycles,10
 dpc_unit_eco1,bench_desc_per_kcycle,500
 dpc_unit_eco1,bench_drain_cycles,264
