@@ -612,10 +612,13 @@ Reset           Minimum low   Effect
 ``core_rst_n``  16 core       every core register, queue, tracker valid bit, configuration register
                 cycles        and counter is cleared; every slice enters LINKDOWN; all ``ready``
                               and ``valid`` outputs fall as soon as the reset is asserted and stay
-                              low until the release sequence below. A core reset also clears the
-                              levels the core holds, so after a core reset that ends while the aux
-                              side is still in reset, Link Up reads 0 and the slice stays in
-                              LINKDOWN until the aux side's first samples reach the core
+                              low until the release sequence below. A core reset clears Link Up, and
+                              while it lasts the slice loads its link and error levels from the aux
+                              captures. After a core reset that ends while the aux side is in reset,
+                              Link Up reads 0 until the aux side's first samples reach the core. The
+                              slice enters RUN if the captures, which an aux reset clears at E+2,
+                              still held link up when the core reset ended, and otherwise it stays
+                              in LINKDOWN until those samples arrive
 ``aux_rst_n``   4 aux         with E the first ``aux_clk`` edge after the assertion,
                 cycles        ``aux_contained`` is cleared at E, the aux side is in reset for the
                               core from E+1, and the aux captures of ``aux_link_up`` and

@@ -583,7 +583,8 @@ link and error edges and holds the levels it last saw. On the rise of
 ``aux_ready`` a link found down that was last seen up counts as a fall, so a
 link lost during an aux reset still contains its slice. An error level that
 changed during the aux reset takes no edge. The Link Up register shows the
-held level meanwhile. At the minimum length ``aux_ready`` stays low for at least six aux
+held level meanwhile, or 0 after a core reset (DPC Unit Interface
+Specification, section 8). At the minimum length ``aux_ready`` stays low for at least six aux
 cycles (60 ns), far longer than the two core cycles that its synchronizer
 needs, so the core sees any aux reset. An aux reset alone clears the
 aux capture registers and ``aux_contained``. Slice states and DPC Trigger
